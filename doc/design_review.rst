@@ -1,0 +1,151 @@
+=========================
+Alanyra-HSB design review
+=========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it step by step, recomputed its budgets, and reported only faults that
+they could show with a failing case. Findings R1 to R9 come from that review.
+The ordering rules, the register crossing and the reset behaviour were changed
+as a result, and the changed design was reviewed again in the same way. That
+gave S1 to S5. The fixes are part of *Alanyra-HSB specification* and
+*Alanyra-HSB interface*.
+
+Bench runs are named by their ``+test`` argument to the top-level testbench
+(tb/hsb_tb.sv). The Murphi models run with ``make model``.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A decoder read of word 3 waits in bank 3 while the read of word 4 is
+       granted at once in bank 4. Two words reach the port in one cycle, and
+       one is lost or the two swap. The engines fail the same way and pair
+       LLRs with the wrong stored word.
+     - high
+     - Reads carry a sequence tag and are granted in issue order, one word per
+       requester per cycle. The engine queues 8 beats.
+     - model/hsb_pipeline.m, ``r1_order``, ``workload``
+   * - R2
+     - A first transmission of 450 words into a process of 300 overwrote
+       offsets 0 to 149 on its second lap and lost the soft bits of the first.
+     - high
+     - The overwrite applies to the first lap only. Later laps combine.
+     - ``r2_first_lap``
+   * - R3
+     - Rounding with floor((c + 2) / 4) sends ties upward. Four transmissions
+       of -2 store 0 and four of +2 store 4, a bias of half an LLR per
+       combine.
+     - medium
+     - Round half away from zero, so that r(-c) = -r(c).
+     - ``r3_rounding``
+   * - R4
+     - With base 3 and size 13 at 8 banks, the second lap's read of word 3
+       meets the write-back of word 11 in bank 3. Write-backs had priority, so
+       one engine lost a cycle per lap, and sizes of 4 or fewer ran at size/5
+       words per cycle.
+     - medium
+     - Reads win over write-backs, which wait and forward. Write-backs go first
+       only when the table is full. 8 words is the smallest full-rate process.
+     - ``r4_short_process``
+   * - R5
+     - A register-domain reset while the core completes a withdrawn debug read
+       lets the next access start before the old acknowledge arrives. That
+       acknowledge is taken for the new access, giving a wrong read value or a
+       lost write.
+     - high
+     - Request and busy levels across the crossing. After its reset the
+       register side waits until busy is low.
+     - ``r5_resets``
+   * - R6
+     - About 8,800 flops at 8 banks do not fit 16 chains of 500, and the scan
+       pins are frozen for the ECO.
+     - high
+     - 20 chains, from ceil(flops / 450), fixed at the first synthesis.
+     - scripts/check_floorplan in CI, scan shift simulation of each chain
+   * - R7
+     - A debug write granted while an engine's read-modify-write of the same
+       word is in flight is overwritten by the write-back of the old value. A
+       first-transmission write without a table entry could be lost the same
+       way.
+     - medium
+     - A debug write waits while its row has an entry. A first-transmission
+       read reserves an entry like any combine read.
+     - ``r7_debug``, model/hsb_messages.m
+   * - R8
+     - Beside four rows of two SRAMs only 271 um of width was left for both
+       zones and a central gap, and their 0.34 mm2 of logic filled 99 to 116%
+       of it before the clock tree. The gap through row C led only to the back
+       of row B.
+     - high
+     - The zones take the street ends, no gap runs through rows A to C, row D
+       has a 20 um clock gap, and halos are 5 um on pinless edges.
+     - first placement run record in runs/, scripts/check_floorplan
+   * - R9
+     - 0.7 mm2 of cells leaves 6.5 um2 per non-flop cell, less than a NAND2.
+       About 0.81 mm2 is realistic, which in the planned 1,920 x 1,280 um is
+       64.5% utilization instead of 56%.
+     - medium
+     - Area derived from the flop count, core about 1,990 x 1,330 um, outline
+       set from the first synthesis.
+     - scripts/check_floorplan in CI
+   * - S1
+     - Engine 0 has two write-backs waiting, tag 4 in bank 1 and tag 5 for row
+       r in bank 2. Engine 1's read of row r takes the forwarded data and the
+       entry, and write-back 5 is dropped. The next-tag counter stays at 5, so
+       no later write-back of engine 0 is granted and the engine hangs.
+     - high
+     - Tags on reads only. A bank grants any write-back whose entry holds
+       data.
+     - model/hsb_pipeline.m, ``review2``
+   * - S2
+     - Block B's first transmission sends 100 words into a process of 256 that
+       held block A. Version 2 at offset 128 then combines with block A's soft
+       bits.
+     - high
+     - A first transmission must supply at least size words, with zero LLRs
+       where nothing was sent. The bench's stimulus checker refuses a shorter
+       one.
+     - ``review2``
+   * - S3
+     - The combine reads of a transmission's last beats wait behind the other
+       engine's entry, and a decoder command for the next word finds no entry
+       and returns the old word. Nothing at the ports tells the user when a
+       read is safe.
+     - high
+     - Ordering rule 6. A decoder command's reads are held until every beat
+       accepted before the command has had its combine read granted.
+     - ``review2``
+   * - S4
+     - A core reset during a register access drops busy, which looks like
+       completion, so the port gives a false acknowledge or hangs.
+     - high
+     - A done level beside busy. The register side holds the request until
+       done. A core reset clears both, and the standing request runs again
+       after the reset.
+     - ``r5_resets``
+   * - S5
+     - Stored words were taken as defined after a core reset, although SRAM
+       pins driven from request registers can change inside the SRAM's window
+       when the reset is asserted, and write-backs in the pending tables are
+       lost.
+     - medium
+     - A core reset makes every stored word undefined until a first
+       transmission writes it. The reference model invalidates all words at a
+       core reset, and the integration notes state the rule.
+     - ``r5_resets``
+
+The review also checked and found sound: the SRAM read path at 120 MHz (about
+0.9 ns for wire and capture, so the planned early SRAM clock was dropped), the
+SRAM address and write-data setup, the latencies of 7 and 6 cycles (combine
+unit bench tb/hsb_combine_tb.sv and ``latency``), the port budgets with
+registers at the pins, Metal3 and Metal5 capacity in the streets and over the
+banks, and static IR drop with TopMetal1 pins. A cycle model with rule 4 in
+place gave about 0.98 words per cycle per stream at 8 banks and 0.88 at 6,
+which ``workload`` measures on the RTL.

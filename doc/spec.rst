@@ -1,0 +1,525 @@
+=========================
+Alanyra-HSB specification
+=========================
+
+The block ``hsb`` is the HARQ soft-combining buffer of a two-layer small-cell
+uplink receiver in IHP SG13G2. It sits behind the MIMO demapper, where each
+spatial layer delivers one word of 16 six-bit LLRs per cycle. A combine engine
+per layer reads the stored word of 16 four-bit soft bits for that position of
+the circular buffer, adds the new LLRs and writes the rounded result back. Two
+decoder read ports stream stored words to the turbo decoder. The store is
+``BANKS`` single-port SRAM banks of 512 words of 64 bits. A request/acknowledge
+register port on its own clock sets up the HARQ processes and reads the
+conflict counters.
+
+The block is implemented flat as one level and closed at 115 MHz. A timing ECO
+on the routed database then raises the core clock to 120 MHz. Ports, registers
+and the outcome of colliding requests are specified in *Alanyra-HSB
+interface*. What the chip must provide is described in *Alanyra-HSB
+integration notes*.
+
+Function
+========
+
+Each layer has an ingress port with a valid/ready handshake. A beat carries 16
+LLRs and a sideband of process, redundancy version, first-transmission flag and
+start-of-transmission flag (``sop``). At ``sop`` the address generator loads the
+process base and size and the start offset of the redundancy version. It then
+steps one offset per beat through the process's circular buffer, wrapping at
+the size, and maps each word address to a bank and row.
+
+The engine reads the stored word, combines it with the beat and writes it
+back. In a first transmission the stored word is taken as zero for the first
+lap of the circular buffer, which overwrites the word. Later laps of the same
+transmission repeat bits and are combined.
+
+Each bank has an arbiter that grants one SRAM access per cycle among seven
+requesters: two combine reads, two write-backs, two decoder reads and the debug
+access of the register port. A pending table per bank holds the
+read-modify-writes in flight and forwards their data to any later read of the
+same row.
+
+A decoder command names a process, a start offset and a length. The port
+returns the words of that process from the start offset, wrapping at the size,
+through an output FIFO.
+
+Sizes
+=====
+
+.. table:: Main sizes at ``BANKS`` = 8
+
+   =============================  =======================================================
+   Item                           Value
+   =============================  =======================================================
+   Banks ``BANKS``                8 (legal 6 to 10, fixed after the first synthesis)
+   Bank macro                     ``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um
+   Word                           64 bits, 16 soft bits, lane i in bits 4i+3:4i
+   Ingress beat                   96 bits, 16 LLRs, lane i in bits 6i+5:6i
+   Capacity C                     ``BANKS`` x 512 = 4,096 words (65,536 soft bits)
+   Word address                   13 bits (covers 5,120 words at ``BANKS`` = 10)
+   Bank and row                   bank = w mod ``BANKS``, row = w div ``BANKS`` (9 bits)
+   HARQ processes                 16
+   Pending table                  4 entries per bank
+   Engine LLR queue               8 beats
+   Decoder output FIFO            16 words per port
+   Sequence tag                   5 bits, on reads only
+   Smallest full-rate process     8 words
+   Flops                          about 8,800 (about 9,700 at ``BANKS`` = 10)
+   Scan chains ``SCAN_CHAINS``    20
+   =============================  =======================================================
+
+The bank count moves area, capacity and sustained rate more than any other
+choice. It is a parameter of ``hsb`` and all units follow it, including the
+division by ``BANKS`` at the start of a burst when ``BANKS`` is not a power of
+two. Within a burst the address generators step a bank counter that wraps at
+``BANKS`` and carries into the row.
+
+Buffer sizes
+------------
+
+A pending entry is reserved when a combine read is granted in cycle 3 and
+freed when its write-back is granted in cycle 8. Without contention it lives
+for five cycles. Along contiguous words an engine returns to a bank once in
+``BANKS`` cycles, and at ``BANKS`` of 6 or more it holds at most one entry per
+bank. Two engines need two entries. The other two entries cover a write-back
+that waits behind reads and a wrap that brings an engine back to the same bank
+early. A full table costs rate only, because write-backs then go ahead of reads
+and the table drains.
+
+A beat stays in the engine queue from the issue of its read (cycle 1) to the
+return of its word (cycle 5). At one word per cycle five beats are queued
+without contention, and the other three absorb bank waits before ``llrk_ready``
+falls.
+
+A decoder port issues a read only when its output FIFO has room for all words
+in flight. From issue to FIFO write is five cycles, and the output register
+and the registered ``deck_out_ready`` add about two. About seven words
+therefore keep one word per cycle. The remaining nine cover bank waits of up to
+about nine cycles without a gap in the output stream.
+
+An engine has at most 8 reads outstanding and a decoder port at most 16, well
+within the 32 values of a 5-bit tag. The modular compare of a tag against the
+next-tag counter is therefore unambiguous. The counters of ordering rule 6 are
+5 bits wide for the same reason. Between accept and combine-read grant a layer
+holds at most its skid buffer and its queue, far fewer than 31 beats.
+
+Combine arithmetic
+==================
+
+A stored soft bit s is 4-bit two's complement in [-7, 7] and stands for an LLR
+of 4s. The value -8 is never written and is read as -8 if it is ever present.
+A new LLR l is 6-bit two's complement in [-32, 31]. For each lane:
+
+.. math::
+
+   c = \mathrm{clamp}(l + 4s,\ -31,\ 31)
+
+   r = \mathrm{sign}(c) \cdot \min\left(7,\ \left\lfloor \frac{|c| + 2}{4} \right\rfloor\right)
+
+The rounding is half away from zero. The result is symmetric, r(-c) = -r(c),
+and the stored value has no bias.
+
+.. table:: Result magnitude against combined magnitude
+
+   ============  ======
+   \|c\|         \|r\|
+   ============  ======
+   0 to 1        0
+   2 to 5        1
+   6 to 9        2
+   10 to 13      3
+   14 to 17      4
+   18 to 21      5
+   22 to 25      6
+   26 to 31      7
+   ============  ======
+
+In a first transmission s is taken as 0 while fewer than size words of that
+transmission have been accepted since its ``sop``. The first-transmission read
+still reserves a pending entry and may read the SRAM. The engine ignores the
+data.
+
+Units
+=====
+
+Each unit is one module in one file.
+
+.. table:: Units
+
+   =======================  ============  =========================================================
+   Unit                     Count         Function
+   =======================  ============  =========================================================
+   ``hsb``                  1             Top level, instances and wiring only
+   ``hsb_ingress``          2             Pin registers and skid buffer of one layer
+   ``hsb_addr_gen``         4             Base, size and offset to bank and row, two for the engines
+                                          and two for the decoder ports
+   ``hsb_combine``          2             Read issue, combine and write-back, in order, with the
+                                          LLR queue
+   ``hsb_bank``             ``BANKS``     Request registers, arbiter, pending table, forwarding,
+                                          SRAM, capture register, conflict flag
+   ``hsb_arbiter``          ``BANKS``     Seven-way round-robin grant
+   ``hsb_pending_table``    ``BANKS``     Entries of one bank, row compare and forward select
+   ``hsb_read_return``      1             Next-tag counters, and the per-requester selection of
+                                          the banks' capture registers
+   ``hsb_dec_port``         2             Command accept, ordering hold, address generation, FIFO
+                                          and ``last`` flag
+   ``hsb_fifo``             2 or more     Flop FIFO
+   ``hsb_regs``             1             Core-domain registers, counters, debug access and status
+   ``hsb_reg_port``         1             Register-clock side of the register port and its crossing
+   ``hsb_sram``             ``BANKS``     SRAM macro wrapper
+   ``hsb_clock_gate``       several       Wrapper of ``sg13g2_slgcp_1``
+   ``hsb_sync``             several       Two-flop synchronizer
+   ``hsb_reset_sync``       2             Reset synchronizer, one per clock domain
+   =======================  ============  =========================================================
+
+The SRAM wrapper ties the bit mask to all ones, ``A_DLY`` to 1 and the BIST
+inputs to 0. The reset synchronizer asserts asynchronously and releases after
+two flops. When ``test_mode`` is 1 it passes the reset pin straight through,
+so that the tester controls the resets in scan.
+
+Pipeline
+========
+
+Cycles count from the ``clk_core`` edge that accepts an LLR beat.
+
+.. table:: Combine path
+
+   ==========  ==================================================================
+   Cycle       Stage
+   ==========  ==================================================================
+   0           Beat in the ingress register
+   1           Address generator gives bank, row and first-lap flag
+   2           Request in the bank's request register for that requester
+   3           Arbitration, pending-table compare and forward select, SRAM
+               address and controls registered at the end of the cycle
+   4           SRAM access, word (or forwarded word, delayed one register to
+               match) captured in the bank's capture register
+   5           Return unit selects the word for the requester and registers it
+   6           Combine
+   7           Write-back issued to all bank slices, the entry takes its data
+   8 or later  Write-back granted and written
+   ==========  ==================================================================
+
+LLR accept to write-back issue takes 7 cycles without contention, against a
+limit of 8. A decoder command follows the same stages to cycle 5 and the word
+is valid at the port in cycle 6 or 7, against a limit of 8. A read and its own
+write-back are granted at least five cycles apart. Along contiguous words the
+engine reads word w + 5 in the cycle in which the write-back of word w is
+granted, and for ``BANKS`` from 6 to 10 the two lie in different banks. At a
+wrap or a new ``sop`` the read of one word and the write-back of an earlier
+one can meet in a bank. That is counted as a conflict like any other.
+
+Ordering
+========
+
+Each bank serves seven requesters.
+
+.. table:: Requesters of a bank
+
+   ======  ===================================  ==========
+   Name    Requester                            Tagged
+   ======  ===================================  ==========
+   CR0     Combine read of engine 0             yes
+   CR1     Combine read of engine 1             yes
+   WB0     Write-back of engine 0               no
+   WB1     Write-back of engine 1               no
+   DR0     Decoder read of port 0               yes
+   DR1     Decoder read of port 1               yes
+   DBG     Debug access of the register port    no
+   ======  ===================================  ==========
+
+The grant, the pending-table compare and the forward select are decided in the
+same cycle, so a read and a write-back of one word cannot pass each other.
+The rules as built are:
+
+1. A granted combine read reserves a pending entry for its row, and so does a
+   first-transmission read. The write-back gives the entry its data, and the
+   entry is freed when the write-back is granted. A write-back needs no new
+   slot.
+2. A read of a row whose entry is reserved without data waits. A read of a row
+   whose entry holds data is given that data. A combine read that is given
+   forwarded data takes over the entry, which returns to reserved without data
+   under the new engine, and the older write is dropped because the new
+   write-back carries its value. A debug write waits while its row has any
+   entry.
+3. Reads win the round-robin over write-backs, since a waiting write-back
+   forwards its data. When a bank's table is full its write-backs go ahead of
+   reads, and a combine read that would need a new entry waits. A combine read
+   that takes over an entry with data needs no new slot and may proceed.
+4. Sequence tags are carried by reads only. A read is granted only when its tag
+   equals its requester's next tag, a counter seen by all banks and advanced
+   in the grant cycle. Each requester's words therefore return in issue order,
+   at most one per cycle. A write-back may be granted in any order once its
+   entry holds data. The debug access has at most one request outstanding and
+   needs no tag.
+5. Reads and write-backs of one row take effect in grant order. A read
+   returns the value after all read-modify-writes granted before it.
+6. A decoder command issues no read until every LLR beat accepted on either
+   layer up to and including the cycle of the command's accept has had its
+   combine read granted. The pending table orders the rest, so a decoder read
+   returns the combined value of every beat accepted before its command. Each
+   layer counts accepted beats and granted combine reads in 5 bits, and the
+   decoder port compares a snapshot of the accept counts, taken at command
+   accept, with the granted counts.
+
+Write-backs carry no tag because forwarding can drop one. A tag given to the
+dropped write-back would leave a gap in the order that no grant could close,
+and the engine would hang.
+
+The critical logic path of the block is the grant decision in cycle 3. It is a
+9-bit row compare against the pending table, the forward select, the seven-way
+round-robin and the bank address multiplexer into the SRAM. Beside it, the
+next-tag counters run from each bank's grant back to all banks in one
+cycle across the die. Neither can be pipelined without breaking rule 5 or the
+latency limits.
+
+Protocol model
+--------------
+
+The message protocol between the requesters and one bank, and the bank
+pipeline cycle by cycle with its tables, are model-checked in Murphi (``make
+model``). The results, the choices the models had to make and what each model
+leaves out are recorded in the README of the model folder, and will be
+summarized here.
+
+Clocks, resets and modes
+========================
+
+.. table:: Clocks
+
+   ============  ===========================================  ============
+   Clock         Functional                                   Scan shift
+   ============  ===========================================  ============
+   ``clk_core``  8.695 ns (115 MHz), 8.333 ns (120 MHz) in     40 ns
+                 the ECO revision
+   ``clk_reg``   25 ns (40 MHz), asynchronous to the core     40 ns
+   ============  ===========================================  ============
+
+The modes are ``func`` and ``shift``. In ``shift`` the tester drives both
+clocks from one 25 MHz source with ``scan_en`` and ``test_mode`` at 1, and the
+two clocks are timed together. Clock gates sit on each engine, each ingress
+port and each decoder port. Their test enable is ``scan_en``.
+
+Each domain has an active-low reset (``rst_core_n``, ``rst_reg_n``) with
+asynchronous assertion and synchronous release. The SRAMs are not reset. The
+register port crosses between the domains with three levels, each through a
+two-flop synchronizer:
+
+* ``req`` from the register side to the core, with the access held in
+  register-domain flops while it is 1
+* ``busy`` from the core, raised when the core takes the request and lowered
+  when the access is complete and ``req`` is low
+* ``done`` from the core, raised with the read data held in core-domain flops
+  when the access is complete, and lowered when ``req`` is seen low
+
+The register side takes a new access only when both ``busy`` and ``done`` are
+low. It holds ``req`` until it sees ``done``, then captures the read data,
+acknowledges and lowers ``req``. Because of the ``done`` level a core reset,
+which clears ``busy``, cannot be taken for a completed access.
+
+A register-domain reset alone leaves the core and its registers running. An
+access already taken by the core completes without an acknowledge, and the
+register side waits for ``busy`` and ``done`` to be low before it takes the
+next one. A core reset alone clears the core registers, process table,
+counters, pending tables, queues and FIFOs, and lowers ``busy`` and ``done``.
+A request still standing is executed after the core reset and acknowledged
+once. Write-backs held in the pending tables are lost, and the SRAM pins are
+driven through logic from request registers that can change inside the SRAM's
+timing window when the reset is asserted. A core reset therefore makes all
+stored words undefined until a new first transmission writes them. The
+behaviour at the ports is given in *Alanyra-HSB interface*, section Resets.
+
+Timing budgets
+==============
+
+Setup uncertainty is 0.261 ns on ``clk_core`` (3% of 8.695 ns) and 0.75 ns on
+``clk_reg``. The 0.261 ns also binds the 120 MHz revision. Hold uncertainty is
+50 ps, and timing uses 5% late and early derates on cells and nets.
+
+SRAM read path
+--------------
+
+The SRAM read is the tightest path. Clock to data out is 6.3 to 6.7 ns at the
+slow corner (1.08 V, 125 C) across the Liberty table, whose top already
+includes the largest tabulated output load. The margin below assumes up to
+1.5 ns of clock path after the point common to the SRAM clock pin and the
+capture register, which costs 0.15 ns at the 5% derates.
+
+.. table:: SRAM read path at the slow corner
+
+   ====================================  ==================  ==================
+   Term                                  115 MHz (ns)        120 MHz (ns)
+   ====================================  ==================  ==================
+   Period                                8.695               8.333
+   Setup uncertainty                     -0.261              -0.261
+   Clock to data out, late derate        -6.615 to -7.035    -6.615 to -7.035
+   Clock path derate after common point  -0.15               -0.15
+   Left for wire and capture setup       1.67 to 1.25        1.31 to 0.89
+   ====================================  ==================  ==================
+
+About 0.9 ns is left at 120 MHz in the worst case. Each capture register bit is
+therefore placed within 100 um of its data-out pin, and the SRAM clock pins are
+balanced with their capture registers instead of being clocked early. Hold into
+the SRAM's data pins is about 1 ns at the slow corner and is met with delay
+cells. All other register-to-register paths are planned to meet 8.333 ns after
+placement, because the ECO cannot add flops.
+
+Port budgets
+------------
+
+Inputs are registered at their pins and outputs come straight from flops. The
+only logic between a pin and its flop is the ingress skid-buffer select. The
+external delays are counted from the mean clock arrival at the port registers,
+with a driver of ``sg13g2_buf_2`` and a load of 20 fF. Minimum external delays
+are 0.
+
+.. table:: Port budgets (setup)
+
+   ==================================  ===========  ============  ============  =============  =============
+   Ports                               Budget       Outside at    Inside at     Outside at     Inside at
+                                                    8.695 ns      8.695 ns      8.333 ns       8.333 ns
+   ==================================  ===========  ============  ============  =============  =============
+   ``llrk_*``                          40%          3.48          4.96          3.33           4.74
+   ``deck_cmd_*``                      45%          3.91          4.52          3.75           4.32
+   ``deck_out_*``                      50%          4.35          4.09          4.17           3.91
+   ``reg_*`` inputs and outputs        10 ns        10.00         14.25         10.00          14.25
+   ==================================  ===========  ============  ============  =============  =============
+
+Each budget covers the inputs and outputs of its interface. For
+``llrk_ready``, ``deck_cmd_ready`` and ``deck_out_ready`` this is the project's
+choice. The register port is
+timed on ``clk_reg`` at 25 ns in both revisions.
+
+Floorplan
+=========
+
+Data flows from west to east. LLRs enter on the west edge and words leave on
+the east edge. The register port, scan, resets and clocks enter on the south
+edge. The SRAMs are unrotated and placed as four rows of two, with each pin
+edge facing a horizontal street.
+
+.. table:: SRAM rows from north to south
+
+   ==================================  =================  ======================
+   Row                                 Banks              Orientation
+   ==================================  =================  ======================
+   A, on the core's north edge         0, 1               R0, pins down
+   North street                        slices of 0 to 3
+   B                                   2, 3               MX, pins up
+   C, back to back with B              4, 5               R0, pins down
+   South street                        slices of 4 to 7
+   D, on the core's south edge         6, 7               MX, pins up
+   ==================================  =================  ======================
+
+The west zone holds the ingress ports, the engines and their address
+generators, and feeds both streets. The east zone holds the decoder ports. The
+zones also take the ends of the streets, with engine staging at the west ends
+and decoder FIFOs at the east ends. Each bank slice runs along its SRAM's pin
+edge, with its capture register spread along that edge. The two SRAMs of a row
+stand 10 um apart. In row D the gap is 20 um, which brings the core clock pin
+to the middle of the south street. Halos are 20 um on pin edges and 5 um on the
+others. The register port and ``clk_reg`` enter on the south edge of the west
+zone, and the scan pins on the south edges of both zones.
+
+Nothing crosses the SRAMs on Metal2 or Metal4, which they block. Metal5 runs
+east to west over the banks and carries the buses into the streets, and north
+to south traffic uses the zones. Macro and pin placement are
+scripted by query and follow ``BANKS``.
+
+Area and outline
+----------------
+
+Area is derived from the flop count rather than the cell count. Utilization is
+standard-cell area after scan insertion over core area less SRAM area.
+
+.. table:: Area at ``BANKS`` = 8 (planned)
+
+   ==================================  ===================================  ==============
+   Quantity                            Derivation                           Value
+   ==================================  ===================================  ==============
+   Scan flops                          8,800 x 63.5 um2                     0.559 mm2
+   Other cells                         22,000 at about 11.4 um2             0.251 mm2
+   Standard cells                                                           0.81 mm2
+   SRAMs                               8 x 784.48 x 191.34 um               1.201 mm2
+   Core less SRAMs at 56%              0.81 / 0.56                          1.446 mm2
+   Core                                                                     2.647 mm2
+   Outline at 3:2                                                           1,990 x 1,330 um
+   SRAMs with halos                    inside the core                      1.359 mm2
+   Cell density outside halos          0.81 / 1.288                         about 63%
+   ==================================  ===================================  ==============
+
+A row of two SRAMs is 1,579 um wide (1,589 um in row D). This leaves about 400
+um of width for the west and east zones together, or 391 um inside the side
+halos. The zones' logic of about 0.34 mm2 then fills about 65% of their 0.52
+mm2 before the street ends are counted. The four SRAM rows are 765 um high and
+leave 565 um. With rows B and C 10 um apart, each street is about 277 um high
+and 237 um between the pin-edge halos. The outline is planned and will be set
+from the measured area of the first synthesis.
+
+Power grid
+----------
+
+The grid is Metal1 rails, horizontal Metal5 straps and vertical TopMetal1
+straps. The block's supply pins (``VDD``, ``VSS``) are on TopMetal1, and
+TopMetal2 is left to the chip. Metal5 straps cross each SRAM's Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``). Their pitch is chosen against the
+Metal5 tracks that the buses need over the banks. Static IR drop is within 3%
+of the supply per rail (36 mV at 1.2 V), with the power of the bench's workload
+run and the supply fed at the TopMetal1 pins.
+
+Clock tree and scan
+===================
+
+The core clock enters at the row D gap and is built as one tree with a fanout
+of 8 at most, the kit's limit. About 8,800 sinks then need at least five
+levels. The SRAM clock pins are balanced with their capture registers. The
+tree is built for 120 MHz from the start, because the ECO freezes its
+structure.
+
+All flops are scan flops. The chains are stitched by location after global
+placement, balanced to within one flop, with at most 500 flops each. The
+register-clock flops sit at the head of one chain behind a lockup latch. No
+chain ends on the first stage of a synchronizer, and ``scan_en`` is buffered
+as a tree. The scan ports stand in the RTL with ``scan_out`` tied to 0 until
+the chains are stitched.
+
+.. table:: Scan chains
+
+   ==================================  ===========================
+   Quantity                            Value
+   ==================================  ===========================
+   Chains, ceil(8,800 / 450)           20
+   Flops per chain                     440 (485 at ``BANKS`` = 10)
+   Most flops at 500 per chain         10,000
+   ==================================  ===========================
+
+The chain count is fixed at the first synthesis, before the pins are placed,
+and does not change in the ECO.
+
+Revisions
+=========
+
+The 115 MHz database is the base and its netlist is frozen. The 120 MHz
+revision keeps its function, outline, pins, SRAM placement, grid and clock tree
+structure. Each ECO round is a script on the routed base that resizes, buffers
+and moves cells by at most 20 um, adds no flop and touches at most 3% of the
+instances (about 920 at 30,800 cells). Each round is proved equivalent to the
+frozen netlist and signed off at 8.333 ns against the same limits.
+
+Verification figures
+====================
+
+.. table:: Figures and their limits
+
+   ==================================  ===============================  ==========
+   Figure                              Measured by                      Limit
+   ==================================  ===============================  ==========
+   ``sustained_rate_permille``         top-level bench, workload run    800 or more
+   ``read_latency_cycles``             top-level bench, latency run     8 or fewer
+   LLR accept to write-back issue      combine unit bench               8 or fewer
+   ==================================  ===============================  ==========
+
+The sustained rate is the lowest of the four streams' words per cycle, times
+1000, over a steady window with both layers combining and both decoder ports
+streaming. The read latency is the largest number of cycles from a command's
+accept to its first word, without contention.
