@@ -1,0 +1,79 @@
+include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+
+BUILD := build
+PERIOD ?= 8.695
+
+RTL_PACKAGE := $(wildcard rtl/hsb_pkg.sv)
+RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+              $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+.PHONY: help synth equiv lint model FORCE
+
+help:
+	@echo "make synth    synthesize rtl/ into $(BUILD)/synth/hsb.v at PERIOD=$(PERIOD) ns"
+	@echo "make equiv    prove $(BUILD)/synth/hsb.v equal to the RTL"
+	@echo "make lint     lint the RTL with Verilator"
+	@echo "make model    model-check the protocol models"
+	@echo "Stages rerun when the content of their inputs changes. The tools and their versions are listed in tools/README.rst."
+
+# Stamps stand in for file dates, which a fresh checkout resets. A stamp holds the hash of its inputs and is
+# rewritten only when that hash changes, so the stage behind it reruns exactly then.
+define write_stamp
+	@mkdir -p $(@D)
+	@{ echo "$(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_INPUTS := $(RTL) constraints/hsb_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call write_stamp,$(SYNTH_INPUTS),$(PERIOD) $(SYNTH_VERSION))
+
+$(SYNTH_DIR)/hsb.v: $(SYNTH_DIR)/inputs.sha256
+	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
+	PERIOD=$(PERIOD) $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/counts.rpt
+
+synth: $(SYNTH_DIR)/hsb.v
+
+# equivalence of the synthesized netlist
+$(SYNTH_DIR)/equiv_inputs.sha256: $(SYNTH_DIR)/hsb.v FORCE
+	$(call write_stamp,$(SYNTH_DIR)/hsb.v $(EQUIV),$(EQUIV_WALL_S))
+
+$(SYNTH_DIR)/equiv.pass: $(SYNTH_DIR)/equiv_inputs.sha256
+	@rm -f $@
+	RTL="$(RTL)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	    $(EQUIV) $(SYNTH_DIR)/hsb.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/equiv
+	@touch $@
+
+equiv: $(SYNTH_DIR)/equiv.pass
+
+# lint
+# The kit models are read as libraries. Their own warnings are switched off in a config file, and their
+# timescale and specify blocks, which the RTL does not use, are not findings.
+LINT_DIR := $(BUILD)/lint
+
+lint:
+	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
+	@mkdir -p $(LINT_DIR)
+	@printf '`verilator_config\nlint_off -file "%s/*"\n' "$(realpath $(KIT))" > $(LINT_DIR)/kit.vlt
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module hsb \
+	    $(LINT_DIR)/kit.vlt $(RTL) $(addprefix -v ,$(KIT_MODELS))
+
+# protocol models
+ifeq ($(wildcard model/model.mk),)
+model:
+	@echo "model/model.mk is missing"
+	@exit 1
+endif
