@@ -1,0 +1,298 @@
+module hsb_dec_port #(
+  parameter int BANKS = 8
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+  output logic            clock_enable,
+
+  input  logic            cmd_valid,
+  output logic            cmd_ready,
+  input  logic [3:0]      cmd_process,
+  input  logic [11:0]     cmd_start,
+  input  logic [12:0]     cmd_length,
+
+  output logic            out_valid,
+  input  logic            out_ready,
+  output logic [63:0]     out_data,
+  output logic            out_last,
+
+  // process table, looked up for the held command
+  output logic [3:0]      table_process,
+  input  logic [12:0]     table_base,
+  input  logic [12:0]     table_size,
+
+  // accepted beats and granted combine reads per layer
+  input  logic [1:0][4:0] accept_count,
+  input  logic [1:0][4:0] combine_next_tag,
+
+  output logic            rd_valid,
+  output logic [3:0]      rd_bank,
+  output logic [8:0]      rd_row,
+  output logic [4:0]      rd_tag,
+  input  logic [4:0]      next_tag,
+
+  input  logic            ret_valid,
+  input  logic [63:0]     ret_data
+);
+
+  localparam int SLOTS = 16;
+  localparam int BANK_BITS = $clog2(BANKS);
+  localparam int FIFO_DEPTH = 16;
+
+  // command register
+  logic            held_valid;
+  logic [3:0]      held_process;
+  logic [11:0]     held_start;
+  logic [12:0]     held_length;
+  logic            held_valid_next;
+  logic            held_may_stay;
+  logic            held_leaves;
+  logic            held_empty_command;
+
+  // pending command
+  logic            pending_valid;
+  logic            pending_valid_next;
+  logic [12:0]     pending_base;
+  logic [12:0]     pending_size;
+  logic [12:0]     pending_start;
+  logic [12:0]     pending_length;
+  logic [1:0][4:0] pending_snapshot;
+  logic [1:0]      pending_released;
+  logic [1:0]      pending_reached;
+  logic            pending_load;
+
+  // active command
+  logic [12:0]     remaining;
+  logic            active;
+  logic            last_issue;
+  logic            generator_free;
+  logic            start_from_pending;
+  logic            start_from_held;
+  logic            start_burst;
+  logic [1:0][4:0] snapshot;
+  logic [1:0]      released;
+  logic [1:0]      reached;
+  logic [1:0]      held_reached;
+  logic [12:0]     start_base;
+  logic [12:0]     start_size;
+  logic [12:0]     start_offset;
+  logic [12:0]     start_length;
+
+  logic [3:0]      addr_bank;
+  logic [8:0]      addr_row;
+  logic            unused_first_lap;
+
+  // reads in flight
+  logic [SLOTS-1:0][3:0] slot_bank;
+  logic [SLOTS-1:0]      slot_last;
+  logic [4:0]            issue_tag;
+  logic [4:0]            grant_tag;
+  logic [4:0]            return_tag;
+  logic [4:0]            in_flight;
+  logic [BANKS-1:0]      bank_busy;
+  logic                  credit;
+  logic                  issue;
+  logic                  grant_seen;
+  logic [3:0]            granted_bank;
+
+  // output
+  logic                  fifo_read;
+  logic                  fifo_empty;
+  logic [64:0]           fifo_word;
+  logic [$clog2(FIFO_DEPTH):0] fifo_count;
+  logic                  out_load;
+
+  // command register at the pins
+  assign held_empty_command = held_length == '0;
+  assign held_leaves = held_valid && (held_empty_command || !pending_valid || start_from_pending);
+  assign held_valid_next = (held_valid && !held_leaves) || (cmd_valid && cmd_ready);
+
+  // ready looks only at internal state: it counts a command as arriving whenever ready was high
+  assign held_may_stay = (held_valid && !held_leaves) || cmd_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      cmd_ready <= 1'b0;
+    end else begin
+      held_valid <= held_valid_next;
+      cmd_ready <= !(held_may_stay && pending_valid_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      held_process <= cmd_process;
+      held_start <= cmd_start;
+      held_length <= cmd_length;
+    end
+  end
+
+  // hold until the combine reads of every beat accepted before the command are granted
+  assign table_process = held_process;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      held_reached[k] = combine_next_tag[k] == accept_count[k];
+      pending_reached[k] = combine_next_tag[k] == pending_snapshot[k];
+      reached[k] = combine_next_tag[k] == snapshot[k];
+    end
+  end
+
+  // burst start, from the pending command first
+  assign active = remaining != '0;
+  assign last_issue = remaining == 13'd1;
+  assign generator_free = !active || (issue && last_issue);
+  assign start_from_pending = pending_valid && generator_free;
+  assign start_from_held = held_valid && !held_empty_command && !pending_valid && generator_free;
+  assign start_burst = start_from_pending || start_from_held;
+  assign pending_load = held_valid && !held_empty_command && !start_from_held && (!pending_valid || start_from_pending);
+  assign pending_valid_next = pending_load || (pending_valid && !start_from_pending);
+
+  assign start_base = pending_valid ? pending_base : table_base;
+  assign start_size = pending_valid ? pending_size : table_size;
+  assign start_offset = pending_valid ? pending_start : {1'b0, held_start};
+  assign start_length = pending_valid ? pending_length : held_length;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_valid <= 1'b0;
+      pending_released <= '0;
+      remaining <= '0;
+      released <= '0;
+    end else begin
+      pending_valid <= pending_valid_next;
+      if (pending_load) begin
+        pending_released <= held_reached;
+      end else begin
+        pending_released <= pending_released | pending_reached;
+      end
+      if (start_from_pending) begin
+        released <= pending_released | pending_reached;
+      end else if (start_from_held) begin
+        released <= held_reached;
+      end else begin
+        released <= released | reached;
+      end
+      if (start_burst) begin
+        remaining <= start_length;
+      end else if (issue) begin
+        remaining <= remaining - 13'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending_load) begin
+      pending_base <= table_base;
+      pending_size <= table_size;
+      pending_start <= {1'b0, held_start};
+      pending_length <= held_length;
+      pending_snapshot <= accept_count;
+    end
+    if (start_from_pending) begin
+      snapshot <= pending_snapshot;
+    end else if (start_from_held) begin
+      snapshot <= accept_count;
+    end
+  end
+
+  hsb_addr_gen #(
+    .BANKS (BANKS)
+  ) u_addr_gen (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .advance   (start_burst || issue),
+    .load      (start_burst),
+    .base      (start_base),
+    .size      (start_size),
+    .start     (start_offset),
+    .first     (1'b0),
+    .bank      (addr_bank),
+    .row       (addr_row),
+    .first_lap (unused_first_lap)
+  );
+
+  // issue, with room in the FIFO for every word in flight
+  assign in_flight = issue_tag - return_tag;
+  assign credit = ({1'b0, in_flight} + 6'(fifo_count)) < 6'(FIFO_DEPTH);
+  assign issue = active && (&released) && credit && !bank_busy[addr_bank[BANK_BITS-1:0]];
+
+  assign rd_valid = issue;
+  assign rd_bank = addr_bank;
+  assign rd_row = addr_row;
+  assign rd_tag = issue_tag;
+
+  assign grant_seen = next_tag != grant_tag;
+  assign granted_bank = slot_bank[grant_tag[3:0]];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_tag <= '0;
+      grant_tag <= '0;
+      return_tag <= '0;
+      bank_busy <= '0;
+    end else begin
+      if (issue) begin
+        issue_tag <= issue_tag + 5'd1;
+      end
+      if (grant_seen) begin
+        grant_tag <= grant_tag + 5'd1;
+      end
+      if (ret_valid) begin
+        return_tag <= return_tag + 5'd1;
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        if (issue && (addr_bank == 4'(b))) begin
+          bank_busy[b] <= 1'b1;
+        end else if (grant_seen && (granted_bank == 4'(b))) begin
+          bank_busy[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      slot_bank[issue_tag[3:0]] <= addr_bank;
+      slot_last[issue_tag[3:0]] <= last_issue;
+    end
+  end
+
+  // output FIFO and port register
+  // A returned word goes straight to the port register when the FIFO is empty.
+  assign out_load = !out_valid || out_ready;
+  assign fifo_read = out_load && (!fifo_empty || ret_valid);
+
+  hsb_fifo #(
+    .WIDTH (65),
+    .DEPTH (FIFO_DEPTH)
+  ) u_fifo (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .write (ret_valid),
+    .wdata ({slot_last[return_tag[3:0]], ret_data}),
+    .read  (fifo_read),
+    .rdata (fifo_word),
+    .empty (fifo_empty),
+    .count (fifo_count)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= !fifo_empty || ret_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_read) begin
+      out_data <= fifo_empty ? ret_data : fifo_word[63:0];
+      out_last <= fifo_empty ? slot_last[return_tag[3:0]] : fifo_word[64];
+    end
+  end
+
+  assign clock_enable = cmd_valid || !cmd_ready || held_valid || pending_valid || active || (in_flight != '0) || !fifo_empty || out_valid;
+
+endmodule
