@@ -1,0 +1,148 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+proc load_libraries {} {
+    read_lef $::tech_lef
+    read_lef $::cell_lef
+    read_lef $::sram_lef
+    foreach lib $::slow_libs {
+        read_liberty $lib
+    }
+    set_thread_count $::thread_count
+}
+
+proc open_stage {name} {
+    load_libraries
+    read_db $::build_dir/$name.odb
+}
+
+proc save_stage {name} {
+    file mkdir $::build_dir
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+    write_verilog $::build_dir/$name.v
+}
+
+# scan_free leaves scan_en and test_mode open, so that repair buffers them and sees the shift paths
+proc read_constraints {{period 8.695} {scan_free 0}} {
+    set ::PERIOD $period
+    set ::env(PERIOD) $period
+    unset -nocomplain ::SCAN_FREE ::env(SCAN_FREE)
+    if {$scan_free} {
+        set ::SCAN_FREE 1
+    }
+    read_sdc $::sdc_file
+    source $::rc_script
+}
+
+proc snap {value grid} {
+    return [expr {round($value / $grid) * $grid}]
+}
+
+# bank index -> instance, from the master name and the bank number in the instance path
+proc sram_instances {} {
+    set banks [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} {
+            continue
+        }
+        set name [$inst getName]
+        if {![regexp $::bank_regex $name -> bank]} {
+            error "no bank index in SRAM instance $name"
+        }
+        if {[dict exists $banks $bank]} {
+            error "two SRAM instances for bank $bank"
+        }
+        dict set banks $bank $inst
+    }
+    if {[dict size $banks] != $::bank_count} {
+        error "found [dict size $banks] SRAM instances, expected $::bank_count"
+    }
+    return $banks
+}
+
+proc ports_matching {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach port [get_ports -quiet $pattern] {
+            lappend names [get_full_name $port]
+        }
+    }
+    return [lsort -unique $names]
+}
+
+# sides by interface; the south edge is open only beside row D
+proc constrain_pins {} {
+    set banks [sram_instances]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set core [[ord::get_db_block] getCoreArea]
+    lassign [lindex $::macro_rows end-3] west_bank east_bank
+    set row_d_west [expr {double([[[dict get $banks $west_bank] getBBox] xMin]) / $dbu - $::halo_other}]
+    set row_d_east [expr {double([[[dict get $banks $east_bank] getBBox] xMax]) / $dbu + $::halo_other}]
+    set core_llx [expr {double([$core xMin]) / $dbu}]
+    set core_urx [expr {double([$core xMax]) / $dbu}]
+
+    set scan_west {}
+    set scan_east {}
+    for {set i 0} {$i < $::scan_chains} {incr i} {
+        if {$i < $::scan_chains / 2} {
+            lappend scan_west $::scan_in_port\[$i\] $::scan_out_port\[$i\]
+        } else {
+            lappend scan_east $::scan_in_port\[$i\] $::scan_out_port\[$i\]
+        }
+    }
+    set west [ports_matching $::west_pins]
+    set east [ports_matching $::east_pins]
+    set south_west [concat [ports_matching $::south_west_pins] $scan_west]
+    set south_east $scan_east
+    set_io_pin_constraint -pin_names $west -region left:*
+    set_io_pin_constraint -pin_names $east -region right:*
+    set_io_pin_constraint -pin_names $south_west -region bottom:[format %.2f-%.2f $core_llx $row_d_west]
+    set_io_pin_constraint -pin_names $south_east -region bottom:[format %.2f-%.2f $row_d_east $core_urx]
+
+    set sided [concat $west $east $south_west $south_east $::clock_gap_pin]
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [lsearch -exact $sided [$bterm getName]] < 0} {
+            error "port [$bterm getName] has no side"
+        }
+    }
+}
+
+# street -> {lly ury} in database units, between the halos of the pin edges that face it
+proc street_bands {} {
+    set banks [sram_instances]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set margin [expr {round($::halo_pin_edge * $dbu)}]
+    set bands [dict create]
+    foreach {row row_banks orient pin_edge street} $::macro_rows {
+        set box [[dict get $banks [lindex $row_banks 0]] getBBox]
+        if {$pin_edge eq "south"} {
+            dict set bands $street ury [expr {[$box yMin] - $margin}]
+        } else {
+            dict set bands $street lly [expr {[$box yMax] + $margin}]
+        }
+    }
+    set result [dict create]
+    dict for {street band} $bands {
+        dict set result $street [list [dict get $band lly] [dict get $band ury]]
+    }
+    return $result
+}
+
+# bank slice register -> street that its SRAM faces; registers keep their bank index in the name
+proc bank_slice_streets {} {
+    set streets [dict create]
+    foreach {row row_banks orient pin_edge street} $::macro_rows {
+        foreach bank $row_banks {
+            dict set streets $bank $street
+        }
+    }
+    set result [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"
+            && [regexp $::bank_slice_regex [$inst getName] -> bank]} {
+            dict set result $inst [dict get $streets $bank]
+        }
+    }
+    return $result
+}

@@ -1,0 +1,15 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage scan_stitch
+read_constraints $clock_period 1
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+global_connect
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+save_stage detail_place

@@ -1,0 +1,131 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_libraries
+read_verilog $netlist
+link_design $top_module
+read_constraints $clock_period
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# cell area after scan swap
+set twins [dict create {*}$scan_twins]
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        continue
+    }
+    set name [$master getName]
+    if {[dict exists $twins $name]} {
+        set master [$db findMaster [dict get $twins $name]]
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# outline
+set core_area [expr {$cell_area / $target_utilization + $macro_area}]
+set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
+set core_llx $core_margin_x
+set core_lly $core_margin_y
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+set die_urx [expr {$core_urx + $core_margin_x}]
+set die_ury [expr {$core_ury + $core_margin_y}]
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_urx $die_ury] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+
+foreach layer $track_layers {
+    make_tracks $layer -x_offset 0 -x_pitch $track_pitch_x -y_offset 0 -y_pitch $track_pitch_y
+}
+foreach layer $top_track_layers {
+    make_tracks $layer
+}
+
+puts [format "floorplan: cell area %.0f um2 with scan, SRAM area %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_urx $die_ury]
+puts [format "floorplan: utilization %.1f%%" [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
+
+# macro rows
+set banks [sram_instances]
+set sram [$db findMaster $sram_master]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+
+# R0 faces the pins south and MX north only while every signal pin sits on the bottom edge of the LEF
+foreach mterm [$sram getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+        continue
+    }
+    foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[$shape yMin] != 0} {
+                error "$sram_master pin [$mterm getName] is off the bottom edge"
+            }
+        }
+    }
+}
+
+set pair_width [expr {2 * $sram_width + $row_gap}]
+set west_width [expr {($core_width - $pair_width - ($row_d_gap - $row_gap)) * $west_zone_share}]
+set gap_x [snap [expr {$core_llx + $west_width + $sram_width + $row_d_gap / 2.0}] $site_width]
+set street [expr {($core_height - 4 * $sram_height - $back_to_back_gap) / 2.0}]
+if {$street < 2 * $halo_pin_edge + 20 * $row_height} {
+    error "streets of [format %.1f $street] um leave too few rows between the SRAM halos"
+}
+
+set row_y [dict create \
+    A [expr {$core_ury - $sram_height}] \
+    B [expr {$core_lly + $sram_height + $street + $sram_height + $back_to_back_gap}] \
+    C [expr {$core_lly + $sram_height + $street}] \
+    D $core_lly]
+
+set south_row [lindex $macro_rows end-4]
+set pin_edges [dict create]
+foreach {row row_banks orient pin_edge street} $macro_rows {
+    set half_gap [expr {$row eq $south_row ? $row_d_gap / 2.0 : $row_gap / 2.0}]
+    set y [snap [dict get $row_y $row] $manufacturing_grid]
+    set x_west [snap [expr {$gap_x - $half_gap - $sram_width}] $manufacturing_grid]
+    set x_east [snap [expr {$gap_x + $half_gap}] $manufacturing_grid]
+    foreach bank $row_banks x [list $x_west $x_east] {
+        set inst [dict get $banks $bank]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+        dict set pin_edges $bank $pin_edge
+        puts [format "floorplan: bank %d %s at (%.3f, %.3f) %s" $bank [$inst getName] $x $y $orient]
+    }
+}
+
+# rows are cut before the halos exist, because cut_rows takes an instance halo over its own options.
+# Every pin edge faces a street and no other horizontal edge has rows beside it, so one vertical margin serves.
+cut_rows -halo_width_x $halo_other -halo_width_y $halo_pin_edge
+
+# halos and keep-outs
+dict for {bank inst} $banks {
+    set pin_edge [dict get $pin_edges $bank]
+    set south [expr {$pin_edge eq "south" ? $halo_pin_edge : $halo_other}]
+    set north [expr {$pin_edge eq "north" ? $halo_pin_edge : $halo_other}]
+    odb::dbBox_create $inst [expr {round($halo_other * $dbu)}] [expr {round($south * $dbu)}] \
+        [expr {round($halo_other * $dbu)}] [expr {round($north * $dbu)}]
+    set box [$inst getBBox]
+    set llx [expr {max([$box xMin] - round($halo_other * $dbu), round($core_llx * $dbu))}]
+    set lly [expr {max([$box yMin] - round($south * $dbu), round($core_lly * $dbu))}]
+    set urx [expr {min([$box xMax] + round($halo_other * $dbu), round($core_urx * $dbu))}]
+    set ury [expr {min([$box yMax] + round($north * $dbu), round($core_ury * $dbu))}]
+    odb::dbBlockage_create $block $llx $lly $urx $ury
+}
+
+# pins
+place_pin -pin_name $clock_gap_pin -layer $pin_layer_vertical -location [list $gap_x 0] -force_to_die_boundary
+constrain_pins
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
+
+save_stage floorplan

@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage scan_swap
+read_constraints $clock_period 1
+
+# rough placement, then pins against it
+global_placement -skip_io -density $place_density -random_seed $seed
+constrain_pins
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+
+# the placer prices a wire across rows B and C by its straight length, but no vertical layer crosses
+# them and the route goes round through a zone. Bank slice registers that the rough placement left in
+# the other street are shifted by the distance between the streets, which keeps their spread, and the
+# next placement starts from there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bands [street_bands]
+set slices [bank_slice_streets]
+set moved 0
+dict for {inst street} $slices {
+    lassign [dict get $bands $street] lly ury
+    set box [$inst getBBox]
+    set y [$box yMin]
+    if {$y < $lly || $y + [$box dy] > $ury} {
+        dict for {other band} $bands {
+            lassign $band other_lly other_ury
+            if {$other ne $street && $y >= $other_lly && $y < $other_ury} {
+                set y [expr {$y - $other_lly + $lly}]
+            }
+        }
+        $inst setLocation [$box xMin] [expr {min(max($y, $lly), $ury - [$box dy])}]
+        incr moved
+    }
+}
+puts "global_place: $moved of [dict size $slices] bank slice registers moved into their street"
+
+# capture registers in two rows beside the halo, each under its own data-out pin, held for the next placement
+set banks [sram_instances]
+foreach {row row_banks orient pin_edge street} $macro_rows {
+    foreach bank $row_banks {
+        dict set pin_edges $bank $pin_edge
+    }
+}
+set row_step [expr {round($row_height * $dbu)}]
+set halo [expr {round($halo_pin_edge * $dbu)}]
+set captures {}
+foreach inst [$block getInsts] {
+    if {![regexp $capture_regex [$inst getName] -> bank bit]} {
+        continue
+    }
+    set sram [dict get $banks $bank]
+    set pin [[$sram findITerm $capture_data_pin\[$bit\]] getBBox]
+    set box [$inst getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$box dx] / 2}]
+    if {[dict get $pin_edges $bank] eq "south"} {
+        set y [expr {[[$sram getBBox] yMin] - $halo - (1 + $bit % 2) * $row_step}]
+    } else {
+        set y [expr {[[$sram getBBox] yMax] + $halo + ($bit % 2) * $row_step}]
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend captures $inst
+}
+puts "global_place: [llength $captures] capture registers placed at their data-out pins"
+
+global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -random_seed $seed
+foreach inst $captures {
+    $inst setPlacementStatus PLACED
+}
+
+save_stage global_place

@@ -1,0 +1,116 @@
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# paths
+set root_dir [file normalize [file join [file dirname [info script]] ..]]
+set build_dir [file normalize [setting BUILD_DIR $root_dir/build/pnr]]
+set netlist [file normalize [setting NETLIST $root_dir/build/synth/hsb.v]]
+set sdc_file [file normalize [setting SDC $root_dir/constraints/hsb_func.sdc]]
+set clock_period [setting PERIOD 8.695]
+set top_module hsb
+set thread_count 4
+
+# kit
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set manufacturing_grid 0.005
+
+# floorplan
+set target_utilization 0.56
+set aspect_ratio 1.5
+# whole sites and rows, so that the tracks stay in step with the rows
+set core_margin_x 10.08
+set core_margin_y 11.34
+set bank_regex {(?:bank|BANK)[^0-9]*([0-9]+)}
+set bank_count 8
+set row_gap 10.0
+set row_d_gap 20.0
+set back_to_back_gap 10.0
+set halo_pin_edge 20.0
+set halo_other 5.0
+set west_zone_share 0.5
+
+# rows from north: banks, orientation, pin edge after orientation, street that the pins face
+set macro_rows {
+    A {0 1} R0 south north
+    B {2 3} MX north north
+    C {4 5} R0 south south
+    D {6 7} MX north south
+}
+set bank_slice_regex {^g_bank\\?\[([0-9]+)\\?\]\.}
+set capture_regex {^g_bank\\?\[([0-9]+)\\?\]\.u_bank\.cap_data\\?\[([0-9]+)\\?\]}
+set capture_data_pin A_DOUT
+
+# pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set west_pins {llr*}
+set east_pins {dec*}
+set south_west_pins {reg_* clk_reg rst_reg_n rst_core_n test_mode scan_en}
+set clock_gap_pin clk_core
+
+# routing
+set signal_layer_min Metal2
+set signal_layer_max Metal5
+# the kit's own track pitches miss the cell grid
+set track_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set top_track_layers {TopMetal1 TopMetal2}
+
+# power grid
+set power_net VDD
+set ground_net VSS
+set rail_width 0.44
+set top_strap_layer TopMetal1
+set top_strap_width 4.0
+set top_strap_pitch 100.0
+set top_strap_offset 20.0
+# a power strap 10 um in crosses the short VDD! pins of either orientation, and the ten 2 um straps
+# over a bank take about 58 of its 455 Metal5 tracks
+set sram_strap_width 2.0
+set sram_strap_pitch 40.0
+set sram_strap_offset 10.0
+
+# scan
+set scan_chains 27
+set scan_max_length 500
+set scan_enable_port scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set lockup_latch sg13g2_dllrq_1
+set scan_out_buffer sg13g2_buf_2
+set register_clock clk_reg
+set sync_patterns {*_sync.* *_reset.stages*}
+
+# placement
+set place_density 0.66
+# of seeds 1 to 3 this one left the fewest nets detoured at global route
+set seed 3
+
+# global route
+# capacity held back on the pin layers, where the detailed router needs room
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# report
+set report_periods {8.695 8.333}
