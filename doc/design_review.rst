@@ -67,7 +67,8 @@ Bench runs are named by their ``+test`` argument to the top-level testbench
      - About 8,800 flops at 8 banks do not fit 16 chains of 500, and the scan
        pins are frozen for the ECO.
      - high
-     - 20 chains, from ceil(flops / 450), fixed at the first synthesis.
+     - ceil(flops / 450) chains, fixed at the first synthesis: 27 for its
+       12,056 flops.
      - scripts/check_floorplan in CI, scan shift simulation of each chain
    * - R7
      - A debug write granted while an engine's read-modify-write of the same

@@ -108,7 +108,7 @@ Scan and test
 =============
 
 The block has full scan with one ``scan_in`` and one ``scan_out`` bit per
-chain, and ``SCAN_CHAINS`` is 20. The chip holds ``scan_en`` and
+chain, and ``SCAN_CHAINS`` is 27. The chip holds ``scan_en`` and
 ``test_mode`` at 0 in functional use and at 1 in scan shift. The register-clock
 flops sit at the head of one chain behind a lockup latch, which is safe only
 when both clocks come from the one tester source. The block's constraints

@@ -51,7 +51,7 @@ Ports
    ======================  =====  ===============  ==========  ===================================================
 
 LLRs are 6-bit two's complement in [-32, 31]. Stored soft bits are 4-bit two's
-complement in [-7, 7]. ``SCAN_CHAINS`` is 20.
+complement in [-7, 7]. ``SCAN_CHAINS`` is 27.
 
 LLR ingress
 ===========
@@ -160,12 +160,12 @@ leaves them as they are.
    0x54        ``DEBUG_RDATA_LO``    RO      0            31:0 word bits 31:0 of the last debug read
    0x55        ``DEBUG_RDATA_HI``    RO      0            31:0 word bits 63:32 of the last debug read
    0x56        ``DEBUG_CMD``         WO      0            1: debug read, 2: debug write, other values do nothing
-   0x57        ``STATUS``            RO      0x00140801   0: core out of reset (1), 11:8 ``BANKS``, 20:16
+   0x57        ``STATUS``            RO      0x001B0801   0: core out of reset (1), 11:8 ``BANKS``, 20:16
                                                           ``SCAN_CHAINS``
    ==========  ====================  ======  ===========  ====================================================
 
 Write-only registers read 0. ``STATUS`` is given for ``BANKS`` = 8 and
-``SCAN_CHAINS`` = 20. Redundancy version 0 always starts at offset 0. A
+``SCAN_CHAINS`` = 27. Redundancy version 0 always starts at offset 0. A
 ``PROC_SIZE`` of 0 is illegal, and its outcome is undefined.
 
 ``CONFLICT[b]`` counts the ``clk_core`` cycles in which at least one request

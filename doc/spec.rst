@@ -64,8 +64,8 @@ Sizes
    Decoder output FIFO            16 words per port
    Sequence tag                   5 bits, on reads only
    Smallest full-rate process     8 words
-   Flops                          about 8,800 (about 9,700 at ``BANKS`` = 10)
-   Scan chains ``SCAN_CHAINS``    20
+   Flops                          11,576 (planned about 8,800)
+   Scan chains ``SCAN_CHAINS``    27
    =============================  =======================================================
 
 The bank count moves area, capacity and sustained rate more than any other
@@ -453,8 +453,25 @@ um of width for the west and east zones together, or 391 um inside the side
 halos. The zones' logic of about 0.34 mm2 then fills about 65% of their 0.52
 mm2 before the street ends are counted. The four SRAM rows are 765 um high and
 leave 565 um. With rows B and C 10 um apart, each street is about 277 um high
-and 237 um between the pin-edge halos. The outline is planned and will be set
-from the measured area of the first synthesis.
+and 237 um between the pin-edge halos.
+
+The first synthesis gave far more cells than planned (see the run records),
+so the outline was set from the measured area instead.
+
+.. table:: Area and outline from the synthesized netlist
+
+   ==================================  ===================================  ==============
+   Quantity                            Derivation                           Value
+   ==================================  ===================================  ==============
+   Standard cells with scan flops      68,247 cells, 11,576 scan flops      1.29 mm2
+   Core less SRAMs at 56%              1.29 / 0.56                          2.30 mm2
+   Core                                with 1.201 mm2 of SRAM               3.46 mm2
+   Core outline at 3:2                 on the site and row grid             2,273.76 x 1,519.56 um
+   Die                                 core and a margin of about 10 um     2,293.92 x 1,542.24 um
+   ==================================  ===================================  ==============
+
+The wider core leaves about 690 um of width for the two zones and makes the
+streets about 370 um high.
 
 Power grid
 ----------
@@ -471,7 +488,7 @@ Clock tree and scan
 ===================
 
 The core clock enters at the row D gap and is built as one tree with a fanout
-of 8 at most, the kit's limit. About 8,800 sinks then need at least five
+of 8 at most, the kit's limit. Its 11,460 sinks then need at least five
 levels. The SRAM clock pins are balanced with their capture registers. The
 tree is built for 120 MHz from the start, because the ECO freezes its
 structure.
@@ -488,8 +505,9 @@ the chains are stitched.
    ==================================  ===========================
    Quantity                            Value
    ==================================  ===========================
-   Chains, ceil(8,800 / 450)           20
-   Flops per chain                     440 (485 at ``BANKS`` = 10)
+   Flops at the first synthesis        12,056
+   Chains, ceil(12,056 / 450)          27
+   Flops per chain                     428 or 429 (11,576 flops)
    Most flops at 500 per chain         10,000
    ==================================  ===========================
 
