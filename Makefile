@@ -77,3 +77,39 @@ model:
 	@echo "model/model.mk is missing"
 	@exit 1
 endif
+
+# function checks by the sign-off command
+SIGNOFF := signoff run signoff/hsb.toml
+SIGNOFF_CORES ?= 8
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: bench function check-place early-place equiv-place ci signoff
+
+bench:
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+function:
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+
+# placed design against the constraints, macros and supplies
+# An SDC line that matches nothing is only a warning of the timer, so the log is read for it.
+$(PNR_DIR)/check_place.pass: flow/check_place.tcl $(PNR_COMMON) $(PNR_DIR)/detail_place.odb $(PNR_SDC)
+	@rm -f $@
+	$(PNR_ENV) $(PNR) flow/check_place.tcl > $(PNR_DIR)/check_place.log 2>&1 \
+	    || { grep FAIL $(PNR_DIR)/check_place.log | head -n 30; exit 1; }
+	@if grep -E "WARNING STA-[0-9]+\].* not found" $(PNR_DIR)/check_place.log; then exit 1; fi
+	@grep "^check_place" $(PNR_DIR)/check_place.log
+	@touch $@
+
+check-place: $(PNR_DIR)/check_place.pass
+
+# constraints and taps on the placed layout, every mode and corner
+early-place: $(PNR_DIR)/detail_place.odb
+	$(SIGNOFF) -j $(SIGNOFF_CORES) --early $(PNR_DIR)/detail_place.def --out $(BUILD)/signoff/early
+
+# the placed netlist, with scan, against the RTL
+equiv-place: $(PNR_DIR)/detail_place.odb
+	RTL="$(RTL)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	    $(EQUIV) $(PNR_DIR)/detail_place.v $(SYNTH_DIR)/stages $(PNR_DIR)/equiv scan
+
+ci: lint function synth equiv place check-place check-floorplan equiv-place early-place

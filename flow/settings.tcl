@@ -13,6 +13,7 @@ set sdc_file [file normalize [setting SDC $root_dir/constraints/hsb_func.sdc]]
 set clock_period [setting PERIOD 8.695]
 set top_module hsb
 set thread_count 4
+set route_thread_count 8
 
 # kit
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -23,6 +24,11 @@ set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
 set slow_libs [list \
     $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+# the kit names the SRAM's fast corner for -55 C; its cells are characterized at -40 C
+set fast_libs [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
+set corners {slow fast}
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set site CoreSite
 set site_width 0.48
@@ -42,6 +48,7 @@ set row_d_gap 20.0
 set back_to_back_gap 10.0
 set halo_pin_edge 20.0
 set halo_other 5.0
+set gap_blocked_layers {Metal2 Metal3 Metal4}
 set west_zone_share 0.5
 
 # rows from north: banks, orientation, pin edge after orientation, street that the pins face
@@ -109,8 +116,42 @@ set place_density 0.66
 set seed 3
 
 # global route
-# capacity held back on the pin layers, where the detailed router needs room
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Capacity is held back on the pin layers, where the detailed router needs room. Metal3 carries the
+# street buses and overflowed at 0.5 with free tracks left on every edge, so it keeps 0.35.
+set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
 
 # report
 set report_periods {8.695 8.333}
+
+# checks
+# inputs that the constraints bound with set_max_delay alone
+set asynchronous_inputs {rst_core_n rst_reg_n}
+
+# clock tree
+# the kit's fanout limit of 8 binds the tree's leaves as well
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# the tree is built for the 120 MHz revision, whose timing ECO keeps its structure
+set tree_period 8.333
+set cts_setup_margin 0.2
+# hold into the SRAM data and address pins needs 0.1 ns in hand at sign-off
+set hold_margin 0.1
+# repair on global routes aims past the base period, because setup reads better once extracted
+set route_setup_margin 0.1
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+
+# detailed route
+set route_bottom_layer Metal2
+set route_top_layer Metal5
+# the router stops after this many seconds with its violations left, so that a run ends in the session
+set route_time_limit [setting ROUTE_TIME_LIMIT 5400]
+set routed_setup_margin 0.05
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# the kit's rules are nominal, and the corners take the spread of its other rule sets
+set rc_corner_scale {slow 1.12 fast 0.88}
+
+# hand-off
+set handoff_dir [file normalize [setting HANDOFF_DIR $root_dir/build/handoff]]
+set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
