@@ -59,7 +59,10 @@ module hsb #(
   output logic [SCAN_CHAINS-1:0] scan_out
 );
 
+  // the units' assertion blocks read the synchronized reset on the clock edge, to stay quiet in reset
+  /* verilator lint_off SYNCASYNCNET */
   logic                     core_rst_n;
+  /* verilator lint_on SYNCASYNCNET */
   logic                     reg_rst_n;
 
   // per layer

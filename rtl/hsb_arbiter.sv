@@ -54,7 +54,7 @@ module hsb_arbiter #(
   end
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert ((grant & (grant - WIDTH'(1))) == '0);
     end

@@ -367,7 +367,7 @@ module hsb_bank #(
 
   // checks
   // The reset is unknown in simulation until it is first asserted, so the checks wait for it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       // a requester never has two requests in one bank
       for (int r = 0; r < 4; r++) begin

@@ -162,7 +162,7 @@ module hsb_combine #(
   end
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!ret_valid || (pop_tag != grant_tag));
     end

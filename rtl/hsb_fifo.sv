@@ -50,7 +50,7 @@ module hsb_fifo #(
   end
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!read || !empty || write);
       assert (!write || read || (count != ($clog2(DEPTH)+1)'(DEPTH)));

@@ -101,7 +101,7 @@ module hsb_pending_table (
   end
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       // a write-back that finds no reserved entry would be lost
       for (int e = 0; e < 2; e++) begin

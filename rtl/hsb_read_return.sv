@@ -80,7 +80,7 @@ module hsb_read_return #(
   end
 
   // checks
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int q = 0; q < 5; q++) begin
         assert ((select[q] & (select[q] - BANKS'(1))) == '0);
