@@ -1,0 +1,373 @@
+-- Bank pipeline, one rule firing per core clock cycle. Two banks of two rows,
+-- a pending table of 2 entries per bank and combine engines 0 and 1. Stages
+-- follow the grant at cycle 3: capture (4), return (5), combine (6) and
+-- write-back data into the entry (end of 7).
+--
+-- Cut down to stay under five minutes. The SRAM access and the capture
+-- register are one stage here, so an entry waits 3 cycles for its data instead
+-- of 4. No rule depends on that latency. Left out: the decoder ports and the
+-- debug requester (the message model covers their waits and forwarding), the
+-- decoder hold on earlier LLR beats, first-transmission reads, and the address
+-- stage, which is a pure delay between issue and the request register.
+--
+-- Values are kept modulo 2 and relative to the newest value of their row,
+-- which is therefore always 0. A granted read-modify-write moves the older
+-- copies one step down. A lost or stale update shows at the next read of its
+-- row. The words in flight carry no value: a write-back gives its entry the
+-- newest value, and any read or second read-modify-write granted before that
+-- fails the check at its own grant.
+--
+-- Rumur's liveness pass had not finished after ten minutes here, so deadlock
+-- is checked as an invariant instead: from every reachable state, with no new
+-- requests, the pipeline must drain within DRAIN cycles.
+
+const
+  BANKS: 2;
+  ROWS: 2;
+  ENTRIES: 2;
+  TAGS: 4;
+  VALUES: 2;
+  DRAIN: 24;
+
+type
+  bank_t: 0..BANKS - 1;
+  row_t: scalarset(ROWS);
+  entry_t: 0..ENTRIES - 1;
+  entry_find_t: 0..ENTRIES;
+  tag_t: 0..TAGS - 1;
+  value_t: 0..VALUES - 1;
+  engine_t: 0..1;
+  choice_t: 0..BANKS;
+
+  entry_state_t: enum { FREE, RESERVED, HOLDING };
+
+  request_t: record
+    valid: boolean;
+    row: row_t;
+    tag: tag_t;
+  end;
+
+  slot_t: record
+    state: entry_state_t;
+    row: row_t;
+    owner: engine_t;
+    value: value_t;
+  end;
+
+  stage_t: record
+    valid: boolean;
+    engine: engine_t;
+    bank: bank_t;
+    row: row_t;
+  end;
+
+  pipeline_t: record
+    request: array[bank_t] of array[engine_t] of request_t;
+    issue_tag: array[engine_t] of tag_t;
+    table: array[bank_t] of array[entry_t] of slot_t;
+    pointer: array[bank_t] of engine_t;
+    memory: array[bank_t] of array[row_t] of value_t;
+    capture: array[bank_t] of stage_t;
+    returned: array[engine_t] of stage_t;
+    combined: array[engine_t] of stage_t;
+  end;
+
+var
+  p: pipeline_t;
+
+-- table helpers
+
+function find_entry(var s: pipeline_t; b: bank_t; x: row_t): entry_find_t;
+begin
+  for i: entry_t do
+    if s.table[b][i].state != FREE & s.table[b][i].row = x then
+      return i;
+    endif;
+  endfor;
+  return ENTRIES;
+end;
+
+function first_entry(var s: pipeline_t; b: bank_t; state: entry_state_t): entry_find_t;
+begin
+  for i: entry_t do
+    if s.table[b][i].state = state then
+      return i;
+    endif;
+  endfor;
+  return ENTRIES;
+end;
+
+-- tags are relative to the engine's next tag, which is therefore always 0
+function read_ready(var s: pipeline_t; b: bank_t; e: engine_t): boolean;
+var
+  i: entry_find_t;
+begin
+  if !s.request[b][e].valid | s.request[b][e].tag != 0 then
+    return false;
+  endif;
+  i := find_entry(s, b, s.request[b][e].row);
+  if i = ENTRIES then
+    return first_entry(s, b, FREE) != ENTRIES;
+  endif;
+  return s.table[b][i].state = HOLDING;
+end;
+
+procedure clear_stage(var stage: stage_t);
+begin
+  stage.valid := false;
+  undefine stage.engine;
+  undefine stage.bank;
+  undefine stage.row;
+end;
+
+function drained(var s: pipeline_t): boolean;
+begin
+  for b: bank_t do
+    for e: engine_t do
+      if s.request[b][e].valid then
+        return false;
+      endif;
+    endfor;
+    for i: entry_t do
+      if s.table[b][i].state != FREE then
+        return false;
+      endif;
+    endfor;
+    if s.capture[b].valid then
+      return false;
+    endif;
+  endfor;
+  for e: engine_t do
+    if s.returned[e].valid | s.combined[e].valid then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- one clock cycle; bank BANKS means no new request from that engine
+
+procedure clock(var s: pipeline_t; bank0: choice_t; row0: row_t; bank1: choice_t; row1: row_t);
+var
+  choice: array[engine_t] of choice_t;
+  choice_row: array[engine_t] of row_t;
+  granted: array[engine_t] of boolean;
+  winner: array[bank_t] of 0..2;
+  write_back: array[bank_t] of entry_find_t;
+  next_capture: array[bank_t] of stage_t;
+  next_returned: array[engine_t] of stage_t;
+  i: entry_find_t;
+  x: row_t;
+  v: value_t;
+  e: engine_t;
+  b: bank_t;
+begin
+  choice[0] := bank0;
+  choice[1] := bank1;
+  choice_row[0] := row0;
+  choice_row[1] := row1;
+
+  -- arbitration and compare, on the state at the start of the cycle
+  for e0: engine_t do
+    granted[e0] := false;
+  endfor;
+  for b0: bank_t do
+    winner[b0] := 2;
+    write_back[b0] := ENTRIES;
+    if first_entry(s, b0, FREE) = ENTRIES & first_entry(s, b0, HOLDING) != ENTRIES then
+      write_back[b0] := first_entry(s, b0, HOLDING);
+    else
+      for k: 0..1 do
+        e := (s.pointer[b0] + k) % 2;
+        if winner[b0] = 2 & read_ready(s, b0, e) then
+          winner[b0] := e;
+        endif;
+      endfor;
+      if winner[b0] = 2 then
+        write_back[b0] := first_entry(s, b0, HOLDING);
+      endif;
+    endif;
+    if winner[b0] != 2 then
+      assert !granted[winner[b0]] "two banks grant one engine in a cycle";
+      granted[winner[b0]] := true;
+    endif;
+  endfor;
+
+  -- return path
+  for e0: engine_t do
+    clear_stage(next_returned[e0]);
+    for b0: bank_t do
+      if s.capture[b0].valid & s.capture[b0].engine = e0 then
+        assert !next_returned[e0].valid "two words return to one engine in a cycle";
+        next_returned[e0] := s.capture[b0];
+      endif;
+    endfor;
+  endfor;
+
+  -- write-back data reaches its entry at the end of cycle 7
+  for e0: engine_t do
+    if s.combined[e0].valid then
+      b := s.combined[e0].bank;
+      i := find_entry(s, b, s.combined[e0].row);
+      if i = ENTRIES then
+        error "write-back to a row without an entry";
+      endif;
+      if s.table[b][i].owner != e0 then
+        error "write-back to an entry that another engine owns";
+      endif;
+      if s.table[b][i].state != RESERVED then
+        error "write-back to an entry that already holds data";
+      endif;
+      s.table[b][i].state := HOLDING;
+      s.table[b][i].value := 0;
+    endif;
+  endfor;
+
+  for e0: engine_t do
+    s.combined[e0] := s.returned[e0];
+    s.returned[e0] := next_returned[e0];
+  endfor;
+
+  -- grants
+  for b0: bank_t do
+    clear_stage(next_capture[b0]);
+    if winner[b0] != 2 then
+      e := winner[b0];
+      x := s.request[b0][e].row;
+      i := find_entry(s, b0, x);
+      if i = ENTRIES then
+        v := s.memory[b0][x];
+        i := first_entry(s, b0, FREE);
+      else
+        v := s.table[b0][i].value;
+      endif;
+      assert v = 0 "read misses an earlier read-modify-write";
+
+      -- reserve a free entry or take over the one holding data
+      s.table[b0][i].state := RESERVED;
+      s.table[b0][i].row := x;
+      s.table[b0][i].owner := e;
+      undefine s.table[b0][i].value;
+      s.memory[b0][x] := (s.memory[b0][x] + VALUES - 1) % VALUES;
+
+      next_capture[b0].valid := true;
+      next_capture[b0].engine := e;
+      next_capture[b0].bank := b0;
+      next_capture[b0].row := x;
+      s.request[b0][e].valid := false;
+      undefine s.request[b0][e].row;
+      undefine s.request[b0][e].tag;
+      s.pointer[b0] := (e + 1) % 2;
+    elsif write_back[b0] != ENTRIES then
+      i := write_back[b0];
+      assert s.table[b0][i].value = 0 "write-back is not the newest value of its row";
+      s.memory[b0][s.table[b0][i].row] := s.table[b0][i].value;
+      s.table[b0][i].state := FREE;
+      undefine s.table[b0][i].row;
+      undefine s.table[b0][i].owner;
+      undefine s.table[b0][i].value;
+    endif;
+    s.capture[b0] := next_capture[b0];
+  endfor;
+
+  -- new requests take the next issue tag
+  for e0: engine_t do
+    if choice[e0] != BANKS then
+      b := choice[e0];
+      s.request[b][e0].valid := true;
+      s.request[b][e0].row := choice_row[e0];
+      s.request[b][e0].tag := s.issue_tag[e0];
+      s.issue_tag[e0] := s.issue_tag[e0] + 1;
+    endif;
+  endfor;
+
+  -- the shared next-tag counters advance with the grants
+  for e0: engine_t do
+    if granted[e0] then
+      s.issue_tag[e0] := s.issue_tag[e0] - 1;
+      for b0: bank_t do
+        if s.request[b0][e0].valid then
+          s.request[b0][e0].tag := (s.request[b0][e0].tag + TAGS - 1) % TAGS;
+        endif;
+      endfor;
+    endif;
+  endfor;
+end;
+
+-- run on a copy with no new requests; the row argument is unused then
+function drains(s: pipeline_t): boolean;
+var
+  t: pipeline_t;
+  cycles: 0..DRAIN;
+  done: boolean;
+begin
+  t := s;
+  cycles := 0;
+  done := false;
+  for x: row_t do
+    if !done then
+      done := true;
+      while !drained(t) & cycles < DRAIN do
+        clock(t, BANKS, x, BANKS, x);
+        cycles := cycles + 1;
+      endwhile;
+    endif;
+  endfor;
+  return drained(t);
+end;
+
+startstate
+begin
+  for b: bank_t do
+    for e: engine_t do
+      p.request[b][e].valid := false;
+      undefine p.request[b][e].row;
+      undefine p.request[b][e].tag;
+    endfor;
+    for i: entry_t do
+      p.table[b][i].state := FREE;
+      undefine p.table[b][i].row;
+      undefine p.table[b][i].owner;
+      undefine p.table[b][i].value;
+    endfor;
+    p.pointer[b] := 0;
+    for x: row_t do
+      p.memory[b][x] := 0;
+    endfor;
+    clear_stage(p.capture[b]);
+  endfor;
+  for e: engine_t do
+    p.issue_tag[e] := 0;
+    clear_stage(p.returned[e]);
+    clear_stage(p.combined[e]);
+  endfor;
+end;
+
+ruleset bank0: choice_t; row0: row_t; bank1: choice_t; row1: row_t do
+  rule "clock"
+    (bank0 = BANKS | !p.request[bank0][0].valid) &
+    (bank1 = BANKS | !p.request[bank1][1].valid)
+  ==>
+  begin
+    clock(p, bank0, row0, bank1, row1);
+  end;
+endruleset;
+
+-- properties
+
+invariant "at most one entry per row"
+  forall b: bank_t do
+    forall i: entry_t do
+      forall j: entry_t do
+        i = j | p.table[b][i].state = FREE | p.table[b][j].state = FREE | p.table[b][i].row != p.table[b][j].row
+      end
+    end
+  end;
+
+invariant "an engine has at most one request per bank"
+  forall e: engine_t do
+    p.issue_tag[e] <= BANKS
+  end;
+
+invariant "every request is served once traffic stops"
+  drains(p);
