@@ -278,9 +278,41 @@ Protocol model
 
 The message protocol between the requesters and one bank, and the bank
 pipeline cycle by cycle with its tables, are model-checked in Murphi (``make
-model``). The results, the choices the models had to make and what each model
-leaves out are recorded in the README of the model folder, and will be
-summarized here.
+model``). Both check ownership (one entry per row, a write-back only into an
+entry its engine owns), data (every read returns the value after every
+read-modify-write granted before it), order (each requester's words return in
+issue order) and drain (every state empties within 24 cycles once new requests
+stop). Neither found a counterexample to the rules above. Each check was seen to
+fail on a deliberately broken copy of a model (a decoder read that skips
+forwarding, a takeover that keeps the old owner, a grant without the tag
+compare, write-backs granted only when the table is full).
+
+.. table:: Model runs
+
+   ==========  ========================================  ==========  =======
+   Model       Size                                      States      Time
+   ==========  ========================================  ==========  =======
+   Messages    one bank, 2 rows, 2 entries, 2-bit tags   1,450,016   35 s
+   Messages    one bank, 3 rows, 2 entries               8,561,668   267 s
+   Pipeline    two banks of 2 rows, 2 entries            721,332     222 s
+   ==========  ========================================  ==========  =======
+
+The models settle these points, which the RTL follows: a forwarded read uses
+its bank's one grant of the cycle and advances its tag; the round-robin pointer
+moves past a granted read and not past a write-back; with a full table a
+write-back that holds data goes ahead of every read, while reads that need no
+slot can still be granted if no entry holds data; the compare and the full flag
+use the table as it stood at the start of the cycle. The decoder hold of rule 6
+compares each layer's granted count with its snapshot for equality, so the
+match is latched per layer while the port waits for the other layer.
+
+The models leave out the round-robin order (the message model grants any ready
+request), first-transmission reads, the decoder hold, debug (pipeline model) and
+the address stage. The pipeline model joins the SRAM access and the capture
+register into one stage. Row values are kept modulo 2, and starvation under
+continuous traffic is not checked. A debug write to a word under continuous
+combining (a process of four words or fewer on both layers) can wait until the
+combining stops, because takeovers keep an entry on its row.
 
 Clocks, resets and modes
 ========================
