@@ -1,17 +1,27 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-proc load_libraries {} {
+# the slow corner alone, or named corners, each from its own list of libraries
+proc load_libraries {{corners slow}} {
     read_lef $::tech_lef
     read_lef $::cell_lef
     read_lef $::sram_lef
-    foreach lib $::slow_libs {
-        read_liberty $lib
+    if {[llength $corners] == 1} {
+        foreach lib [set ::${corners}_libs] {
+            read_liberty $lib
+        }
+    } else {
+        define_corners {*}$corners
+        foreach corner $corners {
+            foreach lib [set ::${corner}_libs] {
+                read_liberty -corner $corner $lib
+            }
+        }
     }
     set_thread_count $::thread_count
 }
 
-proc open_stage {name} {
-    load_libraries
+proc open_stage {name {corners slow}} {
+    load_libraries $corners
     read_db $::build_dir/$name.odb
 }
 
@@ -31,6 +41,15 @@ proc read_constraints {{period 8.695} {scan_free 0}} {
         set ::SCAN_FREE 1
     }
     read_sdc $::sdc_file
+    source $::rc_script
+}
+
+# scan shift as a second mode, in scenes shift_slow and shift_fast, so that repairs see its hold
+proc read_shift_mode {} {
+    read_sdc -mode shift $::shift_sdc_file
+    foreach corner $::corners {
+        define_scene shift_$corner -mode shift -liberty [set ::${corner}_libs]
+    }
     source $::rc_script
 }
 
@@ -145,4 +164,72 @@ proc bank_slice_streets {} {
         }
     }
     return $result
+}
+
+# setup at the slow corner, hold at both corners in both modes, and the cell area, into STAGE.summary
+proc stage_figures {stage {extra {}}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set cell_area 0.0
+    set cells 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isFiller]} {
+            continue
+        }
+        set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        incr cells
+    }
+    set summary [open $::build_dir/$stage.summary w]
+    set figures [list \
+        cells $cells \
+        cell_area_um2 [format %.0f $cell_area] \
+        setup_wns_ns [format %.3f [worst_slack -max -corner slow]] \
+        setup_tns_ns [format %.3f [total_negative_slack -max -corner slow]] \
+        hold_wns_slow_ns [format %.3f [worst_slack -min -corner slow]] \
+        hold_wns_fast_ns [format %.3f [worst_slack -min -corner fast]] \
+        shift_hold_wns_slow_ns [format %.3f [worst_slack -min -corner shift_slow]] \
+        shift_hold_wns_fast_ns [format %.3f [worst_slack -min -corner shift_fast]] \
+        hold_tns_ns [format %.3f [total_negative_slack -min]] \
+        {*}$extra]
+    foreach {name value} $figures {
+        puts $summary "$name $value"
+        puts "$stage: $name $value"
+    }
+    close $summary
+    report_checks -path_delay max -group_path_count 10 -corner slow -fields {slew cap fanout} -digits 3 \
+        > $::build_dir/$stage.setup.rpt
+    report_checks -path_delay min -group_path_count 10 -corner fast -fields {slew cap fanout} -digits 3 \
+        > $::build_dir/$stage.hold_fast.rpt
+    report_checks -path_delay min -group_path_count 10 -corner slow -fields {slew cap fanout} -digits 3 \
+        > $::build_dir/$stage.hold_slow.rpt
+}
+
+# tracks over the adjusted capacity, summed over the congested gcell edges of a global route report;
+# the router writes no report for a route without overflow
+proc route_overflow {report} {
+    set overflow 0
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {congestion:([0-9]+)} $line -> tracks]} {
+            incr overflow $tracks
+        }
+    }
+    close $file
+    return $overflow
+}
+
+# extract the routed layout and read it for each corner at that corner's capacitance scale
+proc read_corner_parasitics {stem} {
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $stem.nominal.spef
+    foreach {corner scale} $::rc_corner_scale {
+        exec sed -e "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $stem.nominal.spef > $stem.$corner.spef
+        exec grep -q "^\\*C_UNIT $scale PF" $stem.$corner.spef
+        read_spef -corner $corner $stem.$corner.spef
+        read_spef -corner shift_$corner $stem.$corner.spef
+    }
 }

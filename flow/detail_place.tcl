@@ -3,6 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage scan_stitch
 read_constraints $clock_period 1
 
+# every port meets a buffer first, so the block's pins see one known load and drive
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

@@ -120,6 +120,24 @@ dict for {bank inst} $banks {
     odb::dbBlockage_create $block $llx $lly $urx $ury
 }
 
+# The 10 um gaps between the SRAMs of rows A to C form a channel of about 40 vertical tracks from the
+# south street to the north street, and the global router pulled about a hundred bank buses through
+# it. They are closed below Metal5, so that north-south wires go through the zones. Row D keeps its
+# gap for the clock.
+set tech [$db getTech]
+foreach {row row_banks orient pin_edge street} $macro_rows {
+    if {$row eq $south_row} {
+        continue
+    }
+    lassign $row_banks west_bank east_bank
+    set west_box [[dict get $banks $west_bank] getBBox]
+    set east_box [[dict get $banks $east_bank] getBBox]
+    foreach layer $gap_blocked_layers {
+        odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+    }
+}
+
 # pins
 place_pin -pin_name $clock_gap_pin -layer $pin_layer_vertical -location [list $gap_x 0] -force_to_die_boundary
 constrain_pins

@@ -10,6 +10,7 @@ set root_dir [file normalize [file join [file dirname [info script]] ..]]
 set build_dir [file normalize [setting BUILD_DIR $root_dir/build/pnr]]
 set netlist [file normalize [setting NETLIST $root_dir/build/synth/hsb.v]]
 set sdc_file [file normalize [setting SDC $root_dir/constraints/hsb_func.sdc]]
+set shift_sdc_file [file normalize [setting SHIFT_SDC $root_dir/constraints/hsb_shift.sdc]]
 set clock_period [setting PERIOD 8.695]
 set top_module hsb
 set thread_count 4
@@ -17,10 +18,13 @@ set route_thread_count 8
 
 # kit
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# the flow platform's LEFs, which the sign-off command reads too: the kit's technology LEF names via
+# rules that the platform's lacks, so a DEF written against it can't be read back
+set lef_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $lef_dir/sg13g2_tech.lef
+set cell_lef $lef_dir/sg13g2_stdcell.lef
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set sram_lef $kit_dir/sg13g2_sram/lef/$sram_master.lef
+set sram_lef $lef_dir/$sram_master.lef
 set slow_libs [list \
     $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
@@ -115,10 +119,25 @@ set place_density 0.66
 # of seeds 1 to 3 this one left the fewest nets detoured at global route
 set seed 3
 
+# clock tree
+# the kit's fanout limit of 8 binds the tree's leaves as well
+set cts_cluster_size 8
+set cts_max_skew 0.15
+# the tree is built for the 120 MHz revision, whose timing ECO keeps its structure
+set tree_period 8.333
+set cts_setup_margin 0.2
+# coarse, then fine steps of delay at the register clock root
+set shift_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
+# hold into the SRAM data and address pins needs 0.1 ns in hand at sign-off
+set hold_margin 0.1
+
 # global route
 # Capacity is held back on the pin layers, where the detailed router needs room. Metal3 carries the
 # street buses and overflowed at 0.5 with free tracks left on every edge, so it keeps 0.35.
 set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+set route_setup_margin 0.1
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
 
 # report
 set report_periods {8.695 8.333}
@@ -127,26 +146,12 @@ set report_periods {8.695 8.333}
 # inputs that the constraints bound with set_max_delay alone
 set asynchronous_inputs {rst_core_n rst_reg_n}
 
-# clock tree
-# the kit's fanout limit of 8 binds the tree's leaves as well
-set cts_cluster_size 8
-set cts_max_skew 0.15
-# the tree is built for the 120 MHz revision, whose timing ECO keeps its structure
-set tree_period 8.333
-set cts_setup_margin 0.2
-# hold into the SRAM data and address pins needs 0.1 ns in hand at sign-off
-set hold_margin 0.1
-# repair on global routes aims past the base period, because setup reads better once extracted
-set route_setup_margin 0.1
-set antenna_cell sg13g2_antennanp
-set antenna_margin 10
-
 # detailed route
 set route_bottom_layer Metal2
 set route_top_layer Metal5
 # the router stops after this many seconds with its violations left, so that a run ends in the session
 set route_time_limit [setting ROUTE_TIME_LIMIT 5400]
-set routed_setup_margin 0.05
+set routed_setup_margin 0.15
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # the kit's rules are nominal, and the corners take the spread of its other rule sets
