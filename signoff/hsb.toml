@@ -55,3 +55,40 @@ name = "*"
 modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.stages"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["u_reg_reset.stages"]
+modes = ["func"]
+reason = "the register-port reset asserts asynchronously and is released through its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request", "u_regs.access_busy", "u_regs.access_done"]
+reason = "the request level into the core and the busy and done levels back each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_addr", "u_reg_port.core_wdata", "u_reg_port.core_write"]
+reason = "the access payload stands still while the request level is up, and the core loads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.access_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "the read data stands still while done is up, and the register side loads it only after the synchronized done"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch"]
+reason = "the lockup latch between the register-clock flops at the head of a chain and the core-clock flops after them"
