@@ -99,8 +99,9 @@ the last word of each command.
 A word is transferred at a rising edge at which ``deck_out_valid`` and
 ``deck_out_ready`` are both 1. While ``deck_out_valid`` is 1 and the word has
 not been transferred, the port holds ``deck_out_data`` and ``deck_out_last``
-stable. The sink may drop ``deck_out_ready`` at any time and for any number of
-cycles. The port then stops issuing reads once its FIFO has no room for the
+stable. ``deck_out_last`` is 0 from reset until the first word, and
+``deck_out_data`` is undefined until then. The sink may drop ``deck_out_ready``
+at any time and for any number of cycles. The port then stops issuing reads once its FIFO has no room for the
 words in flight. No word is lost or repeated.
 
 The port may drop ``deck_cmd_ready`` while a command is being read, or accept

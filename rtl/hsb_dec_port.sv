@@ -286,10 +286,18 @@ module hsb_dec_port #(
     end
   end
 
+  // last is a control pin, so it leaves reset at 0 like valid
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_last <= 1'b0;
+    end else if (fifo_read) begin
+      out_last <= fifo_empty ? slot_last[return_tag[3:0]] : fifo_word[64];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (fifo_read) begin
       out_data <= fifo_empty ? ret_data : fifo_word[63:0];
-      out_last <= fifo_empty ? slot_last[return_tag[3:0]] : fifo_word[64];
     end
   end
 
