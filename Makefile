@@ -113,3 +113,5 @@ equiv-place: $(PNR_DIR)/detail_place.odb
 	    $(EQUIV) $(PNR_DIR)/detail_place.v $(SYNTH_DIR)/stages $(PNR_DIR)/equiv scan
 
 ci: lint function synth equiv place check-place check-floorplan equiv-place early-place
+
+include scripts/scripts.mk
