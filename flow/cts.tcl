@@ -49,7 +49,7 @@ dict for {bank inst} $banks {
     set sram_latency [get_property [get_pins [$inst getName]/A_CLK] arrival_max_rise]
     set total 0.0
     set count 0
-    foreach capture [get_cells -quiet "g_bank\\\[$bank\\\].u_bank.cap_data*"] {
+    foreach capture [get_cells -quiet "g_bank\\\[$bank\\\].u_bank.sram_capture*"] {
         set total [expr {$total + [get_property [get_pins [get_full_name $capture]/CLK] arrival_max_rise]}]
         incr count
     }

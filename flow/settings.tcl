@@ -63,7 +63,7 @@ set macro_rows {
     D {6 7} MX north south
 }
 set bank_slice_regex {^g_bank\\?\[([0-9]+)\\?\]\.}
-set capture_regex {^g_bank\\?\[([0-9]+)\\?\]\.u_bank\.cap_data\\?\[([0-9]+)\\?\]}
+set capture_regex {^g_bank\\?\[([0-9]+)\\?\]\.u_bank\.sram_capture\\?\[([0-9]+)\\?\]}
 set capture_data_pin A_DOUT
 
 # pins

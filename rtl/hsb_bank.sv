@@ -102,6 +102,9 @@ module hsb_bank #(
   logic [2:0]       access_req;
   logic             access_forward;
   logic [1:0]       forward_index;
+  logic [63:0]      sram_capture;
+  logic [63:0]      forward_capture;
+  logic             capture_forward;
 
   // read request registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -340,11 +343,27 @@ module hsb_bank #(
     end
   end
 
+  // The SRAM's data out goes straight into its own flop, with no select in front, because the read
+  // path from the SRAM clock is the tightest in the block. The forwarded word has a flop of its own.
   always_ff @(posedge clk) begin
-    if (access_valid) begin
-      cap_data <= access_forward ? entry_data[forward_index] : sram_rdata;
+    sram_capture <= sram_rdata;
+  end
+
+  always_ff @(posedge clk) begin
+    if (access_valid && access_forward) begin
+      forward_capture <= entry_data[forward_index];
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_forward <= 1'b0;
+    end else begin
+      capture_forward <= access_valid && access_forward;
+    end
+  end
+
+  assign cap_data = capture_forward ? forward_capture : sram_capture;
 
   // conflict: a request stood in the bank and was not granted
   always_comb begin
