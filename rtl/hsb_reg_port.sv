@@ -49,8 +49,11 @@ module hsb_reg_port (
   end
 
   // busy and done from the core
+  // Both read as set until the core's real levels have crossed, so that an access cut off by a
+  // register-domain reset can't complete into the first access after it.
   hsb_sync #(
-    .WIDTH (2)
+    .WIDTH       (2),
+    .RESET_VALUE (2'b11)
   ) u_status_sync (
     .clk   (clk_reg),
     .rst_n (rst_reg_n),

@@ -1,5 +1,6 @@
 module hsb_sync #(
-  parameter int WIDTH = 1
+  parameter int              WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,8 +12,8 @@ module hsb_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      meta <= '0;
-      q <= '0;
+      meta <= RESET_VALUE;
+      q <= RESET_VALUE;
     end else begin
       meta <= d;
       q <= meta;
