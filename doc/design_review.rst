@@ -7,8 +7,8 @@ and were given only the requirements and the plan. They worked concrete cases
 through it step by step, recomputed its budgets, and reported only faults that
 they could show with a failing case. Findings R1 to R9 come from that review.
 The ordering rules, the register crossing and the reset behaviour were changed
-as a result, and the changed design was reviewed again in the same way. That
-gave S1 to S5. The fixes are part of *Alanyra-HSB specification* and
+as a result. A second reading of the changed plan against the requirements,
+with no runs, gave S1 to S5. The fixes are part of *Alanyra-HSB specification* and
 *Alanyra-HSB interface*.
 
 Bench runs are named by their ``+test`` argument to the top-level testbench
@@ -150,3 +150,11 @@ registers at the pins, Metal3 and Metal5 capacity in the streets and over the
 banks, and static IR drop with TopMetal1 pins. A cycle model with rule 4 in
 place gave about 0.98 words per cycle per stream at 8 banks and 0.88 at 6,
 which ``workload`` measures on the RTL.
+
+The tests have also found faults of the RTL where a finding applies. The first
+RTL failed ``r5_resets``: the register side's busy and done synchronizers left
+a register-domain reset at 0, so the register side took a new access at once
+and the completion of the access cut off by the reset was acknowledged as the
+new one, which is the hazard of R5. The synchronizer now leaves reset showing
+busy, and the run passes. Neither Murphi model found a counterexample to the
+ordering rules as built.

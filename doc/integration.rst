@@ -65,7 +65,9 @@ The register port is a request/acknowledge port on ``clk_reg``. The host holds
 ``reg_req`` and the access until ``reg_ack`` is 1 for one cycle, then lowers
 ``reg_req`` for at least one cycle before the next access. The acknowledge
 takes several ``clk_reg`` cycles and must be awaited. A timeout in the bus
-bridge must allow for a debug access, which waits for its bank grant. The
+bridge must allow for a debug access, which waits for its bank grant. A debug
+write to a word that a stream keeps combining (a process of a few words) waits
+until that stream stops, so its acknowledge can take as long as the stream. The
 protocol and the register map are given in *Alanyra-HSB interface*, sections
 Register port and Register map.
 

@@ -167,7 +167,10 @@ leaves them as they are.
 
 Write-only registers read 0. ``STATUS`` is given for ``BANKS`` = 8 and
 ``SCAN_CHAINS`` = 27. Redundancy version 0 always starts at offset 0. A
-``PROC_SIZE`` of 0 is illegal, and its outcome is undefined.
+``PROC_SIZE`` of 0 is illegal, and its outcome is undefined. Every process has
+size 0 after a core reset, so the process table must be written before traffic
+is offered. A beat or command taken before then is accepted, and the words it
+writes or returns are undefined.
 
 ``CONFLICT[b]`` counts the ``clk_core`` cycles in which at least one request
 stood in bank b and was not granted. A conflict in the cycle of a clear may or

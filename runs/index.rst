@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is a run that decided something. WNS and TNS are setup at the slow
+corner and 8.695 ns, hold is the worst hold slack over the fast and slow
+corners, overflow is the global router's, and DRC is the router's own count
+(the sign-off DRC is in the sign-off records). Area is standard-cell area.
+
+.. table:: Run table
+
+   ===  ============================  ========  ========  =========  ========  ===  ==========  ===========================
+   Run  Stage reached                 WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)  Record
+   ===  ============================  ========  ========  =========  ========  ===  ==========  ===========================
+   1    synthesis                     -1.747    -67.1                               1.123       01_first_synthesis.rst
+   1b   synthesis, timing fixes       -0.173    -1.30                               1.088       01_first_synthesis.rst
+   2    detailed placement            +0.836    0                    2,605          1.291       02_first_placement.rst
+   2    trial global route            -0.205    -0.302               2,605          1.291       02_first_placement.rst
+   3    detailed route                +0.333    0         +0.124     46        0    1.366       03_clock_tree_and_route.rst
+   5    detailed route                +0.221    0         +0.116     19        0    1.370       03_clock_tree_and_route.rst
+   7    detailed route                +0.158    0         +0.122     30        0    1.381       03_clock_tree_and_route.rst
+   8    detailed route, port buffers  +0.316    0         +0.135     115       0    1.374       03_clock_tree_and_route.rst
+   ===  ============================  ========  ========  =========  ========  ===  ==========  ===========================
