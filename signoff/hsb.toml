@@ -92,3 +92,12 @@ reason = "the read data stands still while done is up, and the register side loa
 what = "latch"
 names = ["scan_lockup_latch"]
 reason = "the lockup latch between the register-clock flops at the head of a chain and the core-clock flops after them"
+
+# the kit's extra DRC rules run on one core and take over an hour on this die; a release leaves them out too
+[decks]
+extra_rules = false
+
+# outline at RTL freeze: the die set from the first synthesis's area at 56% and 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 3537800
