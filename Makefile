@@ -81,7 +81,7 @@ endif
 # function checks by the sign-off command
 SIGNOFF := signoff run signoff/hsb.toml
 SIGNOFF_CORES ?= 8
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench function check-place early-place equiv-place ci signoff
 

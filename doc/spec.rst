@@ -490,18 +490,20 @@ and 237 um between the pin-edge halos.
 The first synthesis gave far more cells than planned (see the run records),
 so the outline was set from the measured area instead.
 
-.. table:: Area and outline from the synthesized netlist
+.. table:: Area and outline from the synthesized netlist at RTL freeze
 
    ==================================  ===================================  ==============
    Quantity                            Derivation                           Value
    ==================================  ===================================  ==============
-   Standard cells with scan flops      68,247 cells, 11,576 scan flops      1.29 mm2
+   Standard cells with scan flops      68,607 cells, 12,096 scan flops      1.29 mm2
    Core less SRAMs at 56%              1.29 / 0.56                          2.30 mm2
-   Core                                with 1.201 mm2 of SRAM               3.46 mm2
-   Core outline at 3:2                 on the site and row grid             2,273.76 x 1,519.56 um
-   Die                                 core and a margin of about 10 um     2,293.92 x 1,542.24 um
+   Core                                with 1.201 mm2 of SRAM               3.51 mm2
+   Core outline at 3:2                 on the site and row grid             2,292.96 x 1,530.90 um
+   Die                                 core and a margin of about 10 um     2,313.12 x 1,553.58 um
    ==================================  ===================================  ==============
 
+The floorplan stage derives the outline from the netlist's cell area each time
+it runs, so the die is held as a sign-off goal from RTL freeze on.
 The wider core leaves about 690 um of width for the two zones and makes the
 streets about 370 um high.
 

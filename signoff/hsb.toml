@@ -97,7 +97,7 @@ reason = "the lockup latch between the register-clock flops at the head of a cha
 [decks]
 extra_rules = false
 
-# outline at RTL freeze: the die set from the first synthesis's area at 56% and 3:2
+# outline at RTL freeze: a die of 2,313.12 x 1,553.58 um, from the frozen netlist's area at 56% and 3:2
 [[goal]]
 figure = "die_area_um2"
-max = 3537800
+max = 3593700
