@@ -112,6 +112,6 @@ equiv-place: $(PNR_DIR)/detail_place.odb
 	RTL="$(RTL)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	    $(EQUIV) $(PNR_DIR)/detail_place.v $(SYNTH_DIR)/stages $(PNR_DIR)/equiv scan
 
-ci: lint function synth equiv place check-place check-floorplan equiv-place early-place
+ci: lint function combine-latency synth equiv place check-place check-floorplan equiv-place early-place
 
 include scripts/scripts.mk
