@@ -8,15 +8,23 @@ corners, overflow is the global router's, and DRC is the router's own count
 
 .. table:: Run table
 
-   ===  ============================  ========  ========  =========  ========  ===  ==========  ===========================
-   Run  Stage reached                 WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)  Record
-   ===  ============================  ========  ========  =========  ========  ===  ==========  ===========================
-   1    synthesis                     -1.747    -67.1                               1.123       01_first_synthesis.rst
-   1b   synthesis, timing fixes       -0.173    -1.30                               1.088       01_first_synthesis.rst
-   2    detailed placement            +0.836    0                    2,605          1.291       02_first_placement.rst
-   2    trial global route            -0.205    -0.302               2,605          1.291       02_first_placement.rst
-   3    detailed route                +0.333    0         +0.124     46        0    1.366       03_clock_tree_and_route.rst
-   5    detailed route                +0.221    0         +0.116     19        0    1.370       03_clock_tree_and_route.rst
-   7    detailed route                +0.158    0         +0.122     30        0    1.381       03_clock_tree_and_route.rst
-   8    detailed route, port buffers  +0.316    0         +0.135     115       0    1.374       03_clock_tree_and_route.rst
-   ===  ============================  ========  ========  =========  ========  ===  ==========  ===========================
+   ===  =================================  ========  ========  =========  ========  ===  ==========  ===========================
+   Run  Stage reached                      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)  Record
+   ===  =================================  ========  ========  =========  ========  ===  ==========  ===========================
+   1    synthesis                          -1.747    -67.1                               1.123       01_first_synthesis.rst
+   1b   synthesis, timing fixes            -0.173    -1.30                               1.088       01_first_synthesis.rst
+   2    detailed placement                 +0.836    0                    2,605          1.291       02_first_placement.rst
+   2    trial global route                 -0.205    -0.302               2,605          1.291       02_first_placement.rst
+   3    detailed route                     +0.333    0         +0.124     46        0    1.366       03_clock_tree_and_route.rst
+   5    detailed route                     +0.221    0         +0.116     19        0    1.370       03_clock_tree_and_route.rst
+   7    detailed route                     +0.158    0         +0.122     30        0    1.381       03_clock_tree_and_route.rst
+   8    detailed route, port buffers       +0.316    0         +0.135     115       0    1.374       03_clock_tree_and_route.rst
+   9    detailed route, last-flag reset    -0.817    -26.456   +0.126     122       0    1.402       04_sram_capture.rst
+   10   detailed route, SRAM capture flop  +0.184    0         +0.122     54        0    1.400       04_sram_capture.rst
+   11   sign-off, layout of 49d4c3d        +0.181    0         +0.137               0    1.400       05_signoff.rst
+   12   sign-off, layout of 49d4c3d        +0.181    0         +0.137               0    1.400       05_signoff.rst
+   ===  =================================  ========  ========  =========  ========  ===  ==========  ===========================
+
+Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
+describes. Runs 11 and 12 are whole sign-off runs; their DRC column is the
+sign-off DRC, and global-route overflow is not measured there.
