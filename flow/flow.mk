@@ -52,7 +52,7 @@ $(PNR_DIR)/detail_place.summary: $(PNR_DIR)/report.inputs $(PNR_DIR)/detail_plac
 	@cat $@
 
 $(PNR_DIR)/detail_place.png: flow/picture.tcl $(PNR_DIR)/detail_place.odb
-	BUILD_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+	PICTURE_WIDTH=800 BUILD_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
 # the routed picture for the README is kept small
 $(PNR_DIR)/final.png: flow/picture.tcl $(PNR_DIR)/final.odb

@@ -59,3 +59,6 @@ SRAMs, 2 um wide at a 40 um pitch, which takes about 58 of the 455 Metal5 tracks
 over each bank. TopMetal1 straps are 4 um wide at a 100 um pitch.
 
 Not checked at this stage: IR drop, hold, the clock tree and routing.
+
+The placement of the frozen netlist (run 10, ``make picture``) is in
+``doc/placement.png``.
