@@ -122,3 +122,26 @@ Not covered by this run: the kit's extra DRC rules and the density rules (left
 out by the configuration, as a release run of this size leaves them out), the
 stricter antenna deck of the IHP notes, and the 120 MHz revision. The IR drop
 is the block's own share and assumes ideal supplies at its pins.
+
+Run 13
+------
+
+Run 13 was ``make signoff`` in a fresh clone of commit 5924446, which rebuilt
+every stage from synthesis to GDS and the hand-off views, ran the sign-off
+command whole, and then the project's own checks. The rebuilt layout gave the
+same figures as run 12 (setup +0.18053 ns, hold +0.13682 ns, die
+3.5936 mm2, power 109.64 mW), so the flow repeats from a clean checkout. The
+own checks passed: floorplan and scan, scan shift through all 27 chains
+(12,096 flops), no unknown control output after reset, the clock skew report,
+and combine latency (7 cycles).
+
+.. code-block:: text
+
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for hsb: run once with --record, and commit it
+   SIGNOFF FAIL hsb (not signed off): 28 passed; failed: record
+
+The one failure is the record check: that commit did not yet hold
+``runs/signoff.csv``, which run 12 wrote and a later commit added. The clone
+stood where the locked files could not be compared, so ``lock`` was not
+applicable in this run; it passed in run 12.
