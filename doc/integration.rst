@@ -119,18 +119,23 @@ cover two modes, ``func`` and ``shift``.
 Hand-off views
 ==============
 
-.. table:: Views delivered for each revision
+.. table:: Views of the 115 MHz base revision (``make handoff``, into build/handoff/)
 
-   ==========  ====================================================  =========
+   ==========  ====================================================  ====================================
    View        Content                                               Status
-   ==========  ====================================================  =========
-   GDS         Full layout with the SRAMs merged                     planned
-   LEF         Outline, pins and obstructions up to TopMetal1        planned
-   Liberty     Timing model at the slow, typical and fast corners    planned
-   Netlist     Routed Verilog netlist with the scan chains           planned
-   SPEF        Extracted parasitics at each corner                   planned
-   SDC         Constraints of the ``func`` and ``shift`` modes       planned
-   ==========  ====================================================  =========
+   ==========  ====================================================  ====================================
+   GDS         Full layout with the SRAMs merged (``hsb.gds``)       built
+   LEF         Outline, pins and obstructions (``hsb.lef``)          built
+   Liberty     Timing model at the slow and fast corners             built; typical corner not written
+   Netlist     Routed Verilog netlist with the scan chains           built
+   SPEF        Extracted parasitics at the slow and fast corners     built
+   SDC         ``func`` and ``shift`` modes, written out as numbers  built
+   ==========  ====================================================  ====================================
+
+The 120 MHz revision's views are not built yet, because its ECO has not been
+made. The SDCs are written from the routed database after the clock tree, so
+each port delay counts from the mean clock arrival of the block's own tree
+through a reference pin, and they need no file of this repository.
 
 The views are built by the Makefile from the routed database of each
 revision.

@@ -99,8 +99,13 @@ HANDOFF_SOURCE_hsb_fast_1p32V_m40C.spef := final.fast.spef
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,hsb.gds hsb.lef hsb.v hsb_slow_1p08V_125C.lib hsb_fast_1p32V_m40C.lib \
                    hsb_slow_1p08V_125C.spef hsb_fast_1p32V_m40C.spef)
 
-handoff: $(HANDOFF_FILES)
-	cp constraints/hsb_func.sdc constraints/hsb_shift.sdc $(HANDOFF_DIR)/
+# the hand-off SDC of each mode is written out as numbers, so it needs nothing of this repository
+$(HANDOFF_DIR)/hsb_%.sdc: flow/write_sdc.tcl $(PNR_COMMON) $(PNR_DIR)/final.odb constraints/hsb_%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	BUILD_DIR=$(PNR_DIR) SDC=constraints/hsb_$*.sdc PERIOD=$(PNR_PERIOD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=hsb_$*.sdc \
+	    $(PNR) flow/write_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_DIR)/hsb_func.sdc $(HANDOFF_DIR)/hsb_shift.sdc
 	@ls -l $(HANDOFF_DIR)
 
 # the check must first reject a copy of the layout with one SRAM of row B turned to R0.
