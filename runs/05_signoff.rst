@@ -145,3 +145,28 @@ The one failure is the record check: that commit did not yet hold
 ``runs/signoff.csv``, which run 12 wrote and a later commit added. The clone
 stood where the locked files could not be compared, so ``lock`` was not
 applicable in this run; it passed in run 12.
+
+Run 14
+------
+
+Run 14 was ``make signoff`` in a fresh clone of commit 8949b29, placed where
+the locked files could be compared. It rebuilt every stage, ran the sign-off
+command whole and the project's own checks, and gave the same figures as runs
+12 and 13.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  goals        3 of 3 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS hsb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   check-floorplan: PASS
+   scan-shift: PASS
+   reset-x: PASS
+   clock-skew: PASS
+   combine-latency: PASS

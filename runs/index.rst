@@ -24,6 +24,7 @@ corners, overflow is the global router's, and DRC is the router's own count
    11   sign-off, layout of 49d4c3d        +0.181    0         +0.137               0    1.400       05_signoff.rst
    12   sign-off, layout of 49d4c3d        +0.181    0         +0.137               0    1.400       05_signoff.rst
    13   make signoff, clean clone          +0.181    0         +0.137               0    1.400       05_signoff.rst
+   14   make signoff, clean clone          +0.181    0         +0.137               0    1.400       05_signoff.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===========================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
