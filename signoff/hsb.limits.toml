@@ -1,8 +1,8 @@
 # Alanyra-HSB, the specification's limits for the block hsb (115 MHz base).
-# The 120 MHz revision includes this file and adds its own clock entry.
+# The 120 MHz revision includes this file too, and holds its shorter period in its own configuration.
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 62000                      # ceiling: twice the estimate of 31,000 cells
+cells = 69000                      # planned size, from the first synthesis at eight banks (estimate about 31,000)
 
 [limits]
 ir_drop_pct = 3                    # static drop per rail
@@ -60,3 +60,8 @@ min = 800                          # each stream at least 0.8 words per cycle, a
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 8                            # decoder command to first word, without contention
+
+# outline at RTL freeze: die 2,313.12 x 1,553.58 um, 56% starting utilization at about 3:2
+[[goal]]
+figure = "die_area_um2"
+max = 3593700

@@ -96,8 +96,3 @@ reason = "the lockup latch between the register-clock flops at the head of a cha
 # the kit's extra DRC rules run on one core and take over an hour on this die; a release leaves them out too
 [decks]
 extra_rules = false
-
-# outline at RTL freeze: a die of 2,313.12 x 1,553.58 um, from the frozen netlist's area at 56% and 3:2
-[[goal]]
-figure = "die_area_um2"
-max = 3593700
