@@ -27,9 +27,6 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-set core_area [expr {$cell_area / $target_utilization + $macro_area}]
-set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
 set core_llx $core_margin_x
 set core_lly $core_margin_y
 set core_urx [expr {$core_llx + $core_width}]

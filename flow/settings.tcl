@@ -40,8 +40,11 @@ set row_height 3.78
 set manufacturing_grid 0.005
 
 # floorplan
+# The outline is frozen with the RTL. It came from the frozen netlist's cell area with scan at 56%
+# utilization and an aspect of 3:2, and the floorplan check still holds the utilization to that target.
+set core_width 2292.96
+set core_height 1530.90
 set target_utilization 0.56
-set aspect_ratio 1.5
 # whole sites and rows, so that the tracks stay in step with the rows
 set core_margin_x 10.08
 set core_margin_y 11.34
@@ -117,7 +120,7 @@ set sync_patterns {*_sync.* *_reset.stages*}
 # placement
 set place_density 0.66
 # of seeds 1 to 3 this one left the fewest nets detoured at global route
-set seed 3
+set seed [setting PLACE_SEED 3]
 
 # clock tree
 # the kit's fanout limit of 8 binds the tree's leaves as well

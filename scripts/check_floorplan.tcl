@@ -79,8 +79,14 @@ set placed_utilization [expr {100.0 * $placed_area / ($core_area - $start_macro_
 result [expr {$placed_utilization <= $placed_utilization_max}] placed_utilization \
     [format "%.1f%% after placement and repair, ceiling %.0f%%" $placed_utilization $placed_utilization_max]
 
-set aspect [expr {double([$core dx]) / [$core dy]}]
-result [expr {abs($aspect - $aspect_ratio) < 0.02}] aspect [format "core %.1f x %.1f um, %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+# the outline frozen with the RTL
+set die [$block getDieArea]
+set outline_ok [expr {[$core dx] == round($core_width * $dbu) && [$core dy] == round($core_height * $dbu)
+    && [$core xMin] == round($core_margin_x * $dbu) && [$core yMin] == round($core_margin_y * $dbu)
+    && [$die dx] == round(($core_width + 2 * $core_margin_x) * $dbu)
+    && [$die dy] == round(($core_height + 2 * $core_margin_y) * $dbu)}]
+result $outline_ok outline [format "core %.2f x %.2f um, die %.2f x %.2f um, frozen core %.2f x %.2f um" \
+    [um [$core dx]] [um [$core dy]] [um [$die dx]] [um [$die dy]] $core_width $core_height]
 
 # halos are taken from the text, because the reader sorts the four values of a halo box
 set halos [dict create]
