@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] handoff.tcl]
 
-open_stage final
-write_abstract_lef -bloat_occupied_layers $handoff_dir/$top_module.lef
+open_final
+write_abstract_lef -bloat_occupied_layers $output_file

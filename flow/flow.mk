@@ -9,7 +9,7 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 PNR_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route
 
 .PHONY: floorplan pdn scan_swap global_place scan_stitch detail_place place pnr-report picture check-floorplan \
-        cts global_route detail_route route gds handoff route-picture
+        cts global_route detail_route route gds handoff handoff-base handoff-eco route-picture
 
 # each stage reruns when its script, the shared settings or the tool change, or when the stage before it does.
 $(PNR_DIR)/%.inputs: FORCE
@@ -65,48 +65,114 @@ $(PNR_DIR)/hsb.gds: flow/gds.py $(PNR_DIR)/final.odb
 	    > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
 
 # hand-off views
+# Each revision is handed off from its own routed database into a folder of its own. The ECO stage
+# writes the 120 MHz database into build/eco under the base's file names.
 HANDOFF_DIR := build/handoff
-HANDOFF_ENV := $(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR)
+HANDOFF_ECO_SOURCE ?= build/eco
+HANDOFF_ECO_PERIOD ?= 8.333
+HANDOFF_COMMON := flow/handoff.tcl $(PNR_COMMON)
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+# The typical corner takes the extraction itself. The slow and fast ones take its scaled copies.
+HANDOFF_SPEF_slow_1p08V_125C := slow
+HANDOFF_SPEF_typ_1p20V_25C := nominal
+HANDOFF_SPEF_fast_1p32V_m40C := fast
+HANDOFF_TIMINGS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CORNERS:%=%.$(mode)))
+HANDOFF_REPORTS := $(HANDOFF_TIMINGS:%=hsb_%.rpt)
+HANDOFF_VIEWS := hsb.odb hsb.gds hsb.lef hsb.v $(HANDOFF_CORNERS:%=hsb_%.lib) $(HANDOFF_CORNERS:%=hsb_%.spef) \
+                 $(HANDOFF_MODES:%=hsb_%.sdc) $(HANDOFF_REPORTS) summary.txt
 
-$(HANDOFF_DIR)/hsb_model.sdc: $(PNR_SDC)
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+# corner and mode of a report stem such as slow_1p08V_125C.func
+report_corner = $(basename $(1))
+report_mode = $(subst .,,$(suffix $(1)))
 
-define handoff_model
-	CORNER=$(1) $(HANDOFF_ENV) $(PNR) flow/timing_model.tcl > $(HANDOFF_DIR)/model_$(1).log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_DIR)/model_$(1).log; exit 1; }
+# $(1) hand-off folder, $(2) folder of the routed database, $(3) clock period, $(4) target suffix
+define handoff_revision
+# sources, each hashed once a run
+$(1)/work/database.sha256: $(2)/final.odb FORCE
+	$$(call write_stamp,$(2)/final.odb,)
+
+$(1)/work/netlist.sha256: $(2)/final.odb FORCE
+	$$(call write_stamp,$(2)/final.v,)
+
+$(1)/work/gds.sha256: $(2)/hsb.gds FORCE
+	$$(call write_stamp,$(2)/hsb.gds,)
+
+$(HANDOFF_CORNERS:%=$(1)/work/spef_%.sha256): $(1)/work/spef_%.sha256: $(2)/final.odb FORCE
+	$$(call write_stamp,$(2)/final.$$(HANDOFF_SPEF_$$*).spef,)
+
+# copies
+$(1)/hsb.odb: $(1)/work/database.sha256
+	cp $(2)/final.odb $$@
+
+$(1)/hsb.gds: $(1)/work/gds.sha256
+	cp $(2)/hsb.gds $$@
+
+$(1)/hsb.v: $(1)/work/netlist.sha256
+	cp $(2)/final.v $$@
+
+$(HANDOFF_CORNERS:%=$(1)/hsb_%.spef): $(1)/hsb_%.spef: $(1)/work/spef_%.sha256
+	cp $(2)/final.$$(HANDOFF_SPEF_$$*).spef $$@
+
+# abstract
+$(1)/work/abstract.inputs: $(1)/work/database.sha256 FORCE
+	$$(call write_stamp,flow/abstract.tcl $(HANDOFF_COMMON) $$<,$$(PNR_VERSION))
+
+$(1)/hsb.lef: $(1)/work/abstract.inputs
+	BUILD_DIR=$(2) OUTPUT=$$@ $$(PNR) flow/abstract.tcl > $(1)/work/abstract.log 2>&1 \
+	    || { tail -n 20 $(1)/work/abstract.log; exit 1; }
+
+# Liberty, one corner a session
+$(HANDOFF_CORNERS:%=$(1)/work/model_%.inputs): $(1)/work/model_%.inputs: \
+        $(1)/work/database.sha256 $(1)/work/spef_%.sha256 FORCE
+	$$(call write_stamp,flow/timing_model.tcl $(HANDOFF_COMMON) constraints/hsb_func.sdc \
+	    $$(filter-out FORCE,$$^),$$(PNR_VERSION) $(3))
+
+# The model reads constraints without set_driving_cell, which would add the driver of the clock port
+# to every arc.
+$(HANDOFF_CORNERS:%=$(1)/hsb_%.lib): $(1)/hsb_%.lib: $(1)/work/model_%.inputs
+	grep -v set_driving_cell constraints/hsb_func.sdc > $(1)/work/model_$$*.sdc
+	BUILD_DIR=$(2) PERIOD=$(3) SDC=$(1)/work/model_$$*.sdc CORNER=$$* SPEF=$(2)/final.$$(HANDOFF_SPEF_$$*).spef \
+	    OUTPUT=$$@ $$(PNR) flow/timing_model.tcl > $(1)/work/model_$$*.log 2>&1 \
+	    || { tail -n 20 $(1)/work/model_$$*.log; exit 1; }
+
+# constraints of each mode as numbers, so that they need nothing of this repository
+$(HANDOFF_MODES:%=$(1)/work/sdc_%.inputs): $(1)/work/sdc_%.inputs: \
+        $(1)/work/database.sha256 $(1)/work/spef_slow_1p08V_125C.sha256 FORCE
+	$$(call write_stamp,flow/write_sdc.tcl $(HANDOFF_COMMON) constraints/hsb_$$*.sdc \
+	    $$(filter-out FORCE,$$^),$$(PNR_VERSION) $(3))
+
+$(HANDOFF_MODES:%=$(1)/hsb_%.sdc): $(1)/hsb_%.sdc: $(1)/work/sdc_%.inputs
+	BUILD_DIR=$(2) PERIOD=$(3) SDC=constraints/hsb_$$*.sdc SPEF=$(2)/final.slow.spef OUTPUT=$$@ \
+	    $$(PNR) flow/write_sdc.tcl > $(1)/work/sdc_$$*.log 2>&1 \
+	    || { tail -n 20 $(1)/work/sdc_$$*.log; exit 1; }
+
+# timing, one mode and one corner a session
+$(HANDOFF_TIMINGS:%=$(1)/work/timing_%.inputs): $(1)/work/timing_%.inputs: \
+        $(1)/work/database.sha256 $(HANDOFF_CORNERS:%=$(1)/work/spef_%.sha256) FORCE
+	$$(call write_stamp,flow/timing_report.tcl $(HANDOFF_COMMON) constraints/hsb_$$(call report_mode,$$*).sdc \
+	    $(1)/work/database.sha256 $(1)/work/spef_$$(call report_corner,$$*).sha256,$$(PNR_VERSION) $(3))
+
+$(HANDOFF_TIMINGS:%=$(1)/hsb_%.rpt): $(1)/hsb_%.rpt: $(1)/work/timing_%.inputs
+	BUILD_DIR=$(2) PERIOD=$(3) SDC=constraints/hsb_$$(call report_mode,$$*).sdc MODE=$$(call report_mode,$$*) \
+	    CORNER=$$(call report_corner,$$*) SPEF=$(2)/final.$$(HANDOFF_SPEF_$$(call report_corner,$$*)).spef \
+	    OUTPUT=$$@ $$(PNR) flow/timing_report.tcl > $(1)/work/timing_$$*.log 2>&1 \
+	    || { tail -n 20 $(1)/work/timing_$$*.log; exit 1; }
+
+$(1)/work/summary.inputs: $(HANDOFF_REPORTS:%=$(1)/%) FORCE
+	$$(call write_stamp,flow/timing_summary.tcl $$(filter-out FORCE,$$^),)
+
+$(1)/summary.txt: $(1)/work/summary.inputs
+	REPORTS="$(HANDOFF_REPORTS:%=$(1)/%)" OUTPUT=$$@ tclsh flow/timing_summary.tcl
+	@cat $$@
+
+handoff-$(4): $(HANDOFF_VIEWS:%=$(1)/%)
 endef
 
-$(HANDOFF_DIR)/hsb_slow_1p08V_125C.lib: flow/timing_model.tcl $(PNR_COMMON) $(PNR_DIR)/final.odb $(HANDOFF_DIR)/hsb_model.sdc
-	$(call handoff_model,slow)
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/hsb,$(PNR_DIR),$(PNR_PERIOD),base))
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/hsb_eco,$(HANDOFF_ECO_SOURCE),$(HANDOFF_ECO_PERIOD),eco))
 
-$(HANDOFF_DIR)/hsb_fast_1p32V_m40C.lib: flow/timing_model.tcl $(PNR_COMMON) $(PNR_DIR)/final.odb $(HANDOFF_DIR)/hsb_model.sdc
-	$(call handoff_model,fast)
-
-$(HANDOFF_DIR)/hsb.lef: flow/abstract.tcl $(PNR_COMMON) $(PNR_DIR)/final.odb
-	@mkdir -p $(@D)
-	$(HANDOFF_ENV) $(PNR) flow/abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/abstract.log; exit 1; }
-
-$(HANDOFF_DIR)/%: $(PNR_DIR)/final.odb $(PNR_DIR)/hsb.gds
-	@mkdir -p $(@D)
-	cp $(PNR_DIR)/$(HANDOFF_SOURCE_$*) $@
-
-HANDOFF_SOURCE_hsb.gds := hsb.gds
-HANDOFF_SOURCE_hsb.v := final.v
-HANDOFF_SOURCE_hsb_slow_1p08V_125C.spef := final.slow.spef
-HANDOFF_SOURCE_hsb_fast_1p32V_m40C.spef := final.fast.spef
-
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,hsb.gds hsb.lef hsb.v hsb_slow_1p08V_125C.lib hsb_fast_1p32V_m40C.lib \
-                   hsb_slow_1p08V_125C.spef hsb_fast_1p32V_m40C.spef)
-
-# the hand-off SDC of each mode is written out as numbers, so it needs nothing of this repository
-$(HANDOFF_DIR)/hsb_%.sdc: flow/write_sdc.tcl $(PNR_COMMON) $(PNR_DIR)/final.odb constraints/hsb_%.sdc
-	@mkdir -p $(HANDOFF_DIR)
-	BUILD_DIR=$(PNR_DIR) SDC=constraints/hsb_$*.sdc PERIOD=$(PNR_PERIOD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_SDC=hsb_$*.sdc \
-	    $(PNR) flow/write_sdc.tcl > $(HANDOFF_DIR)/sdc_$*.log 2>&1 || { tail -n 20 $(HANDOFF_DIR)/sdc_$*.log; exit 1; }
-
-handoff: $(HANDOFF_FILES) $(HANDOFF_DIR)/hsb_func.sdc $(HANDOFF_DIR)/hsb_shift.sdc
-	@ls -l $(HANDOFF_DIR)
+handoff: handoff-base handoff-eco
 
 # the check must first reject a copy of the layout with one SRAM of row B turned to R0.
 $(PNR_DIR)/check_floorplan.pass: scripts/check_floorplan.tcl $(PNR_COMMON) $(PNR_DIR)/detail_place.odb

@@ -1,8 +1,9 @@
-source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] handoff.tcl]
 
 # the hand-off constraints as numbers, with the port delays taken from the built tree
-open_stage final
-set ::clock_tree_built 1
-read_constraints $clock_period 0
-file mkdir $::env(HANDOFF_DIR)
-write_sdc -no_timestamp $::env(HANDOFF_DIR)/$::env(HANDOFF_SDC)
+open_final
+# The parasitics are read ahead of the constraints, so that the reference pin of each port delay is
+# chosen on the extracted tree, as sign-off chooses it.
+read_final_parasitics
+read_constraints $clock_period
+write_sdc -no_timestamp $output_file
