@@ -1,6 +1,7 @@
 include tools/tools.mk
 -include flow/flow.mk
 -include model/model.mk
+-include eco/eco.mk
 
 BUILD := build
 PERIOD ?= 8.695
@@ -83,7 +84,7 @@ SIGNOFF := signoff run signoff/hsb.toml
 SIGNOFF_CORES ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench function check-place early-place equiv-place ci signoff
+.PHONY: bench function eco-config check-place early-place equiv-place ci signoff
 
 bench:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -112,6 +113,10 @@ equiv-place: $(PNR_DIR)/detail_place.odb
 	RTL="$(RTL)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	    $(EQUIV) $(PNR_DIR)/detail_place.v $(SYNTH_DIR)/stages $(PNR_DIR)/equiv scan
 
-ci: lint function combine-latency synth equiv place check-place check-floorplan equiv-place early-place
+# the 120 MHz revision's configuration is read and compared with the locked limits
+eco-config:
+	signoff run signoff/hsb_eco.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/eco_config
+
+ci: lint function eco-config combine-latency synth equiv place check-place check-floorplan equiv-place early-place
 
 include scripts/scripts.mk

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # netlist_fault.py cut-chain NETLIST SCAN_CHAINS_TXT CHAIN POSITION OUT
 # netlist_fault.py x-output NETLIST PORT OUT
+# netlist_fault.py swap-cell NETLIST FROM_CELL TO_CELL OUT
 import re
 import sys
 
@@ -31,6 +32,15 @@ elif kind == "x-output":
     if count != 1:
         sys.exit(f"found {count} drivers of {port} with pins A and X")
     print(f"forced the driver of {port} to X")
+
+elif kind == "swap-cell":
+    old_cell, new_cell, out_path = sys.argv[3], sys.argv[4], sys.argv[5]
+    # the first instance of one cell becomes another with the same pins but another function
+    pattern = re.compile(r"^(\s*)" + re.escape(old_cell) + r"(\s)", re.M)
+    text, count = pattern.subn(r"\1" + new_cell + r"\2", text, count=1)
+    if count != 1:
+        sys.exit(f"no instance of {old_cell}")
+    print(f"turned the first {old_cell} into {new_cell}")
 
 else:
     sys.exit(f"unknown fault {kind}")
