@@ -103,3 +103,44 @@ signoff: $(PNR_DIR)/hsb.gds handoff
 	        || { echo "no verdict in $(SIGNOFF_DIR)/$$level.log"; failed="$$failed $$level"; }; \
 	done; \
 	test -z "$$failed"
+
+# the kit's antenna deck made stricter, outside CI: the diode test is dropped, so that a net counts
+# as protected only by a diode of its own and not by a driver that a higher metal joins. The copy is
+# made at run time. The check must first report the probe, an inverter on a 1,000 um Metal2 wire.
+ANTENNA_DIR := build/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS_hsb := $(PNR_DIR)/hsb.gds
+ANTENNA_GDS_hsb_eco := build/eco/hsb.gds
+
+.PHONY: strict-antenna strict-antenna-base strict-antenna-eco
+
+$(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	@mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
+	test $$(grep -c 'area(d) > 0.16 ? 0 : ' $@) -ge 1
+
+$(ANTENNA_DIR)/probe.pass: $(ANTENNA_DIR)/strict.drc scripts/antenna_probe.py scripts/check_antenna.py
+	@rm -f $@
+	klayout -zz -r scripts/antenna_probe.py -rd gds_out=$(ANTENNA_DIR)/probe.gds
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(CURDIR)/$(ANTENNA_DIR)/probe.gds -rd topcell=antenna_probe \
+	    -rd report=$(CURDIR)/$(ANTENNA_DIR)/probe.lyrdb > $(ANTENNA_DIR)/probe.log 2>&1
+	python3 scripts/check_antenna.py $(ANTENNA_DIR)/probe.lyrdb > $(ANTENNA_DIR)/probe.check; test $$? -ne 0
+	grep "^Ant.b_Metal2: " $(ANTENNA_DIR)/probe.check
+	@touch $@
+
+# about 35 minutes on one core for the whole block
+$(ANTENNA_DIR)/%.pass: $(ANTENNA_DIR)/probe.pass scripts/check_antenna.py
+	@rm -f $@
+	test -f $(ANTENNA_GDS_$*)
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(CURDIR)/$(ANTENNA_GDS_$*) -rd topcell=hsb \
+	    -rd report=$(CURDIR)/$(ANTENNA_DIR)/$*.lyrdb > $(ANTENNA_DIR)/$*.log 2>&1
+	python3 scripts/check_antenna.py $(ANTENNA_DIR)/$*.lyrdb | tee $(ANTENNA_DIR)/$*.check
+	@touch $@
+
+$(ANTENNA_DIR)/hsb.pass: $(PNR_DIR)/hsb.gds
+$(ANTENNA_DIR)/hsb_eco.pass: build/eco/hsb.gds
+
+strict-antenna-base: $(ANTENNA_DIR)/hsb.pass
+strict-antenna-eco: $(ANTENNA_DIR)/hsb_eco.pass
+strict-antenna: strict-antenna-base strict-antenna-eco
