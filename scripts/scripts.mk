@@ -2,55 +2,70 @@ SCRIPTS_DIR := build/scripts
 SIM_RUN = SIM="$(SIM)" SIM_NETLIST_FLAGS="$(SIM_NETLIST_FLAGS)" tools/sim.sh
 COMBINE_LATENCY_LIMIT ?= 8
 
+REVISION_DIR_hsb := $(PNR_DIR)
+REVISION_DIR_hsb_eco := build/eco
+REVISION_PERIOD_hsb := 8.695
+REVISION_PERIOD_hsb_eco := 8.333
+REVISIONS := hsb hsb_eco
+
 .PHONY: scan-shift reset-x clock-skew combine-latency
 
+# the netlist checks of one revision: $(1) is its name, and its routed database lies in REVISION_DIR_$(1)
+define netlist_checks
 # scan shift through every chain of the routed netlist
 # The check must first reject a copy in which the flop at position 200 of chain 5 has its scan input tied low.
-$(SCRIPTS_DIR)/scan_shift.pass: tests/scan_shift_tb.sv scripts/check_scan_shift.py scripts/netlist_fault.py tools/sim.sh \
-                                $(PNR_DIR)/final.odb
-	@rm -f $@
-	@mkdir -p $(@D)
-	python3 scripts/netlist_fault.py cut-chain $(PNR_DIR)/final.v $(PNR_DIR)/scan_chains.txt 5 200 $(@D)/scan_cut.v
-	$(SIM_RUN) netlist scan_shift_tb $(@D)/scan_cut.log $(@D)/scan_cut.v tests/scan_shift_tb.sv
-	python3 scripts/check_scan_shift.py $(@D)/scan_cut.log $(PNR_DIR)/scan_chains.txt > $(@D)/scan_cut.check; test $$? -ne 0
-	grep "^FAIL chain 5:" $(@D)/scan_cut.check
-	$(SIM_RUN) netlist scan_shift_tb $(@D)/scan_shift.log $(PNR_DIR)/final.v tests/scan_shift_tb.sv \
-	    || { tail -n 20 $(@D)/scan_shift.log; exit 1; }
-	python3 scripts/check_scan_shift.py $(@D)/scan_shift.log $(PNR_DIR)/scan_chains.txt > $(@D)/scan_shift.check \
-	    || { grep -v "^PASS" $(@D)/scan_shift.check; exit 1; }
-	@tail -n 1 $(@D)/scan_shift.check
-	@touch $@
-
-scan-shift: $(SCRIPTS_DIR)/scan_shift.pass
+$(SCRIPTS_DIR)/$(1)/scan_shift.pass: tests/scan_shift_tb.sv scripts/check_scan_shift.py scripts/netlist_fault.py \
+                                     tools/sim.sh $(REVISION_DIR_$(1))/final.odb
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	python3 scripts/netlist_fault.py cut-chain $(REVISION_DIR_$(1))/final.v $(PNR_DIR)/scan_chains.txt 5 200 $$(@D)/scan_cut.v
+	$$(SIM_RUN) netlist scan_shift_tb $$(@D)/scan_cut.log $$(@D)/scan_cut.v tests/scan_shift_tb.sv
+	python3 scripts/check_scan_shift.py $$(@D)/scan_cut.log $(PNR_DIR)/scan_chains.txt > $$(@D)/scan_cut.check; \
+	    test $$$$? -ne 0
+	grep "^FAIL chain 5:" $$(@D)/scan_cut.check
+	$$(SIM_RUN) netlist scan_shift_tb $$(@D)/scan_shift.log $(REVISION_DIR_$(1))/final.v tests/scan_shift_tb.sv \
+	    || { tail -n 20 $$(@D)/scan_shift.log; exit 1; }
+	python3 scripts/check_scan_shift.py $$(@D)/scan_shift.log $(PNR_DIR)/scan_chains.txt > $$(@D)/scan_shift.check \
+	    || { grep -v "^PASS" $$(@D)/scan_shift.check; exit 1; }
+	@tail -n 1 $$(@D)/scan_shift.check
+	@touch $$@
 
 # control outputs known after reset, on the routed netlist in four states
 # The check must first reject a copy in which reg_ack is driven from X.
-$(SCRIPTS_DIR)/reset_x.pass: tests/reset_x_tb.sv scripts/netlist_fault.py tools/sim.sh $(PNR_DIR)/final.odb
-	@rm -f $@
-	@mkdir -p $(@D)
-	python3 scripts/netlist_fault.py x-output $(PNR_DIR)/final.v reg_ack $(@D)/reset_x_fault.v
-	$(SIM_RUN) netlist reset_x_tb $(@D)/reset_x_fault.log $(@D)/reset_x_fault.v tests/reset_x_tb.sv; test $$? -ne 0
-	grep "^RESET X FAIL reg_ack" $(@D)/reset_x_fault.log
-	$(SIM_RUN) netlist reset_x_tb $(@D)/reset_x.log $(PNR_DIR)/final.v tests/reset_x_tb.sv \
-	    || { grep "RESET X" $(@D)/reset_x.log; exit 1; }
-	@grep "^RESET X PASS" $(@D)/reset_x.log
-	@touch $@
+$(SCRIPTS_DIR)/$(1)/reset_x.pass: tests/reset_x_tb.sv scripts/netlist_fault.py tools/sim.sh $(REVISION_DIR_$(1))/final.odb
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	python3 scripts/netlist_fault.py x-output $(REVISION_DIR_$(1))/final.v reg_ack $$(@D)/reset_x_fault.v
+	$$(SIM_RUN) netlist reset_x_tb $$(@D)/reset_x_fault.log $$(@D)/reset_x_fault.v tests/reset_x_tb.sv; test $$$$? -ne 0
+	grep "^RESET X FAIL reg_ack" $$(@D)/reset_x_fault.log
+	$$(SIM_RUN) netlist reset_x_tb $$(@D)/reset_x.log $(REVISION_DIR_$(1))/final.v tests/reset_x_tb.sv \
+	    || { grep "RESET X" $$(@D)/reset_x.log; exit 1; }
+	@grep "^RESET X PASS" $$(@D)/reset_x.log
+	@touch $$@
 
-reset-x: $(SCRIPTS_DIR)/reset_x.pass
+# clock skew and insertion delay on the routed database at the revision's period, reported only
+# The script must first refuse the base's detailed placement, which has no parasitics.
+$(SCRIPTS_DIR)/$(1)/clock_skew.rpt: scripts/clock_skew.tcl $(PNR_COMMON) $(PNR_SDC) $(REVISION_DIR_$(1))/final.odb
+	@mkdir -p $$(@D)
+	STAGE=detail_place SKEW_REPORT=$$(@D)/clock_skew_placed.rpt $$(PNR_ENV) $$(PNR) scripts/clock_skew.tcl \
+	    > $$(@D)/clock_skew_placed.log 2>&1; test $$$$? -ne 0
+	grep "no parasitics" $$(@D)/clock_skew_placed.log
+	SKEW_REPORT=$$@.new BUILD_DIR=$(REVISION_DIR_$(1)) SDC=$(PNR_SDC) PERIOD=$(REVISION_PERIOD_$(1)) \
+	    $$(PNR) scripts/clock_skew.tcl > $$(@D)/clock_skew.log 2>&1 || { tail -n 20 $$(@D)/clock_skew.log; exit 1; }
+	@mv $$@.new $$@
+	@cat $$@
 
-# clock skew and insertion delay on the routed database, reported only
-# The script must first refuse the detailed placement, which has no parasitics.
-$(SCRIPTS_DIR)/clock_skew.rpt: scripts/clock_skew.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/final.odb
-	@mkdir -p $(@D)
-	STAGE=detail_place SKEW_REPORT=$(@D)/clock_skew_placed.rpt $(PNR_ENV) $(PNR) scripts/clock_skew.tcl \
-	    > $(@D)/clock_skew_placed.log 2>&1; test $$? -ne 0
-	grep "no parasitics" $(@D)/clock_skew_placed.log
-	SKEW_REPORT=$@.new $(PNR_ENV) $(PNR) scripts/clock_skew.tcl > $(@D)/clock_skew.log 2>&1 \
-	    || { tail -n 20 $(@D)/clock_skew.log; exit 1; }
-	@mv $@.new $@
-	@cat $@
+scan-shift-$(1): $(SCRIPTS_DIR)/$(1)/scan_shift.pass
+reset-x-$(1): $(SCRIPTS_DIR)/$(1)/reset_x.pass
+clock-skew-$(1): $(SCRIPTS_DIR)/$(1)/clock_skew.rpt
+.PHONY: scan-shift-$(1) reset-x-$(1) clock-skew-$(1)
+endef
 
-clock-skew: $(SCRIPTS_DIR)/clock_skew.rpt
+$(foreach revision,$(REVISIONS),$(eval $(call netlist_checks,$(revision))))
+
+scan-shift: $(addprefix scan-shift-,$(REVISIONS))
+reset-x: $(addprefix reset-x-,$(REVISIONS))
+clock-skew: $(addprefix clock-skew-,$(REVISIONS))
 
 # combine latency from the unit testbench, in RTL
 $(SCRIPTS_DIR)/combine_latency.pass: tb/hsb_combine_tb.sv tools/sim.sh $(RTL)
@@ -69,15 +84,16 @@ combine-latency: $(SCRIPTS_DIR)/combine_latency.pass
 
 # sign-off of every level, then the project's own checks, which run whatever the command's verdict
 # A verdict of OPEN exits 0, because what fails is on the pending list, so only FAIL or ERROR fails here.
-SIGNOFF_LEVELS ?= hsb
+SIGNOFF_LEVELS ?= hsb hsb_eco
 SIGNOFF_DIR ?= build/signoff
-SIGNOFF_SCRIPTS := check-floorplan scan-shift reset-x clock-skew combine-latency
+SIGNOFF_SCRIPTS := check-floorplan eco-check $(foreach revision,$(REVISIONS),scan-shift-$(revision) reset-x-$(revision) \
+                   clock-skew-$(revision)) combine-latency
 
 .PHONY: signoff
 
 SIGNOFF_STATUS := $(foreach item,$(SIGNOFF_LEVELS) $(SIGNOFF_SCRIPTS),$(SIGNOFF_DIR)/$(item).status)
 
-signoff: $(PNR_DIR)/hsb.gds handoff
+signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds handoff
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_STATUS)
 	@for level in $(SIGNOFF_LEVELS); do \
