@@ -8,13 +8,23 @@ ECO_EQUIV := tools/eco_equiv.sh
 
 .PHONY: eco eco-start eco-check eco-gds eco-picture $(addprefix eco-,$(ECO_ROUNDS))
 
-# the base at the ECO period, with its failing ends by class
+# the base at the ECO period, with its failing ends by class, on the flow's extraction and on the one
+# that the base's sign-off run made, which must be of the same layout
+BASE_SIGNOFF_PARASITICS ?= build/signoff/hsb/parasitics
+
 $(ECO_DIR)/start.summary: eco/start.tcl $(ECO_COMMON) $(PNR_DIR)/final.odb
 	@mkdir -p $(ECO_DIR)
 	$(ECO_ENV) $(PNR) eco/start.tcl > $(ECO_DIR)/start.log 2>&1 || { tail -n 30 $(ECO_DIR)/start.log; exit 1; }
 	@grep "^start: \(setup\|hold\|class\)" $(ECO_DIR)/start.log
 
-eco-start: $(ECO_DIR)/start.summary
+$(ECO_DIR)/start_signoff.summary: eco/start.tcl $(ECO_COMMON) $(PNR_DIR)/final.odb
+	@mkdir -p $(ECO_DIR)
+	test $(BASE_SIGNOFF_PARASITICS)/slow_1p08V_125C.spef -nt $(PNR_DIR)/final.odb
+	PARASITICS_DIR=$(BASE_SIGNOFF_PARASITICS) $(ECO_ENV) $(PNR) eco/start.tcl > $(ECO_DIR)/start_signoff.log 2>&1 \
+	    || { tail -n 30 $(ECO_DIR)/start_signoff.log; exit 1; }
+	@grep "^start_signoff: \(setup\|hold\|class\)" $(ECO_DIR)/start_signoff.log
+
+eco-start: $(ECO_DIR)/start.summary $(ECO_DIR)/start_signoff.summary
 
 # each round starts from the database of the round before it, and round 1 from the routed base
 $(ECO_DIR)/%.inputs: FORCE
