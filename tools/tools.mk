@@ -10,6 +10,7 @@ EQUIV_WALL_S := 3600
 
 # place and route
 PNR := laypnr -no_init -no_splash -exit
+PNR_VERSION := $(shell laypnr --version 2>/dev/null)
 
 # simulation
 SIM := poppy sim
