@@ -18,6 +18,10 @@ vars = { PERIOD = "8.333" }
 name = "shift"
 sdc = ["constraints/hsb_shift.sdc"]
 
+# the workload's power at the revision's own period
+[power]
+workload = "test=workload,seed=1 +period_ns=8.333"
+
 # timing ECO rounds on the routed base: sizes, buffers and short moves only
 [frozen]
 start = "build/pnr/final.def"
