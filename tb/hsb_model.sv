@@ -175,6 +175,7 @@ package hsb_model;
     int debug_address;
     logic [63:0] debug_wdata;
     word_state debug_result;
+    int open_write_address;
 
     word_record memory[];
 
@@ -210,6 +211,7 @@ package hsb_model;
       debug_wdata = '0;
       debug_result = new(1);
       debug_result.add('0);
+      open_write_address = -1;
       foreach (memory[w])
         memory[w] = new();
       for (int k = 0; k < 2; k++) begin
@@ -295,6 +297,10 @@ package hsb_model;
       entry.overwrite = overwrite;
       record.log.push_back(entry);
       trim(record, cycle);
+
+      // a debug write still open may land after this beat too
+      if (address == open_write_address)
+        after.add(debug_wdata);
 
       record.state = after;
       notify(address, after);
@@ -405,20 +411,17 @@ package hsb_model;
       debug_result = result;
     endfunction
 
-    function void debug_write_done(longint issue_cycle);
+    // The write may be granted before any beat that was still in flight at its issue, so the word
+    // may hold the written value combined with any recent run of beats up to now.
+    function word_state written_states(longint issue_cycle);
       word_record record;
       word_state written;
       word_state result;
-      history_entry entry;
       int first_late;
 
-      if (debug_address >= capacity)
-        return;
       record = memory[debug_address];
       result = new(1);
       result.add(debug_wdata);
-
-      // the write may be granted before any beat that was still in flight
       first_late = record.log.size();
       foreach (record.log[i])
         if (record.log[i].cycle + REORDER_CYCLES >= issue_cycle && first_late == record.log.size())
@@ -431,6 +434,27 @@ package hsb_model;
             written = apply_beat(written, record.log[i].llr, record.log[i].overwrite);
         result.merge(written);
       end
+      return result;
+    endfunction
+
+    // between issue and acknowledge a read may see the word written or not yet written
+    function void debug_write_issued(longint issue_cycle);
+      if (debug_address >= capacity)
+        return;
+      open_write_address = debug_address;
+      widen(debug_address, written_states(issue_cycle));
+    endfunction
+
+    function void debug_write_done(longint issue_cycle);
+      word_record record;
+      word_state result;
+      history_entry entry;
+
+      open_write_address = -1;
+      if (debug_address >= capacity)
+        return;
+      record = memory[debug_address];
+      result = written_states(issue_cycle);
 
       entry = new();
       entry.cycle = issue_cycle;

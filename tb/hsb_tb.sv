@@ -6,6 +6,7 @@ module hsb_tb;
   localparam int SCAN_CHAINS = 27;
   localparam int ERROR_LIMIT = 10;
   localparam int REG_TIMEOUT = 400;
+  localparam real REG_PERIOD_NS = 25.0;
 
   localparam logic [7:0] PROC_BASE = 8'h00;
   localparam logic [7:0] PROC_SIZE = 8'h10;
@@ -192,7 +193,7 @@ module hsb_tb;
   initial begin
     clk_reg = 1'b0;
     #3.3;
-    forever #12.5 clk_reg = ~clk_reg;
+    forever #(REG_PERIOD_NS / 2.0) clk_reg = ~clk_reg;
   end
 
   // pins
@@ -316,6 +317,19 @@ module hsb_tb;
   int latency_count;
   longint core_reset_reg_edges;
 
+  // one word followed through a test: the beats combined into it and the values read back
+  int trace_address;
+  logic [95:0] trace_beats[$];
+  logic [63:0] trace_words[$];
+
+  // Port activity, updated on the falling edge so that it is stable at the next rising edge. The
+  // clock-gate checks that an extra bench binds into the design read unit_idle.
+  localparam int PORT_SETTLE = 2;
+  localparam int BLOCK_SETTLE = 32;
+  int port_quiet [2];
+  int block_quiet;
+  bit unit_idle [6];
+
   // reporting
 
   function automatic void finish_run();
@@ -368,12 +382,16 @@ module hsb_tb;
   endfunction
 
   function automatic void llr_sample(int k);
+    int address;
     if (llr_valid[k] === 1'b1 && llr_ready[k] !== 1'b1)
       llr_stalled[k]++;
     if (!(llr_busy[k] && llr_valid[k] === 1'b1 && llr_ready[k] === 1'b1))
       return;
-    if (model != null)
-      void'(model.accept_beat(k, llr_now[k].sop, llr_now[k].process, llr_now[k].rv, llr_now[k].first, llr_now[k].data, cycle));
+    if (model != null) begin
+      address = model.accept_beat(k, llr_now[k].sop, llr_now[k].process, llr_now[k].rv, llr_now[k].first, llr_now[k].data, cycle);
+      if (address >= 0 && address == trace_address)
+        trace_beats.push_back(llr_now[k].data);
+    end
     llr_accepted[k]++;
     llr_busy[k] = 0;
   endfunction
@@ -416,6 +434,8 @@ module hsb_tb;
                          word.state.show(), out_data[k]));
         if (capture_words && word.address >= 0)
           captured[word.address] = out_data[k];
+        if (word.address >= 0 && word.address == trace_address)
+          trace_words.push_back(out_data[k]);
         if (out_last[k] !== word.last)
           fail($sformatf("dec%0d_out_last on word %0d (address %0d): expected %b, got %b",
                          k, word.index, word.address, word.last, out_last[k]));
@@ -528,6 +548,30 @@ module hsb_tb;
       cmd_length[k] = cmd_busy[k] ? cmd_now[k].length : source.random32();
       out_ready[k] = ready_next[k];
     end
+
+    // A decoder port with no command offered and no word owed is idle from its second quiet cycle,
+    // once its command and output registers have emptied. The engines and ingress ports are idle once
+    // nothing has moved at the LLR and decoder ports for 32 cycles, which covers the 7 cycles from
+    // accept to write-back issue and the 24 in which the protocol model drains the banks.
+    begin
+      bit layers_active;
+      layers_active = (rst_core_n !== 1'b1);
+      for (int k = 0; k < 2; k++) begin
+        if (rst_core_n !== 1'b1 || cmd_valid[k] === 1'b1 || cmd_ready[k] !== 1'b1 || out_valid[k] === 1'b1 ||
+            (model != null && model.words_pending(k) != 0))
+          port_quiet[k] = 0;
+        else
+          port_quiet[k]++;
+        if (llr_valid[k] === 1'b1 || llr_ready[k] !== 1'b1 || port_quiet[k] == 0)
+          layers_active = 1;
+      end
+      block_quiet = layers_active ? 0 : block_quiet + 1;
+      for (int k = 0; k < 2; k++) begin
+        unit_idle[k] = port_quiet[k] >= PORT_SETTLE;
+        unit_idle[2 + k] = block_quiet >= BLOCK_SETTLE;
+        unit_idle[4 + k] = block_quiet >= BLOCK_SETTLE;
+      end
+    end
   end
 
   // register port
@@ -560,6 +604,7 @@ module hsb_tb;
   logic [31:0] reg_job_result;
   longint reg_job_issue;
   int reg_job_hold;
+  int reg_job_edges;
 
   initial begin
     int waited;
@@ -585,6 +630,7 @@ module hsb_tb;
         end
       end while (reg_ack !== 1'b1);
       reg_job_result = reg_rdata;
+      reg_job_edges = waited;
 
       // a request left high after its acknowledge must not be taken again
       repeat (reg_job_hold) begin
@@ -618,6 +664,8 @@ module hsb_tb;
   task automatic reg_write_checked(input logic [7:0] address, input logic [31:0] data);
     logic [31:0] unused;
     longint issue_cycle;
+    if (address == DEBUG_CMD && data == 2)
+      model.debug_write_issued(cycle);
     reg_raw(1'b1, address, data, unused, issue_cycle);
     model.register_written(address, data, issue_cycle);
   endtask
@@ -729,6 +777,15 @@ module hsb_tb;
     flush_request = 1;
   endtask
 
+  // held past the crossing, so that no acknowledge is still on its way at the release
+  task automatic core_reset_pulse();
+    core_reset_assert();
+    wait_cycles(24);
+    @(posedge clk_core);
+    #(period_ns / 2.0 + 0.5);
+    rst_core_n = 1'b1;
+  endtask
+
   // workload: all four streams at full rate
 
   task automatic test_workload();
@@ -827,6 +884,60 @@ module hsb_tb;
     foreach (counts[b])
       if (counts[b] != 0)
         fail($sformatf("CONFLICT[%0d] = %0d with one request at a time, expected 0", b, counts[b]));
+  endtask
+
+  task automatic debug_read_edges(input int address, output int edges);
+    logic [63:0] word;
+    reg_write_checked(DEBUG_ADDR, address);
+    reg_write_checked(DEBUG_CMD, 1);
+    edges = reg_job_edges;
+    reg_read_checked(DEBUG_RDATA_LO, word[31:0]);
+    reg_read_checked(DEBUG_RDATA_HI, word[63:32]);
+  endtask
+
+  // A debug read waits behind the other requesters of its bank. Under the round robin every other
+  // read is granted at most once ahead of it (4 grants), and write-backs go ahead only while the
+  // table is full, at most once for the full table and once after each combine read that refills it
+  // (3 grants). The read therefore stands at most 7 cycles longer than on an idle bank. Its
+  // acknowledge may move by one more core cycle as the request crosses and by one register cycle
+  // as done crosses back.
+  task automatic fairness_case(input int bank);
+    int idle_edges;
+    int edges;
+    int worst;
+    int allowed;
+    int target;
+
+    // one-word processes on rows 40 to 45 of the bank, the debug read on row 46
+    for (int p = 0; p < 6; p++)
+      program_process(10 + p, (40 + p) * model.banks + bank, 1);
+    for (int p = 0; p < 6; p++)
+      source.send(p % 2, 10 + p, 0, 1, 1);
+    wait_quiet();
+    target = 46 * model.banks + bank;
+    debug_read_edges(target, idle_edges);
+
+    // each engine alternates between two rows, and each decoder port reads one row over and over
+    for (int i = 0; i < 150; i++) begin
+      source.send(0, 10 + i % 2, 0, 0, 1);
+      source.send(1, 12 + i % 2, 0, 0, 1);
+    end
+    source.command(0, 14, 0, 500);
+    source.command(1, 15, 0, 500);
+    wait_cycles(40);
+    worst = 0;
+    for (int i = 0; i < 4; i++) begin
+      debug_read_edges(target, edges);
+      if (edges > worst)
+        worst = edges;
+    end
+    wait_quiet();
+    allowed = idle_edges + $ceil((7 + 1) * period_ns / REG_PERIOD_NS) + 1;
+    note($sformatf("bank %0d: debug read acknowledged after %0d register cycles on an idle bank, at most %0d under load (%0d allowed)",
+                   bank, idle_edges, worst, allowed));
+    if (worst > allowed)
+      fail($sformatf("bank %0d: a debug read under load waited %0d register cycles, %0d on an idle bank, at most %0d allowed by the round robin",
+                     bank, worst, idle_edges, allowed));
   endtask
 
   // random traffic, the layers on disjoint processes
@@ -963,6 +1074,10 @@ module hsb_tb;
     if (total == 0)
       fail("aligned streams left every CONFLICT counter at 0");
     read_all(0, 3);
+
+    // the round robin bounds the wait of a debug read behind both engines and both decoder ports
+    for (int b = 0; b < model.banks; b++)
+      fairness_case(b);
   endtask
 
   // first transmission longer than the process
@@ -1112,6 +1227,11 @@ module hsb_tb;
     longint first_beat;
     longint first_cycle;
     int rate;
+    logic [31:0] value;
+    longint span[];
+    longint stalls0[];
+    longint stalls1[];
+    longint conflicts[];
 
     program_process(0, 3, 13, 5, 9, 12);
     source.send(0, 0, 0, 1, 13);
@@ -1146,27 +1266,6 @@ module hsb_tb;
       source.command(size % 2, size, size - 1, 2 * size + 1);
     wait_idle();
 
-    // single-word processes on different rows of one bank fill its pending table
-    for (int p = 8; p < 16; p++)
-      program_process(p, 0, 1);
-    llr_stalled[0] = 0;
-    llr_stalled[1] = 0;
-    first_cycle = cycle;
-    for (int b = 0; b < model.banks; b++) begin
-      for (int p = 8; p < 16; p++)
-        reg_write_checked(PROC_BASE + p, (12 + p) * model.banks + b);
-      for (int round = 0; round < 7; round++)
-        for (int i = 0; i < 4; i++) begin
-          source.send(0, 8 + i, 0, round == 0, 1);
-          source.send(1, 12 + i, 0, round == 0, 1);
-        end
-      wait_quiet();
-      read_all(8, 15);
-    end
-    read_conflicts(counts);
-    note($sformatf("one bank at a time: llr0_ready low in %0d cycles, llr1_ready in %0d, CONFLICT[0] = %0d",
-                   llr_stalled[0], llr_stalled[1], counts[0]));
-
     first_cycle = cycle;
     first_beat = llr_accepted[0];
     llr_stalled[0] = 0;
@@ -1177,6 +1276,43 @@ module hsb_tb;
     if (llr_stalled[0] == 0)
       fail("llr0_ready never fell on a stream into a one-word process");
     read_all(0, 7);
+
+    // Single-word processes on different rows of one bank fill its pending table. Every bank follows
+    // the same rules and starts here from its reset state, so the same traffic into each bank in turn
+    // must be served alike, in the same cycles, with the same stalls and the same conflict count.
+    core_reset_pulse();
+    for (int p = 8; p < 16; p++)
+      program_process(p, 0, 1);
+    span = new[model.banks];
+    stalls0 = new[model.banks];
+    stalls1 = new[model.banks];
+    conflicts = new[model.banks];
+    for (int b = 0; b < model.banks; b++) begin
+      for (int p = 8; p < 16; p++)
+        reg_write_checked(PROC_BASE + p, (12 + p) * model.banks + b);
+      reg_write_checked(COUNTER_CLEAR, 1);
+      llr_stalled[0] = 0;
+      llr_stalled[1] = 0;
+      first_cycle = cycle;
+      for (int round = 0; round < 7; round++)
+        for (int i = 0; i < 4; i++) begin
+          source.send(0, 8 + i, 0, round == 0, 1);
+          source.send(1, 12 + i, 0, round == 0, 1);
+        end
+      wait_idle();
+      span[b] = cycle - first_cycle;
+      stalls0[b] = llr_stalled[0];
+      stalls1[b] = llr_stalled[1];
+      wait_cycles(40);
+      read_all(8, 15);
+      reg_read_checked(CONFLICT + b, value);
+      conflicts[b] = value;
+      note($sformatf("bank %0d alone: beats taken in %0d cycles, llr0_ready low in %0d, llr1_ready in %0d, CONFLICT[%0d] = %0d",
+                     b, span[b], llr_stalled[0], llr_stalled[1], b, conflicts[b]));
+      if (b > 0 && (span[b] != span[0] || stalls0[b] != stalls0[0] || stalls1[b] != stalls1[0] || conflicts[b] != conflicts[0]))
+        fail($sformatf("bank %0d served the traffic that bank 0 served otherwise: %0d cycles, %0d and %0d stalls, %0d conflicts against %0d, %0d, %0d and %0d",
+                       b, span[b], stalls0[b], stalls1[b], conflicts[b], span[0], stalls0[0], stalls1[0], conflicts[0]));
+    end
   endtask
 
   // register-domain reset around an access, then core reset in mid-traffic
@@ -1423,6 +1559,83 @@ module hsb_tb;
     wait_quiet();
   endtask
 
+  // A core reset at a given cycle of a debug access. The reset is held past the crossing, so an
+  // acknowledge after the release belongs to the access run again against the reset values, which
+  // reads or writes word 0. Reads do not change a word, so a second debug read of word 0 must return
+  // what the standing read returned.
+  task automatic core_reset_debug_case(input int offset, input bit write);
+    logic [63:0] word_zero;
+    logic [63:0] word_other;
+    logic [63:0] word;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] value;
+    longint raise_cycle;
+    longint ack_cycle;
+    longint release_cycle;
+    longint unused;
+    bit raised;
+    int waited;
+
+    word_zero = {source.random32(), source.random32()};
+    word_other = ~word_zero;
+    debug_write(0, word_zero);
+    debug_write(1500, word_other);
+    reg_write_checked(DEBUG_ADDR, 1500);
+    if (write) begin
+      reg_write_checked(DEBUG_WDATA_LO, source.random32());
+      reg_write_checked(DEBUG_WDATA_HI, source.random32());
+    end
+
+    raised = 0;
+    ack_cycle = 0;
+    release_cycle = 0;
+    fork
+      begin
+        @(negedge clk_reg);
+        reg_write = 1'b1;
+        reg_addr = DEBUG_CMD;
+        reg_wdata = write ? 2 : 1;
+        reg_req = 1'b1;
+        raise_cycle = cycle;
+        raised = 1;
+        waited = 0;
+        do begin
+          @(posedge clk_reg);
+          waited++;
+          if (waited > REG_TIMEOUT) begin
+            fail($sformatf("register port hangs on a debug %s standing through a core reset", write ? "write" : "read"));
+            finish_run();
+          end
+        end while (reg_ack !== 1'b1);
+        ack_cycle = cycle;
+        @(negedge clk_reg);
+        reg_req = 1'b0;
+      end
+      begin
+        wait (raised);
+        wait_cycles(offset);
+        core_reset_pulse();
+        release_cycle = cycle;
+      end
+    join
+
+    if (ack_cycle < release_cycle) begin
+      reg_read_checked(DEBUG_RDATA_LO, value);
+      reg_read_checked(DEBUG_RDATA_HI, value);
+    end else if (write) begin
+      model.register_written(DEBUG_CMD, 2, release_cycle);
+      debug_read(0, word);
+    end else begin
+      reg_raw(1'b0, DEBUG_RDATA_LO, '0, low, unused);
+      reg_raw(1'b0, DEBUG_RDATA_HI, '0, high, unused);
+      debug_read(0, word);
+      if (word !== {high, low})
+        fail($sformatf("debug read standing through a core reset %0d cycles after its request returned %016h, a later read of word 0 %016h",
+                       ack_cycle - raise_cycle, {high, low}, word));
+    end
+  endtask
+
   task automatic test_r5_resets();
     program_reset_set();
 
@@ -1443,9 +1656,108 @@ module hsb_tb;
       wait_quiet();
       read_all(0, 3);
     end
+
+    // a core reset at every cycle of a debug read and of a debug write
+    for (int offset = 0; offset < 16; offset++) begin
+      core_reset_debug_case(offset, 0);
+      core_reset_debug_case(offset, 1);
+    end
   endtask
 
   // debug access against combining, and two layers on one word
+
+  // 1 when every observed value stands in history, in history's order
+  function automatic bit in_order(logic [63:0] observed[$], logic [63:0] history[$]);
+    int position;
+    position = 0;
+    foreach (observed[i]) begin
+      while (position < history.size() && history[position] !== observed[i])
+        position++;
+      if (position == history.size())
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // A debug write lands once, between two beats of the stream into its word. A decoder port that
+  // reads the word all along must see the combined values before it, then the written word, then
+  // the written word combined with the later beats, in that order.
+  task automatic debug_write_traced(input int bank);
+    int target;
+    logic [63:0] written;
+    logic [63:0] start_value;
+    logic [63:0] history[$];
+    bit fits;
+
+    target = 896 + bank;
+    program_process(9, target, 1);
+    if (!model.state_of(target).known || model.state_of(target).values.size() != 1) begin
+      fail($sformatf("word %0d has no single known value before its traced debug write", target));
+      return;
+    end
+    start_value = model.state_of(target).values[0];
+    written = {source.random32(), source.random32()};
+    reg_write_checked(DEBUG_ADDR, target);
+    reg_write_checked(DEBUG_WDATA_LO, written[31:0]);
+    reg_write_checked(DEBUG_WDATA_HI, written[63:32]);
+
+    trace_beats.delete();
+    trace_words.delete();
+    trace_address = target;
+    source.send(0, 8, 0, 0, 8 * 24);
+    source.command(0, 9, 0, 80);
+    wait_cycles(30);
+    reg_write_checked(DEBUG_CMD, 2);
+    wait_quiet();
+    source.command(0, 9, 0, 1);
+    wait_idle();
+    trace_address = -1;
+
+    fits = 0;
+    for (int landed = 0; landed <= trace_beats.size() && !fits; landed++) begin
+      history.delete();
+      history.push_back(start_value);
+      for (int i = 0; i < trace_beats.size(); i++) begin
+        if (i == landed)
+          history.push_back(written);
+        history.push_back(combine_word(history[$], trace_beats[i], 0));
+      end
+      if (landed == trace_beats.size())
+        history.push_back(written);
+      fits = in_order(trace_words, history);
+    end
+    note($sformatf("bank %0d: %0d beats into word %0d, %0d reads of it", bank, trace_beats.size(), target, trace_words.size()));
+    if (trace_beats.size() == 0 || trace_words.size() < 2)
+      fail($sformatf("traced debug write to word %0d: %0d beats and %0d reads seen", target, trace_beats.size(), trace_words.size()));
+    else if (!fits)
+      fail($sformatf("word %0d: the values read back fit no single place of the debug write %016h among its %0d beats",
+                     target, written, trace_beats.size()));
+  endtask
+
+  // A debug read of a word that a stream keeps combining is not held for the stream. Three other
+  // words of the bank are combined first, one beat each on alternate layers, so that the stream's
+  // word takes the last free entry of the pending table and keeps it by takeover.
+  task automatic debug_read_under_stream(input int bank);
+    int target;
+    logic [63:0] word;
+
+    for (int p = 0; p < 4; p++)
+      program_process(10 + p, (60 + p) * model.banks + bank, 1);
+    for (int p = 0; p < 4; p++)
+      source.send(p % 2, 10 + p, 0, 1, 1);
+    wait_quiet();
+    target = 60 * model.banks + bank;
+
+    source.send(0, 11, 0, 0, 1);
+    source.send(1, 12, 0, 0, 1);
+    source.send(0, 13, 0, 0, 1);
+    source.send(1, 10, 0, 0, 150);
+    wait_cycles(60);
+    debug_read(target, word);
+    if (llr_backlog(1) == 0)
+      fail($sformatf("debug read of word %0d held until the stream into it had ended", target));
+    wait_quiet();
+  endtask
 
   task automatic test_r7_debug();
     logic [63:0] word;
@@ -1517,6 +1829,16 @@ module hsb_tb;
     source.send(1, 5, 0, 1, 32, 0, LLR_RANDOM, 2);
     wait_quiet();
     read_all(5, 7);
+
+    // a debug write into a stream over a process of 8 words, once per bank
+    program_process(8, 896, 8);
+    source.send(0, 8, 0, 1, 8);
+    wait_quiet();
+    for (int b = 0; b < model.banks; b++)
+      debug_write_traced(b);
+
+    for (int b = 0; b < model.banks; b++)
+      debug_read_under_stream(b);
   endtask
 
   // registers, counters and debug access
@@ -1652,6 +1974,82 @@ module hsb_tb;
       if (counts[b] != 0)
         fail($sformatf("CONFLICT[%0d] = %0d after a clear", b, counts[b]));
     read_all(2, 3);
+
+    conflict_carry_case();
+  endtask
+
+  // A debug write held up by a stream into its word stands in its bank for more than 65,536
+  // cycles, each of which counts as a conflict, so the count crosses the carry from the low half
+  // into the high half. The count is at least the time from the request to the acknowledge, less
+  // the two crossings, and at most the time since the clear. Saturation at 2^32 cycles is out of
+  // reach of a simulation.
+  task automatic conflict_carry_case();
+    int target;
+    int bank;
+    int waited;
+    longint clear_cycle;
+    longint stop_cycle;
+    longint raise_cycle;
+    longint ack_cycle;
+    logic [31:0] value;
+    logic [31:0] again;
+    logic [63:0] word;
+
+    target = 150 * model.banks + 3;
+    bank = model.bank_of(target);
+    program_process(4, target, 1);
+    source.send(0, 4, 0, 1, 1);
+    wait_quiet();
+    reg_write_checked(DEBUG_ADDR, target);
+    reg_write_checked(DEBUG_WDATA_LO, source.random32());
+    reg_write_checked(DEBUG_WDATA_HI, source.random32());
+    reg_write_checked(COUNTER_CLEAR, 1);
+    clear_cycle = cycle;
+
+    stop_cycle = cycle + 70000;
+    fork
+      while (cycle < stop_cycle) begin
+        if (llr_backlog(0) < 16)
+          source.send(0, 4, 0, 0, 64, 0, LLR_EXTREME);
+        @(posedge clk_core);
+      end
+      begin
+        wait_cycles(40);
+        model.debug_write_issued(cycle);
+        @(negedge clk_reg);
+        reg_write = 1'b1;
+        reg_addr = DEBUG_CMD;
+        reg_wdata = 2;
+        reg_req = 1'b1;
+        raise_cycle = cycle;
+        waited = 0;
+        do begin
+          @(posedge clk_reg);
+          waited++;
+          if (waited > 40000) begin
+            fail("register port hangs on a debug write held up by a stream");
+            finish_run();
+          end
+        end while (reg_ack !== 1'b1);
+        ack_cycle = cycle;
+        @(negedge clk_reg);
+        reg_req = 1'b0;
+      end
+    join
+    model.register_written(DEBUG_CMD, 2, raise_cycle);
+    wait_quiet();
+
+    reg_read_checked(CONFLICT + bank, value);
+    reg_read_checked(CONFLICT + bank, again);
+    note($sformatf("debug write held for %0d cycles, CONFLICT[%0d] = %0d", ack_cycle - raise_cycle, bank, value));
+    if (ack_cycle - raise_cycle < 65536 + 64)
+      fail($sformatf("the debug write was held for only %0d cycles, short of the carry", ack_cycle - raise_cycle));
+    if (value < ack_cycle - raise_cycle - 64 || value > cycle - clear_cycle)
+      fail($sformatf("CONFLICT[%0d] = %0d after a debug write held for %0d cycles, %0d cycles after the clear",
+                     bank, value, ack_cycle - raise_cycle, cycle - clear_cycle));
+    if (again !== value)
+      fail($sformatf("CONFLICT[%0d] moved from %0d to %0d on an idle block", bank, value, again));
+    debug_read(target, word);
   endtask
 
   // decoder backpressure
@@ -1786,6 +2184,8 @@ module hsb_tb;
     latency_max = 0;
     latency_count = 0;
     core_reset_reg_edges = 0;
+    trace_address = -1;
+    block_quiet = 0;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     reg_req = 1'b0;
@@ -1810,6 +2210,7 @@ module hsb_tb;
       ready_phase[k] = 0;
       ready_next[k] = 1'b1;
       words_out[k] = 0;
+      port_quiet[k] = 0;
       out_stalled[k] = 0;
       out_held[k] = '0;
       llr_valid[k] = 1'b0;
@@ -1831,7 +2232,7 @@ module hsb_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     source = new(seed, report);
-    cycle_limit = 120000;
+    cycle_limit = 200000;
 
     // both domains in reset, released apart
     repeat (6) @(posedge clk_reg);
