@@ -93,7 +93,7 @@ SIGNOFF_SCRIPTS := check-floorplan eco-check $(foreach revision,$(REVISIONS),sca
 
 SIGNOFF_STATUS := $(foreach item,$(SIGNOFF_LEVELS) $(SIGNOFF_SCRIPTS),$(SIGNOFF_DIR)/$(item).status)
 
-signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds handoff
+signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds handoff port-timing
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_STATUS)
 	@for level in $(SIGNOFF_LEVELS); do \
@@ -160,3 +160,23 @@ $(ANTENNA_DIR)/hsb_eco.pass: build/eco/hsb.gds
 strict-antenna-base: $(ANTENNA_DIR)/hsb.pass
 strict-antenna-eco: $(ANTENNA_DIR)/hsb_eco.pass
 strict-antenna: strict-antenna-base strict-antenna-eco
+
+# port timing of each revision's Liberty views against the port budgets, reported for the integration
+# notes; the script must first fail on the slow view read at a period of 4 ns
+PORT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+define port_timing
+$(HANDOFF_DIR)/$(1)/ports.txt: scripts/liberty_ports.py $(foreach corner,$(PORT_CORNERS),$(HANDOFF_DIR)/$(1)/hsb_$(corner).lib)
+	python3 scripts/liberty_ports.py $(HANDOFF_DIR)/$(1)/hsb_slow_1p08V_125C.lib 4.0 > $$@.fault; test $$$$? -ne 0
+	grep -q "dec.d_out_ *clk-to-q" $$@.fault
+	for corner in $(PORT_CORNERS); do echo "$$$$corner at $(REVISION_PERIOD_$(1)) ns"; \
+	    python3 scripts/liberty_ports.py $(HANDOFF_DIR)/$(1)/hsb_$$$$corner.lib $(REVISION_PERIOD_$(1)) || exit 1; \
+	done > $$@.new
+	@mv $$@.new $$@
+	@cat $$@
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call port_timing,$(revision))))
+
+.PHONY: port-timing
+port-timing: $(foreach revision,$(REVISIONS),$(HANDOFF_DIR)/$(revision)/ports.txt)
