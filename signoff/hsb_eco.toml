@@ -31,6 +31,15 @@ reason = "the specification freezes the netlist function, outline, pins and cloc
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The workload run again, with checks bound into the SRAM macros and the clock gates. The design's
+# own bench may not reach inside the design, so these checks stand in an extra bench, which counts for
+# coverage and mutants but not at a release.
+[[extra_bench]]
+top = "hsb_tb"
+files = ["tb/hsb_model.sv", "tb/hsb_tb.sv", "tb/hsb_cell_checks.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=workload +seed=1"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
