@@ -142,6 +142,66 @@ Bench runs are named by their ``+test`` argument to the top-level testbench
        core reset, and the integration notes state the rule.
      - ``r5_resets``
 
+A reading of the signed-off base and its records before the ECO gave T1 to T5.
+
+.. list-table:: Findings on the signed-off base
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The floorplan derived the die from the netlist's cell area on every
+       run, so a changed scan swap list gave another outline after RTL freeze
+       (run 11 missed the die goal that way).
+     - medium
+     - The frozen core and die are numbers in the floorplan settings. The
+       floorplan check compares the outline with them and holds the
+       utilization to 56%.
+     - run 15 (same netlist and DEF as run 14), ``make check-floorplan``
+   * - T3
+     - Eight mutants survived: the SRAM read enable during writes, a clock-gate
+       enable, a lookup that only delays a read, counter saturation, arbiter
+       fairness and three debug-handshake bits.
+     - low
+     - Better tests, with the design unchanged. An assertion bound to each
+       SRAM requires the read enable low on every write, and a count at each
+       clock gate requires no edge while its unit is idle. A debug write into
+       a streamed word must fit one place among the beats read, a debug read
+       beside a stream must finish while it runs, a debug read behind every
+       other requester waits within the round-robin bound, and a debug read
+       standing through a core reset returns the word it names. Banks given the
+       same traffic must count alike. Two survive: counter saturation needs
+       2\ :sup:`32` conflict cycles, and the extra capture after a debug write
+       reaches no port.
+     - extra bench ``workload`` with the cell checks, ``r1_order``,
+       ``r4_short_process``, ``r5_resets``, ``r7_debug``, ``registers``;
+       mutants 30 of 30 and 18 of 20 in the run of the tests
+   * - T4
+     - Placement was seed-sensitive: seeds 1 to 3 gave global-route WNS of
+       -11.5 to -0.2 ns on one netlist.
+     - medium
+     - Cause found: about 500 nets between the streets were placed as if they
+       crossed the 10 um gaps between the SRAMs of rows A to C, and were then
+       routed round through a zone. The gaps are closed in the current
+       floorplan. Bank-slice regions per street and a seed chosen over five
+       seeds wait for the next base revision.
+     - run 16 (seeds 1 to 3 within 0.4 ns of each other at global route)
+   * - T5
+     - The stricter antenna deck of the kit's notes, which counts a net as
+       protected only by a diode of its own, had never been run, so antenna
+       faults at the SRAM inputs could be hidden.
+     - medium
+     - Run as an own check outside CI. It found no marker on the base, so no
+       diode was added.
+     - run 17, ``make strict-antenna``
+
+The finding that the README showed the layout of run 8 changed no design or
+check, and the README now shows the signed-off layouts.
+
 The review also checked and found sound: the SRAM read path at 120 MHz (about
 0.9 ns for wire and capture, so the planned early SRAM clock was dropped), the
 SRAM address and write-data setup, the latencies of 7 and 6 cycles (combine

@@ -13,19 +13,40 @@ Revisions
 
 .. table:: Revisions
 
-   ============  ==============  ==============================================================
-   Revision      Core clock      Content
-   ============  ==============  ==============================================================
-   Base          115 MHz         Frozen netlist, placed and routed
-   ECO           120 MHz         Timing ECO on the routed base, equivalent to the frozen netlist
-   ============  ==============  ==============================================================
+   ============  ==========  ===========================================================  ==================
+   Revision      Core clock  Content                                                      Sign-off
+   ============  ==========  ===========================================================  ==================
+   Base          115 MHz     Frozen netlist, placed and routed                            ``signoff/hsb.toml``
+   ECO           120 MHz     Two timing ECO rounds on the routed base, equivalent to the  ``signoff/hsb_eco.toml``
+                             frozen netlist
+   ============  ==========  ===========================================================  ==================
 
 The ECO revision is for the stepping in which the turbo decoder, which shares
 the core clock, moves to 120 MHz. Function, outline, pins, SRAM placement,
-power grid and clock tree structure are the same in both. Only cell sizes,
-buffers and small cell moves differ. The Liberty view, netlist, SPEF and GDS
-of one revision must therefore not be mixed with those of the other. The LEF
-view is the same.
+power grid and clock tree are the same in both. The two differ in the core
+clock's period in the ``func`` SDC (8.695 and 8.333 ns) and in 109 cells of
+the read-return path, as the table below gives. The Liberty view, netlist,
+SPEF and GDS of one revision must therefore not be mixed with those of the
+other. The LEF views of the two are the same.
+
+.. table:: ECO rounds, from the routed base (runs 18 to 20)
+
+   ==========  ==============  ======  =======  =======  =====  ==============  ================
+   Round       Setup WNS at    Added   Resized  Moved    Total  Largest move    Sign-off setup
+               8.333 ns (ns)                                    from base (um)  WNS (ns)
+   ==========  ==============  ======  =======  =======  =====  ==============  ================
+   Base        -0.204                                                           -0.316
+   1           +0.071          16      18       10       44     13.32           +0.003
+   2           +0.260          19      27       19       109    19.44           +0.233
+   ==========  ==============  ======  =======  =======  =====  ==============  ================
+
+The second column is the flow's own extraction. The totals count every
+instance changed since the base, against a budget of 2,486 (3% of the base's
+82,875 counted instances, as *Alanyra-HSB specification*, section Revisions,
+derives it), and the largest move is held to 20 um. Each round was proved
+equal to the frozen netlist by the equivalence checker. The ECO changed only
+data cells. Clock tree cells, flops, pins and the grid are untouched, which
+the sign-off command's ``frozen`` check and the project's ECO check confirm.
 
 Clocks
 ======
@@ -37,8 +58,24 @@ source, because the block times the two clocks together in that mode. The
 periods are given in *Alanyra-HSB specification*, section Clocks, resets and
 modes.
 
-The block's clock tree starts at the ``clk_core`` pin, and its insertion delay
-is part of the arcs of the Liberty view.
+The block's clock trees start at the ``clk_core`` and ``clk_reg`` pins, and
+their insertion delays are part of the arcs of the Liberty views. The chip's
+tree should deliver ``clk_core`` to the block that much earlier than to its own
+registers that talk to the block. The same tree serves both revisions.
+
+.. table:: Clock insertion delay and skew at the block's registers (extracted, ``make clock-skew``)
+
+   ==========  ======  ====================  ====================  ======================
+   Clock       Corner  Insertion, mean (ns)  Skew, all flops (ns)  Skew, port flops (ns)
+   ==========  ======  ====================  ====================  ======================
+   clk_core    slow    2.47                  0.22                  0.19
+   clk_core    fast    1.00                  0.11                  0.09
+   clk_reg     slow    2.37                  0.03                  0.03
+   clk_reg     fast    1.01                  0.01                  0.01
+   ==========  ======  ====================  ====================  ======================
+
+The figures are those of the ECO revision in run 22. The base differs by 1 ps
+or less.
 
 Resets
 ======
@@ -89,53 +126,129 @@ Pins
    ===============================================  ==================================================
 
 Inputs go to flops at the pins and outputs come from flops. The timing budgets
-at the pins are given in *Alanyra-HSB specification*, section Port budgets. They are counted from the mean clock arrival at the block's port
-registers. The minimum external delay is 0, which means an input may change
-at the clock edge.
+at the pins are given in *Alanyra-HSB specification*, section Port budgets.
+They are counted from the mean clock arrival at the block's port registers.
+The minimum external delay is 0, which means an input may change at the clock
+edge.
+
+The Liberty views give the port timing below at the slow corner (``make
+port-timing``, from the views of run 22). An input's figure is its setup time
+at the pin, and an output's its delay from the clock pin, with the block's
+clock insertion delay included, at the smallest transitions of the tables and
+a load of 20 fF. The budget is the part of the period that the port's budget
+leaves to the block. Both revisions meet every budget at all three corners.
+
+.. table:: Port timing at the slow corner against the budgets
+
+   =====================  ==========  =============  =============  =============  =============
+   Ports                  Arc         Base (ns)      Budget (ns)    ECO (ns)       Budget (ns)
+   =====================  ==========  =============  =============  =============  =============
+   ``llr*`` inputs        setup       1.151          5.217          1.151          5.000
+   ``llr*_ready``         clock-out   3.089          5.217          3.089          5.000
+   ``dec*_cmd_*`` inputs  setup       0.850          4.782          0.850          4.583
+   ``dec*_cmd_ready``     clock-out   3.170          4.782          3.170          4.583
+   ``dec*_out_ready``     setup       0.565          4.348          0.565          4.167
+   ``dec*_out_*``         clock-out   3.209          4.348          3.209          4.167
+   ``reg_*`` inputs       setup       -1.089         15.000         -1.089         15.000
+   ``reg_ack``, rdata     clock-out   2.826          15.000         2.826          15.000
+   =====================  ==========  =============  =============  =============  =============
 
 Power
 =====
 
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
-grid. Its supply pins ``VDD`` and ``VSS`` are the vertical TopMetal1 straps.
-TopMetal2 is left entirely to the chip, which connects its grid to the
-TopMetal1 straps and may route over the block on TopMetal2 only. The SRAM
-array supply is joined to ``VDD`` inside the block.
+grid. Its supply pins ``VDD`` and ``VSS`` are the 24 vertical TopMetal1 straps
+of each net, 4 um wide at a pitch of 100 um. The chip feeds the block by
+joining its own grid to those straps from TopMetal2. TopMetal2 is left
+entirely to the chip, which may route over the block on TopMetal2 only. The
+SRAM array supply is joined to ``VDD`` inside the block.
 
-The static IR drop limit of 3% per rail is the block's own share, measured from
-its TopMetal1 pins. The chip's drop from its supply to those pins adds to it,
-and the chip's limit must leave room for the sum.
+The static IR drop limit of 3% per rail is the block's own share, measured with
+the supply fed at its TopMetal1 pins. The block uses 0.11% (1.3 mV) of it in
+both revisions. The chip's drop from its supply to those pins adds to it, and
+the chip's limit must leave room for the sum.
+
+.. table:: Power of the bench's workload run (typical corner, extracted)
+
+   ============  ===========  ==========  =================  ======
+   Revision      Period (ns)  Power (mW)  Of which clock     Run
+   ============  ===========  ==========  =================  ======
+   Base          8.695        109.6       20.4               22
+   ECO           8.333        115.2                          21
+   ============  ===========  ==========  =================  ======
+
+The workload keeps both layers combining and both decoder ports streaming, so
+it is near the block's peak. Glitch power is not counted.
+
+Fill and density
+================
+
+The block contains filler cells in every free site of its rows but no metal
+fill. Its DRC ran with the kit's main deck, without the extra rules and without
+the density rules, so the chip's fill must bring every layer over the block to
+the kit's density limits, and the chip's density check covers the block.
 
 Scan and test
 =============
 
-The block has full scan with one ``scan_in`` and one ``scan_out`` bit per
-chain, and ``SCAN_CHAINS`` is 27. The chip holds ``scan_en`` and
-``test_mode`` at 0 in functional use and at 1 in scan shift. The register-clock
-flops sit at the head of one chain behind a lockup latch, which is safe only
-when both clocks come from the one tester source. The block's constraints
-cover two modes, ``func`` and ``shift``.
+The block has full scan: 27 chains of 448 flops (12,096 flops), with one
+``scan_in`` and one ``scan_out`` bit per chain on the south edge, chains 0 to
+12 on the west part and 13 to 26 on the east part. The chip holds ``scan_en``
+and ``test_mode`` at 0 in functional use and at 1 in scan shift. Shift runs at
+25 MHz, with ``clk_core`` and ``clk_reg`` driven from one tester source. The
+register-clock flops sit at the head of one chain behind a lockup latch, which
+is safe only when both clocks come from that one source. The block's
+constraints cover two modes, ``func`` and ``shift``, and the ``shift`` SDC of
+each revision is the same. A shift simulation of the routed netlist passes
+through every chain of both revisions.
 
 Hand-off views
 ==============
 
-.. table:: Views of the 115 MHz base revision (``make handoff``, into build/handoff/)
+Each revision is handed off from its own routed database into a folder of its
+own, by ``make handoff`` (both), ``make handoff-base`` or ``make handoff-eco``.
 
-   ==========  ====================================================  ====================================
-   View        Content                                               Status
-   ==========  ====================================================  ====================================
-   GDS         Full layout with the SRAMs merged (``hsb.gds``)       built
-   LEF         Outline, pins and obstructions (``hsb.lef``)          built
-   Liberty     Timing model at the slow and fast corners             built; typical corner not written
-   Netlist     Routed Verilog netlist with the scan chains           built
-   SPEF        Extracted parasitics at the slow and fast corners     built
-   SDC         ``func`` and ``shift`` modes, written out as numbers  built
-   ==========  ====================================================  ====================================
+.. table:: Revisions and their views
 
-The 120 MHz revision's views are not built yet, because its ECO has not been
-made. The SDCs are written from the routed database after the clock tree, so
-each port delay counts from the mean clock arrival of the block's own tree
-through a reference pin, and they need no file of this repository.
+   ================  ============================  ====================
+   Revision          Folder                        Routed database
+   ================  ============================  ====================
+   115 MHz base      ``build/handoff/hsb/``        ``build/pnr/``
+   120 MHz ECO       ``build/handoff/hsb_eco/``    ``build/eco/``
+   ================  ============================  ====================
 
-The views are built by the Makefile from the routed database of each
-revision.
+.. table:: Views in each folder (CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C)
+
+   ================  ==========================  ===============================================================
+   View              File                        Content
+   ================  ==========================  ===============================================================
+   Routed database   ``hsb.odb``                 Copy of the final routed database
+   GDS               ``hsb.gds``                 Layout with the kit's cell and SRAM layouts merged
+   LEF               ``hsb.lef``                 Abstract: outline, pins, obstructions over the used layers
+   Netlist           ``hsb.v``                   Routed netlist with the scan chains
+   SPEF              ``hsb_CORNER.spef``         Parasitics at each corner (note 1)
+   Liberty           ``hsb_CORNER.lib``          Timing model at each corner, each written alone (note 2)
+   SDC               ``hsb_func.sdc``,           Constraints of each mode with every value written as a number
+                     ``hsb_shift.sdc``           (note 3)
+   Timing reports    ``hsb_CORNER.MODE.rpt``     Setup and hold of ``func`` and ``shift`` at each corner, with
+                                                 WNS, TNS and the 20 worst paths of each path group (note 1)
+   Timing summary    ``summary.txt``             WNS, TNS and worst slack of each report
+   Port timing       ``ports.txt``               The Liberty views' port arcs against the budgets
+   ================  ==========================  ===============================================================
+
+Notes:
+
+1. One extraction with the kit's nominal rules is the typical corner's SPEF.
+   The slow and fast SPEFs are the same extraction with the capacitance scaled
+   by 1.12 and 0.88. The extraction sees each SRAM as its LEF abstract, as the
+   router did, so wires over the SRAMs are extracted against the abstract's
+   obstructions, not against the SRAM's own metal. The timing reports and the
+   Liberty arcs are estimates in that respect. On the base layout these
+   reports read 9 to 83 ps less slack than sign-off, which extracts afresh.
+2. The SRAMs are timed by their own Liberty at each corner, with no
+   typical-only model. The SRAM's fast view is characterized at -55 C and the
+   cells at -40 C. The models are written without the driving cell, and they
+   leave out the path exceptions of the register crossing, so arcs across it
+   are tighter than the constraints.
+3. Each port delay counts from a reference pin, the register whose clock
+   arrival at the slow corner, on the extracted tree, is nearest the mean.

@@ -262,6 +262,11 @@ The rules as built are:
    decoder port compares a snapshot of the accept counts, taken at command
    accept, with the granted counts.
 
+The round-robin bounds every wait. A read that is ready waits at most 7 grants
+of its bank, one for each of the other 4 readers and 3 write-backs while the
+table is full. The banks are alike, so the same traffic into any bank from
+reset gives the same grants, stalls and conflict counts.
+
 Write-backs carry no tag because forwarding can drop one. A tag given to the
 dropped write-back would leave a gap in the order that no grant could close,
 and the engine would hang.
@@ -330,7 +335,12 @@ Clocks, resets and modes
 The modes are ``func`` and ``shift``. In ``shift`` the tester drives both
 clocks from one 25 MHz source with ``scan_en`` and ``test_mode`` at 1, and the
 two clocks are timed together. Clock gates sit on each engine, each ingress
-port and each decoder port. Their test enable is ``scan_en``.
+port and each decoder port. Their test enable is ``scan_en``. A gate passes no
+clock edge while its unit is idle. A decoder port is idle from its second
+cycle with no command offered and no word owed. The engines and ingress ports
+are idle once nothing has moved at the LLR and decoder ports for 32 cycles,
+which covers the 7 cycles from accept to write-back issue and the 24 cycles in
+which the protocol model drains a bank's table.
 
 Each domain has an active-low reset (``rst_core_n``, ``rst_reg_n``) with
 asynchronous assertion and synchronous release. The SRAMs are not reset. The
@@ -488,7 +498,10 @@ leave 565 um. With rows B and C 10 um apart, each street is about 277 um high
 and 237 um between the pin-edge halos.
 
 The first synthesis gave far more cells than planned (see the run records),
-so the outline was set from the measured area instead.
+so the outline was set from the measured area instead. The planned size is
+corrected to 69,000 cells from that synthesis at eight banks (68,607 cells at
+RTL freeze, against the estimate of about 31,000), and the sign-off size check
+reads the synthesized netlist against it.
 
 .. table:: Area and outline from the synthesized netlist at RTL freeze
 
@@ -502,8 +515,10 @@ so the outline was set from the measured area instead.
    Die                                 core and a margin of about 10 um     2,313.12 x 1,553.58 um
    ==================================  ===================================  ==============
 
-The floorplan stage derives the outline from the netlist's cell area each time
-it runs, so the die is held as a sign-off goal from RTL freeze on.
+From RTL freeze on, the outline is an input. The floorplan takes this core
+and die as numbers, the floorplan check holds the utilization at the
+floorplan to 56% within one point (55.9%), and the die area is a locked
+sign-off goal of at most 3,593,700 um2.
 The wider core leaves about 690 um of width for the two zones and makes the
 streets about 370 um high.
 
@@ -553,10 +568,31 @@ Revisions
 
 The 115 MHz database is the base and its netlist is frozen. The 120 MHz
 revision keeps its function, outline, pins, SRAM placement, grid and clock tree
-structure. Each ECO round is a script on the routed base that resizes, buffers
-and moves cells by at most 20 um, adds no flop and touches at most 3% of the
-instances (about 920 at 30,800 cells). Each round is proved equivalent to the
-frozen netlist and signed off at 8.333 ns against the same limits.
+structure. Each ECO round is a script on the routed database of the round
+before it that resizes, buffers and moves cells by at most 20 um, adds no flop
+and touches at most 3% of the instances. Each round is proved equivalent to
+the frozen netlist, and the last one is signed off at 8.333 ns against the same
+limits. The setup uncertainty stays at 0.261 ns, which is 11 ps more than 3% of
+8.333 ns.
+
+The disturbance budget counts the instances of the routed base other than the
+eight SRAMs and the fill cells, which are physical only and are laid again
+wherever a cell needs room. Clock tree cells, antenna diodes and tie cells are
+counted.
+
+.. table:: ECO disturbance budget
+
+   ==================================  ===================================  ==============
+   Quantity                            Derivation                           Value
+   ==================================  ===================================  ==============
+   Instances of the base               placed cells less SRAMs and fill     82,875
+   Budget                              3% of 82,875, rounded down           2,486
+   Instances changed                   added + removed + resized + moved    counted once a kind
+   Largest move                        x plus y from the place in the base  20 um
+   ==================================  ===================================  ==============
+
+A cell that is both resized and moved counts twice. Moves are measured from
+the cell's place in the base, so moves in two rounds add up.
 
 Verification figures
 ====================
