@@ -14,3 +14,19 @@ hsb,setup_slack_ns,0.180531
 hsb,synth_cells,68607
 hsb,timed_endpoints,56210
 hsb,wire_length_um,6.13213e+06
+hsb_eco,bench_read_latency_cycles,6
+hsb_eco,bench_sustained_rate_permille,996
+hsb_eco,cell_area_um2,1.40127e+06
+hsb_eco,core_area_um2,3.51029e+06
+hsb_eco,die_area_um2,3.59362e+06
+hsb_eco,eco_instances_changed,109
+hsb_eco,excepted_endpoints,9296
+hsb_eco,exceptions,13
+hsb_eco,hold_slack_ns,0.136564
+hsb_eco,max_delays_ns,73.333
+hsb_eco,period_ns,8.333
+hsb_eco,power_mw,115.174
+hsb_eco,setup_slack_ns,0.233005
+hsb_eco,synth_cells,68607
+hsb_eco,timed_endpoints,56210
+hsb_eco,wire_length_um,6.12727e+06
