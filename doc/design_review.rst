@@ -179,7 +179,8 @@ A reading of the signed-off base and its records before the ECO gave T1 to T5.
        reaches no port.
      - extra bench ``workload`` with the cell checks, ``r1_order``,
        ``r4_short_process``, ``r5_resets``, ``r7_debug``, ``registers``;
-       mutants 30 of 30 and 18 of 20 in the run of the tests
+       mutants 30 of 30 and 18 of 20 in run 22, and 28 of 30 by the
+       design's own bench at a release (runs 23 and 24)
    * - T4
      - Placement was seed-sensitive: seeds 1 to 3 gave global-route WNS of
        -11.5 to -0.2 ns on one netlist.

@@ -74,7 +74,7 @@ registers that talk to the block. The same tree serves both revisions.
    clk_reg     fast    1.01                  0.01                  0.01
    ==========  ======  ====================  ====================  ======================
 
-The figures are those of the ECO revision in run 22. The base differs by 1 ps
+The figures are those of the ECO revision in run 22. The base differs by 2 ps
 or less.
 
 Resets
@@ -145,10 +145,10 @@ leaves to the block. Both revisions meet every budget at all three corners.
    =====================  ==========  =============  =============  =============  =============
    ``llr*`` inputs        setup       1.151          5.217          1.151          5.000
    ``llr*_ready``         clock-out   3.089          5.217          3.089          5.000
-   ``dec*_cmd_*`` inputs  setup       0.850          4.782          0.850          4.583
-   ``dec*_cmd_ready``     clock-out   3.170          4.782          3.170          4.583
-   ``dec*_out_ready``     setup       0.565          4.348          0.565          4.167
-   ``dec*_out_*``         clock-out   3.209          4.348          3.209          4.167
+   ``dec*_cmd_*`` inputs  setup       0.850          4.782          0.848          4.583
+   ``dec*_cmd_ready``     clock-out   3.170          4.782          3.173          4.583
+   ``dec*_out_ready``     setup       0.565          4.348          0.562          4.167
+   ``dec*_out_*``         clock-out   3.209          4.348          3.212          4.167
    ``reg_*`` inputs       setup       -1.089         15.000         -1.089         15.000
    ``reg_ack``, rdata     clock-out   2.826          15.000         2.826          15.000
    =====================  ==========  =============  =============  =============  =============
@@ -174,7 +174,7 @@ the chip's limit must leave room for the sum.
    Revision      Period (ns)  Power (mW)  Of which clock     Run
    ============  ===========  ==========  =================  ======
    Base          8.695        109.6       20.4               22
-   ECO           8.333        115.2                          21
+   ECO           8.333        115.2       21.3               22
    ============  ===========  ==========  =================  ======
 
 The workload keeps both layers combining and both decoder ports streaming, so
@@ -198,8 +198,9 @@ and ``test_mode`` at 0 in functional use and at 1 in scan shift. Shift runs at
 25 MHz, with ``clk_core`` and ``clk_reg`` driven from one tester source. The
 register-clock flops sit at the head of one chain behind a lockup latch, which
 is safe only when both clocks come from that one source. The block's
-constraints cover two modes, ``func`` and ``shift``, and the ``shift`` SDC of
-each revision is the same. A shift simulation of the routed netlist passes
+constraints cover two modes, ``func`` and ``shift``. The ``shift`` SDCs of the
+two revisions differ only in the reference register of the port delays, the
+one whose clock arrival is nearest the mean in each layout. A shift simulation of the routed netlist passes
 through every chain of both revisions.
 
 Hand-off views

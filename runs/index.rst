@@ -31,14 +31,20 @@ corners, overflow is the global router's, and DRC is the router's own count
    18   ECO start, 8.333 ns                -0.204    -0.680    +0.128     54        0    1.400       09_eco_start.rst
    19   ECO round 1, 8.333 ns              +0.071    0         +0.128     48        0    1.401       10_eco_round1.rst
    20   ECO round 2, 8.333 ns              +0.260    0         +0.128     1         0    1.401       11_eco_round2.rst
+   21   sign-off, ECO, record              +0.233    0         +0.137               0    1.401       12_release.rst
+   22   make signoff, base                 +0.181    0         +0.137               0    1.400       12_release.rst
+   22   make signoff, ECO                  +0.233    0         +0.137               0    1.401       12_release.rst
+   23   release sign-off, base             +0.181    0         +0.137               0    1.400       12_release.rst
+   24   release sign-off, ECO              +0.233    0         +0.137               0    1.401       12_release.rst
+   25   stricter antenna deck, ECO GDS                                                               12_release.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===========================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
 describes. Runs 11 and 12 are whole sign-off runs; their DRC column is the
 sign-off DRC, and global-route overflow is not measured there.
 
-From run 18 on, WNS and TNS of the ECO rows are at 8.333 ns on the flow's
-extraction, and the sign-off figures are in the records. Overflow of an ECO
+From run 18 on, WNS and TNS of the ECO rows are at 8.333 ns, on the flow's
+extraction for runs 18 to 20 and at sign-off for runs 21 to 24. Overflow of an ECO
 round is that of its incremental global route. Run 16 gives seed 1, the best
 of seeds 1 and 2 for setup, whose hold misses in shift mode; its record has
 both seeds.
