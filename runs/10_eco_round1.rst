@@ -33,7 +33,7 @@ back, extracted the layout and timed it at both corners.
    Instances changed, total                                  44
    Largest move from the base (um)                           13.32
    Nets rerouted                                             56
-   Global-route overflow (tracks)                54          48
+   Global-route overflow (tracks)                48          48
    Router violations                             0           0
    Antenna nets                                  0           0
    ============================================  ==========  ==========

@@ -25,10 +25,10 @@ corners, overflow is the global router's, and DRC is the router's own count
    12   sign-off, layout of 49d4c3d        +0.181    0         +0.137               0    1.400       05_signoff.rst
    13   make signoff, clean clone          +0.181    0         +0.137               0    1.400       05_signoff.rst
    14   make signoff, clean clone          +0.181    0         +0.137               0    1.400       05_signoff.rst
-   15   detailed route, frozen outline     +0.157    0         +0.128     54        0    1.400       07_frozen_outline.rst
+   15   detailed route, frozen outline     +0.157    0         +0.128     48        0    1.400       07_frozen_outline.rst
    16   global route, seeds 1 and 2        +0.921    0         -0.121     41        0                06_placement_seeds.rst
    17   stricter antenna deck, base GDS                                                              08_strict_antenna.rst
-   18   ECO start, 8.333 ns                -0.204    -0.680    +0.128     54        0    1.400       09_eco_start.rst
+   18   ECO start, 8.333 ns                -0.204    -0.680    +0.128     48        0    1.400       09_eco_start.rst
    19   ECO round 1, 8.333 ns              +0.071    0         +0.128     48        0    1.401       10_eco_round1.rst
    20   ECO round 2, 8.333 ns              +0.260    0         +0.128     1         0    1.401       11_eco_round2.rst
    21   sign-off, ECO, record              +0.233    0         +0.137               0    1.401       12_release.rst
