@@ -69,5 +69,6 @@ has one, and a buffer behind it where it has not (``a22oi_1``, ``nand4_1`` and
 alone.
 
 The disturbance budget is 3% of the base's 82,875 counted instances, 2,486
-instances, as derived in the specification. The base's Liberty view at the
-slow corner gives a minimum period of 8.379 ns.
+instances, as derived in the specification. The Liberty view of run 8 had
+given a minimum period of 8.379 ns. On the frozen layout the worst path at
+sign-off's extraction needs about 8.65 ns (8.333 ns plus 0.316 ns).
