@@ -37,7 +37,11 @@ SCRIPT
 else
     cp "$netlist" "$work/in/hsb.v"
 fi
-gatesyn ref --top hsb --lib "$cell_lib" --lib "$sram_lib" "${remove[@]}" \
+defines=()
+for define in ${RTL_DEFINES:-}; do
+    defines+=(-D "$define")
+done
+gatesyn ref --top hsb --lib "$cell_lib" --lib "$sram_lib" "${remove[@]}" "${defines[@]}" \
     --findings "$work/in/ref.findings" -o "$work/in/ref.v" $RTL > "$work/ref.log" 2>&1
 
 # job

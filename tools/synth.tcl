@@ -33,7 +33,14 @@ set package rtl/hsb_pkg.sv
 if {$package in $sources} {
     set sources [linsert [lsearch -all -inline -not -exact $sources $package] 0 $package]
 }
-read_rtl -top hsb {*}$sources
+# configuration defines, such as the bank count of a derivative
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top hsb {*}$defines {*}$sources
 link_design hsb
 
 # the clock gates are instances of the kit cell and stay as placed
