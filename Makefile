@@ -5,6 +5,8 @@ include tools/tools.mk
 
 BUILD := build
 PERIOD ?= 8.695
+# configuration defines of the RTL, empty for the base
+RTL_DEFINES ?=
 
 RTL_PACKAGE := $(wildcard rtl/hsb_pkg.sv)
 RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
@@ -39,22 +41,22 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_INPUTS := $(RTL) constraints/hsb_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call write_stamp,$(SYNTH_INPUTS),$(PERIOD) $(SYNTH_VERSION))
+	$(call write_stamp,$(SYNTH_INPUTS),$(PERIOD) $(SYNTH_VERSION) $(RTL_DEFINES))
 
 $(SYNTH_DIR)/hsb.v: $(SYNTH_DIR)/inputs.sha256
 	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
-	PERIOD=$(PERIOD) $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	PERIOD=$(PERIOD) RTL_DEFINES="$(RTL_DEFINES)" $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/counts.rpt
 
 synth: $(SYNTH_DIR)/hsb.v
 
 # equivalence of the synthesized netlist
 $(SYNTH_DIR)/equiv_inputs.sha256: $(SYNTH_DIR)/hsb.v FORCE
-	$(call write_stamp,$(SYNTH_DIR)/hsb.v $(EQUIV),$(EQUIV_WALL_S))
+	$(call write_stamp,$(SYNTH_DIR)/hsb.v $(EQUIV),$(EQUIV_WALL_S) $(RTL_DEFINES))
 
 $(SYNTH_DIR)/equiv.pass: $(SYNTH_DIR)/equiv_inputs.sha256
 	@rm -f $@
-	RTL="$(RTL)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	RTL="$(RTL)" RTL_DEFINES="$(RTL_DEFINES)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	    $(EQUIV) $(SYNTH_DIR)/hsb.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/equiv
 	@touch $@
 
@@ -69,7 +71,7 @@ lint:
 	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
 	@mkdir -p $(LINT_DIR)
 	@printf '`verilator_config\nlint_off -file "%s/*"\n' "$(realpath $(KIT))" > $(LINT_DIR)/kit.vlt
-	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module hsb \
+	verilator --lint-only -Wall -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --top-module hsb $(addprefix +define+,$(RTL_DEFINES)) \
 	    $(LINT_DIR)/kit.vlt $(RTL) $(addprefix -v ,$(KIT_MODELS))
 
 # protocol models
@@ -110,7 +112,7 @@ early-place: $(PNR_DIR)/detail_place.odb
 
 # the placed netlist, with scan, against the RTL
 equiv-place: $(PNR_DIR)/detail_place.odb
-	RTL="$(RTL)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	RTL="$(RTL)" RTL_DEFINES="$(RTL_DEFINES)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	    $(EQUIV) $(PNR_DIR)/detail_place.v $(SYNTH_DIR)/stages $(PNR_DIR)/equiv scan
 
 # the 120 MHz revision's configuration is read and compared with the locked limits
@@ -120,3 +122,12 @@ eco-config:
 ci: lint function eco-config combine-latency synth equiv place check-place check-floorplan equiv-place early-place
 
 include scripts/scripts.mk
+
+# ten-bank derivative
+# Its targets are the base's, made again with its own build folder, period, defines and flow settings,
+# none of which the base reads: make b10-synth, b10-place and so on.
+B10_VARIABLES := BUILD=build/b10 PERIOD=8.333 RTL_DEFINES="HSB_BANKS=10 HSB_SCAN_CHAINS=30" \
+    PNR_DIR=build/b10/pnr PNR_NETLIST=build/b10/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10.tcl
+
+b10-%: FORCE
+	$(MAKE) $(B10_VARIABLES) $*

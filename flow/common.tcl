@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] settings.tcl]
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 
 # the slow corner alone, or named corners, each from its own list of libraries
 proc load_libraries {{corners slow}} {

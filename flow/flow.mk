@@ -2,8 +2,10 @@ PNR_DIR := build/pnr
 PNR_NETLIST ?= build/synth/hsb.v
 PNR_SDC ?= constraints/hsb_func.sdc
 PNR_PERIOD ?= 8.695
-PNR_COMMON := flow/common.tcl flow/settings.tcl
-PNR_ENV := BUILD_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PERIOD=$(PNR_PERIOD)
+# a derivative's own settings, read after the base's; the base reads none
+FLOW_SETTINGS ?=
+PNR_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS)
+PNR_ENV := BUILD_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PERIOD=$(PNR_PERIOD) FLOW_SETTINGS=$(FLOW_SETTINGS)
 OPENROAD ?= openroad -no_init -no_splash -exit
 
 PNR_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route

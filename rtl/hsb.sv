@@ -1,6 +1,14 @@
+// the bank count and scan chain count of a derivative come in as defines
+`ifndef HSB_BANKS
+`define HSB_BANKS 8
+`endif
+`ifndef HSB_SCAN_CHAINS
+`define HSB_SCAN_CHAINS 27
+`endif
+
 module hsb #(
-  parameter int BANKS       = 8,
-  parameter int SCAN_CHAINS = 27
+  parameter int BANKS       = `HSB_BANKS,
+  parameter int SCAN_CHAINS = `HSB_SCAN_CHAINS
 ) (
   input  logic                   clk_core,
   input  logic                   clk_reg,

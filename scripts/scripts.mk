@@ -86,8 +86,8 @@ combine-latency: $(SCRIPTS_DIR)/combine_latency.pass
 # A verdict of OPEN exits 0, because what fails is on the pending list, so only FAIL or ERROR fails here.
 SIGNOFF_LEVELS ?= hsb hsb_eco
 SIGNOFF_DIR ?= build/signoff
-SIGNOFF_SCRIPTS := check-floorplan eco-check $(foreach revision,$(REVISIONS),scan-shift-$(revision) reset-x-$(revision) \
-                   clock-skew-$(revision)) combine-latency
+SIGNOFF_SCRIPTS := release-compare check-floorplan eco-check $(foreach revision,$(REVISIONS),scan-shift-$(revision) \
+                   reset-x-$(revision) clock-skew-$(revision)) combine-latency
 
 .PHONY: signoff
 
@@ -180,3 +180,15 @@ $(foreach revision,$(REVISIONS),$(eval $(call port_timing,$(revision))))
 
 .PHONY: port-timing
 port-timing: $(foreach revision,$(REVISIONS),$(HANDOFF_DIR)/$(revision)/ports.txt)
+
+# the B = 8 netlist and both 1.0 layouts against release 1.0, byte for byte (GDS stream dates aside)
+# The comparison must first fail on a listing whose netlist digest is changed in one digit.
+RELEASE_LISTING := runs/release_1.0.sha256
+.PHONY: release-compare
+release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds
+	@mkdir -p $(SCRIPTS_DIR)
+	awk '!/^#/ && !done { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); done = 1 } { print }' \
+	    $(RELEASE_LISTING) > $(SCRIPTS_DIR)/release_fault.sha256
+	python3 scripts/release_compare.py $(SCRIPTS_DIR)/release_fault.sha256 > $(SCRIPTS_DIR)/release_fault.log; test $$? -ne 0
+	grep -q "^FAIL build/synth/hsb.v" $(SCRIPTS_DIR)/release_fault.log
+	python3 scripts/release_compare.py $(RELEASE_LISTING) | tee $(SCRIPTS_DIR)/release_compare.log
