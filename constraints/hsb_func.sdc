@@ -6,10 +6,19 @@ if {[info exists ::PERIOD]} {
     set period 8.695
 }
 
+# The 120 MHz revision keeps the 115 MHz setup uncertainty, which is larger than 3% of its period.
+# The ten-bank derivative, closed at 120 MHz from the start, sets 3% of its own period.
+if {[info exists ::CORE_SETUP_UNCERTAINTY]} {
+    set core_setup_uncertainty $::CORE_SETUP_UNCERTAINTY
+} elseif {[info exists ::env(CORE_SETUP_UNCERTAINTY)]} {
+    set core_setup_uncertainty $::env(CORE_SETUP_UNCERTAINTY)
+} else {
+    set core_setup_uncertainty 0.261
+}
+
 # core clock
 create_clock -name clk_core -period $period [get_ports clk_core]
-# the 120 MHz revision keeps the 115 MHz setup uncertainty, which is larger than 3% of its period
-set_clock_uncertainty -setup 0.261 [get_clocks clk_core]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
 
 # register clock
