@@ -97,7 +97,9 @@ proc constrain_pins {} {
     set banks [sram_instances]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set core [[ord::get_db_block] getCoreArea]
-    lassign [lindex $::macro_rows end-3] west_bank east_bank
+    set south_banks [lindex $::macro_rows end-3]
+    set west_bank [lindex $south_banks 0]
+    set east_bank [lindex $south_banks end]
     set row_d_west [expr {double([[[dict get $banks $west_bank] getBBox] xMin]) / $dbu - $::halo_other}]
     set row_d_east [expr {double([[[dict get $banks $east_bank] getBBox] xMax]) / $dbu + $::halo_other}]
     set core_llx [expr {double([$core xMin]) / $dbu}]
@@ -167,6 +169,64 @@ proc bank_slice_streets {} {
         }
     }
     return $result
+}
+
+# bank slice cell -> bank. Synthesis keeps the slice's name on its registers only, so logic joins a
+# bank when everything that it drives is of that bank: its registers, its SRAM or logic already joined.
+proc bank_slice_cells {{max_passes 80}} {
+    set labels [dict create]
+    set free {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $::bank_slice_regex [$inst getName] -> bank]} {
+            dict set labels $inst $bank
+        } elseif {![[$inst getMaster] isBlock]} {
+            lappend free $inst
+        }
+    }
+    for {set pass 0} {$pass < $max_passes} {incr pass} {
+        set still {}
+        set added 0
+        foreach inst $free {
+            set found {}
+            set open 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || ![$iterm isOutputSignal] || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                if {[llength [$net getBTerms]] > 0} {
+                    set open 1
+                    break
+                }
+                foreach load [$net getITerms] {
+                    set neighbour [$load getInst]
+                    if {$neighbour eq $inst} {
+                        continue
+                    }
+                    if {![dict exists $labels $neighbour]} {
+                        set open 1
+                        break
+                    }
+                    lappend found [dict get $labels $neighbour]
+                }
+                if {$open} {
+                    break
+                }
+            }
+            set found [lsort -unique $found]
+            if {!$open && [llength $found] == 1} {
+                dict set labels $inst [lindex $found 0]
+                incr added
+            } else {
+                lappend still $inst
+            }
+        }
+        set free $still
+        if {$added == 0} {
+            break
+        }
+    }
+    return $labels
 }
 
 # setup at the slow corner, hold at both corners in both modes, and the cell area, into STAGE.summary

@@ -68,9 +68,20 @@ foreach mterm [$sram getMTerms] {
     }
 }
 
-set pair_width [expr {2 * $sram_width + $row_gap}]
-set west_width [expr {($core_width - $pair_width - ($row_d_gap - $row_gap)) * $west_zone_share}]
-set gap_x [snap [expr {$core_llx + $west_width + $sram_width + $row_d_gap / 2.0}] $site_width]
+# Every row is centred on one line. The south row, with the clock gap, is the widest, and the space
+# beside it is shared between the zones.
+proc row_width {count clock_row} {
+    set gaps [expr {($count - 1) * $::row_gap}]
+    if {$clock_row} {
+        set gaps [expr {$gaps + $::row_d_gap - $::row_gap}]
+    }
+    return [expr {$count * $::sram_width + $gaps}]
+}
+
+set south_row [lindex $macro_rows end-4]
+set south_count [llength [lindex $macro_rows end-3]]
+set west_width [expr {($core_width - [row_width $south_count 1]) * $west_zone_share}]
+set center_x [snap [expr {$core_llx + $west_width + [row_width $south_count 1] / 2.0}] $site_width]
 set street [expr {($core_height - 4 * $sram_height - $back_to_back_gap) / 2.0}]
 if {$street < 2 * $halo_pin_edge + 20 * $row_height} {
     error "streets of [format %.1f $street] um leave too few rows between the SRAM halos"
@@ -82,19 +93,23 @@ set row_y [dict create \
     C [expr {$core_lly + $sram_height + $street}] \
     D $core_lly]
 
-set south_row [lindex $macro_rows end-4]
 set pin_edges [dict create]
 foreach {row row_banks orient pin_edge street} $macro_rows {
-    set half_gap [expr {$row eq $south_row ? $row_d_gap / 2.0 : $row_gap / 2.0}]
+    set clock_row [expr {$row eq $south_row}]
     set y [snap [dict get $row_y $row] $manufacturing_grid]
-    set x_west [snap [expr {$gap_x - $half_gap - $sram_width}] $manufacturing_grid]
-    set x_east [snap [expr {$gap_x + $half_gap}] $manufacturing_grid]
-    foreach bank $row_banks x [list $x_west $x_east] {
+    set x [expr {$center_x - [row_width [llength $row_banks] $clock_row] / 2.0}]
+    foreach bank $row_banks {
         set inst [dict get $banks $bank]
-        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        set x_macro [snap $x $manufacturing_grid]
+        place_macro -macro_name [$inst getName] -location [list $x_macro $y] -orientation $orient -exact
         $inst setPlacementStatus FIRM
         dict set pin_edges $bank $pin_edge
-        puts [format "floorplan: bank %d %s at (%.3f, %.3f) %s" $bank [$inst getName] $x $y $orient]
+        puts [format "floorplan: bank %d %s at (%.3f, %.3f) %s" $bank [$inst getName] $x_macro $y $orient]
+        set gap [expr {$clock_row && $bank == [lindex $row_banks $clock_gap_index] ? $row_d_gap : $row_gap}]
+        if {$clock_row && $bank == [lindex $row_banks $clock_gap_index]} {
+            set gap_x [snap [expr {$x + $sram_width + $row_d_gap / 2.0}] $site_width]
+        }
+        set x [expr {$x + $sram_width + $gap}]
     }
 }
 
@@ -117,21 +132,21 @@ dict for {bank inst} $banks {
     odb::dbBlockage_create $block $llx $lly $urx $ury
 }
 
-# The 10 um gaps between the SRAMs of rows A to C form a channel of about 40 vertical tracks from the
-# south street to the north street, and the global router pulled about a hundred bank buses through
-# it. They are closed below Metal5, so that north-south wires go through the zones. Row D keeps its
-# gap for the clock.
+# The 10 um gaps between the SRAMs of a row form channels of about 40 vertical tracks between the
+# streets, and the global router pulled about a hundred bank buses through them. They are closed below
+# Metal5, so that north-south wires go through the zones. The clock keeps its gap in the south row.
 set tech [$db getTech]
 foreach {row row_banks orient pin_edge street} $macro_rows {
-    if {$row eq $south_row} {
-        continue
-    }
-    lassign $row_banks west_bank east_bank
-    set west_box [[dict get $banks $west_bank] getBBox]
-    set east_box [[dict get $banks $east_bank] getBBox]
-    foreach layer $gap_blocked_layers {
-        odb::dbObstruction_create $block [$tech findLayer $layer] \
-            [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+    for {set i 0} {$i + 1 < [llength $row_banks]} {incr i} {
+        if {$row eq $south_row && $i == $clock_gap_index} {
+            continue
+        }
+        set west_box [[dict get $banks [lindex $row_banks $i]] getBBox]
+        set east_box [[dict get $banks [lindex $row_banks [expr {$i + 1}]]] getBBox]
+        foreach layer $gap_blocked_layers {
+            odb::dbObstruction_create $block [$tech findLayer $layer] \
+                [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]
+        }
     }
 }
 
@@ -139,7 +154,7 @@ foreach {row row_banks orient pin_edge street} $macro_rows {
 place_pin -pin_name $clock_gap_pin -layer $pin_layer_vertical -location [list $gap_x 0] -force_to_die_boundary
 constrain_pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+    -corner_avoidance 20 -min_distance $pin_min_distance -min_distance_in_tracks
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 

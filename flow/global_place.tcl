@@ -3,11 +3,56 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage scan_swap
 read_constraints $clock_period 1
 
+# The derivative fences each bank slice in front of its SRAM's pin edge, deep enough for the slice's
+# cells at the region density, so that placement can't leave them across a row of SRAMs, whatever the
+# seed. The rest of each street stays open to the crossbar and the zones' logic.
+if {$bank_slice_regions} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set slice_area [dict create]
+    set members [dict create]
+    dict for {inst bank} [bank_slice_cells] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        dict incr slice_area $bank [expr {[$master getWidth] * [$master getHeight]}]
+        dict lappend members $bank $inst
+    }
+    set banks [sram_instances]
+    set row_step [expr {round($row_height * $dbu)}]
+    set halo_y [expr {round($halo_pin_edge * $dbu)}]
+    set halo_x [expr {round($halo_other * $dbu)}]
+    foreach {row row_banks orient pin_edge street} $macro_rows {
+        foreach bank $row_banks {
+            set box [[dict get $banks $bank] getBBox]
+            set width [expr {[$box dx] + 2 * $halo_x}]
+            set depth [expr {int(ceil(double([dict get $slice_area $bank]) / $width / $bank_slice_density / $row_step)) * $row_step}]
+            if {$pin_edge eq "south"} {
+                set ury [expr {[$box yMin] - $halo_y}]
+                set lly [expr {$ury - $depth}]
+            } else {
+                set lly [expr {[$box yMax] + $halo_y}]
+                set ury [expr {$lly + $depth}]
+            }
+            set region [odb::dbRegion_create $block slice_$bank]
+            odb::dbBox_create $region [expr {[$box xMin] - $halo_x}] $lly [expr {[$box xMax] + $halo_x}] $ury
+            set group [odb::dbGroup_create $region slice_$bank]
+            foreach inst [dict get $members $bank] {
+                $group addInst $inst
+            }
+            puts [format "global_place: bank %d slice of %d cells, %.0f um2, in %.1f um in front of its pins" \
+                $bank [llength [dict get $members $bank]] [expr {double([dict get $slice_area $bank]) / $dbu / $dbu}] \
+                [expr {double($depth) / $dbu}]]
+        }
+    }
+}
+
 # rough placement, then pins against it
 global_placement -skip_io -density $place_density -random_seed $seed
 constrain_pins
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance 20 -min_distance 2 -min_distance_in_tracks
+    -corner_avoidance 20 -min_distance $pin_min_distance -min_distance_in_tracks
 
 # the placer prices a wire across rows B and C by its straight length, but no vertical layer crosses
 # them and the route goes round through a zone. Bank slice registers that the rough placement left in
@@ -67,6 +112,18 @@ puts "global_place: [llength $captures] capture registers placed at their data-o
 global_placement -skip_initial_place -timing_driven -routability_driven -density $place_density -random_seed $seed
 foreach inst $captures {
     $inst setPlacementStatus PLACED
+}
+
+# the fences have served once the slices sit in front of their pins, so that repair buffers and the
+# clock tree may use the whole street
+if {$bank_slice_regions} {
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        if {$region ne "NULL"} {
+            odb::dbRegion_destroy $region
+        }
+    }
 }
 
 save_stage global_place

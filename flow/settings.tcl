@@ -52,6 +52,8 @@ set bank_regex {(?:bank|BANK)[^0-9]*([0-9]+)}
 set bank_count 8
 set row_gap 10.0
 set row_d_gap 20.0
+# the gap of the south row, counted from the west, that the core clock enters through
+set clock_gap_index 0
 set back_to_back_gap 10.0
 set halo_pin_edge 20.0
 set halo_other 5.0
@@ -72,6 +74,8 @@ set capture_data_pin A_DOUT
 # pins
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
+# in tracks
+set pin_min_distance 2
 set west_pins {llr*}
 set east_pins {dec*}
 set south_west_pins {reg_* clk_reg rst_reg_n rst_core_n test_mode scan_en}
@@ -119,6 +123,9 @@ set sync_patterns {*_sync.* *_reset.stages*}
 
 # placement
 set place_density 0.66
+# the base places its bank slices without regions
+set bank_slice_regions 0
+set bank_slice_density 0.6
 # of seeds 1 to 3 this one left the fewest nets detoured at global route
 set seed [setting PLACE_SEED 3]
 

@@ -1,4 +1,30 @@
-# ten-bank derivative, read after the base's settings
+set netlist [file normalize [setting NETLIST $root_dir/build/b10/synth/hsb.v]]
+set build_dir [file normalize [setting BUILD_DIR $root_dir/build/b10/pnr]]
 set clock_period [setting PERIOD 8.333]
+
+# floorplan
+# Ten SRAMs: rows A and D of three on the north and south edges, rows B and C of two back to back in
+# the middle, so that each street carries five bank slices. The south pins enter beside the ends of row
+# D, which leaves two thirds of the width beside it to the west end, where the register port and half
+# of the scan pins are.
+set core_width 2501.28
+set core_height 1651.86
 set bank_count 10
+set macro_rows {
+    A {0 1 2} R0 south north
+    B {3 4}   MX north north
+    C {5 6}   R0 south south
+    D {7 8 9} MX north south
+}
+set west_zone_share 0.66
+set clock_gap_index 0
+
+# pins
+# about 110 pins beside the west end of row D, at every track
+set pin_min_distance 1
+
+# scan
 set scan_chains 30
+
+# placement
+set bank_slice_regions 1

@@ -1,4 +1,7 @@
 source [file join [file dirname [info script]] .. flow settings.tcl]
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}
 
 set placed_def [setting DEF $build_dir/detail_place.def]
 set floorplan_def [setting FLOORPLAN_DEF [file join [file dirname $placed_def] floorplan.def]]
@@ -183,14 +186,16 @@ set top [lindex [dict get $row_boxes [lindex $row_list 0]] 0]
 set bottom [lindex [dict get $row_boxes [lindex $row_list end]] 0]
 result [expr {[$top yMax] == [$core yMax] && [$bottom yMin] == [$core yMin]}] edge_rows \
     "outer rows on the north and south edges of the core"
+proc by_x {a b} {
+    return [expr {[$a xMin] - [$b xMin]}]
+}
 foreach row $row_list {
-    lassign [dict get $row_boxes $row] west east
-    if {[$west xMin] > [$east xMin]} {
-        lassign [list $east $west] west east
+    set boxes [lsort -command by_x [dict get $row_boxes $row]]
+    for {set i 0} {$i + 1 < [llength $boxes]} {incr i} {
+        set gap [um [expr {[[lindex $boxes [expr {$i + 1}]] xMin] - [[lindex $boxes $i] xMax]}]]
+        set want [expr {$row eq [lindex $row_list end] && $i == $clock_gap_index ? $row_d_gap : $row_gap}]
+        result [expr {abs($gap - $want) < 0.01}] gap_${row}_$i [format "%.2f um between SRAMs %d and %d of the row, expected %.2f" $gap $i [expr {$i + 1}] $want]
     }
-    set gap [um [expr {[$east xMin] - [$west xMax]}]]
-    set want [expr {$row eq [lindex $row_list end] ? $row_d_gap : $row_gap}]
-    result [expr {abs($gap - $want) < 0.01}] gap_$row [format "%.2f um between the two SRAMs, expected %.2f" $gap $want]
 }
 
 # nothing inside a halo
@@ -242,11 +247,11 @@ proc side {bterm} {
     return inside
 }
 set row_d [lindex $row_list end]
-lassign [dict get $row_boxes $row_d] row_d_a row_d_b
-set row_d_west [expr {min([$row_d_a xMin], [$row_d_b xMin])}]
-set row_d_east [expr {max([$row_d_a xMax], [$row_d_b xMax])}]
-set gap_west [expr {min([$row_d_a xMax], [$row_d_b xMax])}]
-set gap_east [expr {max([$row_d_a xMin], [$row_d_b xMin])}]
+set row_d_boxes [lsort -command by_x [dict get $row_boxes $row_d]]
+set row_d_west [[lindex $row_d_boxes 0] xMin]
+set row_d_east [[lindex $row_d_boxes end] xMax]
+set gap_west [[lindex $row_d_boxes $clock_gap_index] xMax]
+set gap_east [[lindex $row_d_boxes [expr {$clock_gap_index + 1}]] xMin]
 set misplaced {}
 foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {

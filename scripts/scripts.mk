@@ -192,3 +192,17 @@ release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds
 	python3 scripts/release_compare.py $(SCRIPTS_DIR)/release_fault.sha256 > $(SCRIPTS_DIR)/release_fault.log; test $$? -ne 0
 	grep -q "^FAIL build/synth/hsb.v" $(SCRIPTS_DIR)/release_fault.log
 	python3 scripts/release_compare.py $(RELEASE_LISTING) | tee $(SCRIPTS_DIR)/release_compare.log
+
+# the kit's extra DRC rules on a revision's GDS, outside CI: a run-time copy of its configuration with
+# the extra rules on, run for drc alone (over an hour on one core for each revision)
+DRC_EXTRA_DIR := build/drc_extra
+
+$(DRC_EXTRA_DIR)/%.toml: signoff/%.toml
+	@mkdir -p $(@D)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q "^extra_rules = true$$" $@
+
+drc-extra-%: $(DRC_EXTRA_DIR)/%.toml
+	signoff run $< --only drc --out $(DRC_EXTRA_DIR)/$*
+
+.PHONY: drc-extra-hsb drc-extra-hsb_eco drc-extra-hsb_b10
