@@ -8,7 +8,8 @@
 
 module hsb #(
   parameter int BANKS       = `HSB_BANKS,
-  parameter int SCAN_CHAINS = `HSB_SCAN_CHAINS
+  parameter int SCAN_CHAINS = `HSB_SCAN_CHAINS,
+  localparam int ADDR_BITS  = $clog2(BANKS * 512)
 ) (
   input  logic                   clk_core,
   input  logic                   clk_reg,
@@ -34,7 +35,7 @@ module hsb #(
   input  logic                   dec0_cmd_valid,
   output logic                   dec0_cmd_ready,
   input  logic [3:0]             dec0_cmd_process,
-  input  logic [11:0]            dec0_cmd_start,
+  input  logic [ADDR_BITS-1:0]   dec0_cmd_start,
   input  logic [12:0]            dec0_cmd_length,
   output logic                   dec0_out_valid,
   input  logic                   dec0_out_ready,
@@ -44,7 +45,7 @@ module hsb #(
   input  logic                   dec1_cmd_valid,
   output logic                   dec1_cmd_ready,
   input  logic [3:0]             dec1_cmd_process,
-  input  logic [11:0]            dec1_cmd_start,
+  input  logic [ADDR_BITS-1:0]   dec1_cmd_start,
   input  logic [12:0]            dec1_cmd_length,
   output logic                   dec1_out_valid,
   input  logic                   dec1_out_ready,
@@ -96,6 +97,8 @@ module hsb #(
   logic [1:0][12:0]         layer_base;
   logic [1:0][12:0]         layer_size;
   logic [1:0][12:0]         layer_start;
+  logic [1:0][12:0]         layer_base_position;
+  logic [1:0][12:0]         layer_start_position;
   logic [1:0][3:0]          layer_bank;
   logic [1:0][8:0]          layer_row;
   logic [1:0]               layer_first;
@@ -106,7 +109,7 @@ module hsb #(
   logic [1:0]               dec_cmd_valid;
   logic [1:0]               dec_cmd_ready;
   logic [1:0][3:0]          dec_cmd_process;
-  logic [1:0][11:0]         dec_cmd_start;
+  logic [1:0][ADDR_BITS-1:0] dec_cmd_start;
   logic [1:0][12:0]         dec_cmd_length;
   logic [1:0]               dec_out_valid;
   logic [1:0]               dec_out_ready;
@@ -115,6 +118,7 @@ module hsb #(
   logic [1:0][3:0]          dec_process;
   logic [1:0][12:0]         dec_base;
   logic [1:0][12:0]         dec_size;
+  logic [1:0][12:0]         dec_base_position;
 
   // read requesters: CR0, CR1, DR0, DR1
   logic [3:0]               rd_valid;
@@ -236,17 +240,19 @@ module hsb #(
     hsb_addr_gen #(
       .BANKS (BANKS)
     ) u_addr_gen (
-      .clk       (engine_clk[k]),
-      .rst_n     (core_rst_n),
-      .advance   (beat_take[k]),
-      .load      (beat_sop[k]),
-      .base      (layer_base[k]),
-      .size      (layer_size[k]),
-      .start     (layer_start[k]),
-      .first     (beat_first[k]),
-      .bank      (layer_bank[k]),
-      .row       (layer_row[k]),
-      .first_lap (layer_first[k])
+      .clk            (engine_clk[k]),
+      .rst_n          (core_rst_n),
+      .advance        (beat_take[k]),
+      .load           (beat_sop[k]),
+      .base           (layer_base[k]),
+      .base_position  (layer_base_position[k]),
+      .start_position (layer_start_position[k]),
+      .size           (layer_size[k]),
+      .start          (layer_start[k]),
+      .first          (beat_first[k]),
+      .bank           (layer_bank[k]),
+      .row            (layer_row[k]),
+      .first_lap      (layer_first[k])
     );
 
     hsb_combine #(
@@ -288,30 +294,31 @@ module hsb #(
     hsb_dec_port #(
       .BANKS (BANKS)
     ) u_dec_port (
-      .clk              (dec_clk[k]),
-      .rst_n            (core_rst_n),
-      .clock_enable     (dec_enable[k]),
-      .cmd_valid        (dec_cmd_valid[k]),
-      .cmd_ready        (dec_cmd_ready[k]),
-      .cmd_process      (dec_cmd_process[k]),
-      .cmd_start        (dec_cmd_start[k]),
-      .cmd_length       (dec_cmd_length[k]),
-      .out_valid        (dec_out_valid[k]),
-      .out_ready        (dec_out_ready[k]),
-      .out_data         (dec_out_data[k]),
-      .out_last         (dec_out_last[k]),
-      .table_process    (dec_process[k]),
-      .table_base       (dec_base[k]),
-      .table_size       (dec_size[k]),
-      .accept_count     (accept_count),
-      .combine_next_tag (next_tag[1:0]),
-      .rd_valid         (rd_valid[2+k]),
-      .rd_bank          (rd_bank[2+k]),
-      .rd_row           (rd_row[2+k]),
-      .rd_tag           (rd_tag[2+k]),
-      .next_tag         (next_tag[2+k]),
-      .ret_valid        (ret_valid[2+k]),
-      .ret_data         (ret_data[2+k])
+      .clk                 (dec_clk[k]),
+      .rst_n               (core_rst_n),
+      .clock_enable        (dec_enable[k]),
+      .cmd_valid           (dec_cmd_valid[k]),
+      .cmd_ready           (dec_cmd_ready[k]),
+      .cmd_process         (dec_cmd_process[k]),
+      .cmd_start           (dec_cmd_start[k]),
+      .cmd_length          (dec_cmd_length[k]),
+      .out_valid           (dec_out_valid[k]),
+      .out_ready           (dec_out_ready[k]),
+      .out_data            (dec_out_data[k]),
+      .out_last            (dec_out_last[k]),
+      .table_process       (dec_process[k]),
+      .table_base          (dec_base[k]),
+      .table_size          (dec_size[k]),
+      .table_base_position (dec_base_position[k]),
+      .accept_count        (accept_count),
+      .combine_next_tag    (next_tag[1:0]),
+      .rd_valid            (rd_valid[2+k]),
+      .rd_bank             (rd_bank[2+k]),
+      .rd_row              (rd_row[2+k]),
+      .rd_tag              (rd_tag[2+k]),
+      .next_tag            (next_tag[2+k]),
+      .ret_valid           (ret_valid[2+k]),
+      .ret_data            (ret_data[2+k])
     );
   end
 
@@ -366,32 +373,35 @@ module hsb #(
     .BANKS       (BANKS),
     .SCAN_CHAINS (SCAN_CHAINS)
   ) u_regs (
-    .clk            (clk_core),
-    .rst_n          (core_rst_n),
-    .access_request (access_request),
-    .access_write   (access_write),
-    .access_addr    (access_addr),
-    .access_wdata   (access_wdata),
-    .access_busy    (access_busy),
-    .access_done    (access_done),
-    .access_rdata   (access_rdata),
-    .layer_process  (beat_process),
-    .layer_rv       (beat_rv),
-    .layer_base     (layer_base),
-    .layer_size     (layer_size),
-    .layer_start    (layer_start),
-    .dec_process    (dec_process),
-    .dec_base       (dec_base),
-    .dec_size       (dec_size),
-    .dbg_valid      (dbg_valid),
-    .dbg_write      (dbg_write),
-    .dbg_bank       (dbg_bank),
-    .dbg_row        (dbg_row),
-    .dbg_wdata      (dbg_wdata),
-    .dbg_granted    (|bank_dbg_granted),
-    .dbg_ret_valid  (ret_valid[4]),
-    .dbg_ret_data   (ret_data[4]),
-    .conflict_wait  (conflict_wait)
+    .clk                  (clk_core),
+    .rst_n                (core_rst_n),
+    .access_request       (access_request),
+    .access_write         (access_write),
+    .access_addr          (access_addr),
+    .access_wdata         (access_wdata),
+    .access_busy          (access_busy),
+    .access_done          (access_done),
+    .access_rdata         (access_rdata),
+    .layer_process        (beat_process),
+    .layer_rv             (beat_rv),
+    .layer_base           (layer_base),
+    .layer_size           (layer_size),
+    .layer_start          (layer_start),
+    .dec_process          (dec_process),
+    .dec_base             (dec_base),
+    .dec_size             (dec_size),
+    .layer_base_position  (layer_base_position),
+    .layer_start_position (layer_start_position),
+    .dec_base_position    (dec_base_position),
+    .dbg_valid            (dbg_valid),
+    .dbg_write            (dbg_write),
+    .dbg_bank             (dbg_bank),
+    .dbg_row              (dbg_row),
+    .dbg_wdata            (dbg_wdata),
+    .dbg_granted          (|bank_dbg_granted),
+    .dbg_ret_valid        (ret_valid[4]),
+    .dbg_ret_data         (ret_data[4]),
+    .conflict_wait        (conflict_wait)
   );
 
   hsb_reg_port u_reg_port (

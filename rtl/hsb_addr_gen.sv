@@ -6,7 +6,13 @@ module hsb_addr_gen #(
 
   input  logic        advance,
   input  logic        load,
+  // base and start, or for a bank count that is not a power of two, {row, bank} of the base and of the
+  // first word
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [12:0] base,
+  input  logic [12:0] base_position,
+  input  logic [12:0] start_position,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [12:0] size,
   input  logic [12:0] start,
   input  logic        first,
@@ -16,18 +22,12 @@ module hsb_addr_gen #(
   output logic        first_lap
 );
 
-  // word div BANKS as a multiply by the rounded-up reciprocal, exact for every 13-bit word at
-  // 6 to 10 banks
-  localparam int SHIFT = 17;
-  localparam logic [15:0] RECIPROCAL = 16'((2 ** SHIFT + BANKS - 1) / BANKS);
   localparam logic [4:0] LAST_BANK = 5'(BANKS - 1);
 
   logic [8:0]  base_row;
-  logic [8:0]  start_row;
   logic [3:0]  base_bank;
-  logic [3:0]  start_bank;
-  logic [4:0]  bank_sum;
-  logic        bank_carry;
+  logic [3:0]  load_bank;
+  logic [8:0]  load_row;
 
   logic [12:0] offset;
   logic [12:0] offset_next;
@@ -38,13 +38,32 @@ module hsb_addr_gen #(
   logic        first_held;
   logic [12:0] lap_left;
 
-  // start address, divided at the start of a burst only
-  assign base_row = 9'((29'(base) * 29'(RECIPROCAL)) >> SHIFT);
-  assign start_row = 9'((29'(start) * 29'(RECIPROCAL)) >> SHIFT);
-  assign base_bank = base[3:0] - 4'(base_row * 9'(BANKS));
-  assign start_bank = start[3:0] - 4'(start_row * 9'(BANKS));
-  assign bank_sum = {1'b0, base_bank} + {1'b0, start_bank};
-  assign bank_carry = bank_sum > LAST_BANK;
+  // bank and row of base and of the first word
+  if ((BANKS & (BANKS - 1)) != 0) begin : g_split
+    assign base_row = base_position[12:4];
+    assign base_bank = base_position[3:0];
+    assign load_row = start_position[12:4];
+    assign load_bank = start_position[3:0];
+  end else begin : g_wired
+    // word div BANKS as a multiply by the rounded-up reciprocal, exact for every 13-bit word at
+    // 6 to 10 banks
+    localparam int SHIFT = 17;
+    localparam logic [15:0] RECIPROCAL = 16'((2 ** SHIFT + BANKS - 1) / BANKS);
+
+    logic [8:0] start_row;
+    logic [3:0] start_bank;
+    logic [4:0] bank_sum;
+    logic       bank_carry;
+
+    assign base_row = 9'((29'(base) * 29'(RECIPROCAL)) >> SHIFT);
+    assign start_row = 9'((29'(start) * 29'(RECIPROCAL)) >> SHIFT);
+    assign base_bank = base[3:0] - 4'(base_row * 9'(BANKS));
+    assign start_bank = start[3:0] - 4'(start_row * 9'(BANKS));
+    assign bank_sum = {1'b0, base_bank} + {1'b0, start_bank};
+    assign bank_carry = bank_sum > LAST_BANK;
+    assign load_bank = bank_carry ? 4'(bank_sum - 5'(BANKS)) : bank_sum[3:0];
+    assign load_row = base_row + start_row + 9'(bank_carry);
+  end
 
   // circular buffer wrap
   assign offset_next = offset + 13'd1;
@@ -63,8 +82,8 @@ module hsb_addr_gen #(
       lap_left <= '0;
     end else if (advance) begin
       if (load) begin
-        bank <= bank_carry ? 4'(bank_sum - 5'(BANKS)) : bank_sum[3:0];
-        row <= base_row + start_row + 9'(bank_carry);
+        bank <= load_bank;
+        row <= load_row;
         offset <= start;
         size_held <= size;
         wrap_bank <= base_bank;

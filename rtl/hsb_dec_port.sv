@@ -1,5 +1,6 @@
 module hsb_dec_port #(
-  parameter int BANKS = 8
+  parameter int BANKS     = 8,
+  parameter int ADDR_BITS = $clog2(BANKS * 512)
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -8,7 +9,7 @@ module hsb_dec_port #(
   input  logic            cmd_valid,
   output logic            cmd_ready,
   input  logic [3:0]      cmd_process,
-  input  logic [11:0]     cmd_start,
+  input  logic [ADDR_BITS-1:0] cmd_start,
   input  logic [12:0]     cmd_length,
 
   output logic            out_valid,
@@ -20,6 +21,10 @@ module hsb_dec_port #(
   output logic [3:0]      table_process,
   input  logic [12:0]     table_base,
   input  logic [12:0]     table_size,
+  // split of the base as {row, bank}, read only for a bank count that is not a power of two
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [12:0]     table_base_position,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // accepted beats and granted combine reads per layer
   input  logic [1:0][4:0] accept_count,
@@ -42,7 +47,7 @@ module hsb_dec_port #(
   // command register
   logic            held_valid;
   logic [3:0]      held_process;
-  logic [11:0]     held_start;
+  logic [ADDR_BITS-1:0] held_start;
   logic [12:0]     held_length;
   logic            held_valid_next;
   logic            held_may_stay;
@@ -77,6 +82,8 @@ module hsb_dec_port #(
   logic [12:0]     start_size;
   logic [12:0]     start_offset;
   logic [12:0]     start_length;
+  logic [12:0]     start_base_position;
+  logic [12:0]     start_position;
 
   logic [3:0]      addr_bank;
   logic [8:0]      addr_row;
@@ -101,6 +108,10 @@ module hsb_dec_port #(
   logic [64:0]           fifo_word;
   logic [$clog2(FIFO_DEPTH):0] fifo_count;
   logic                  out_load;
+
+  function automatic logic [12:0] position_of(int word);
+    return {9'(word / BANKS), 4'(word % BANKS)};
+  endfunction
 
   // command register at the pins
   assign held_empty_command = held_length == '0;
@@ -144,14 +155,72 @@ module hsb_dec_port #(
   assign last_issue = remaining == 13'd1;
   assign generator_free = !active || (issue && last_issue);
   assign start_from_pending = pending_valid && generator_free;
-  assign start_from_held = held_valid && !held_empty_command && !pending_valid && generator_free;
+
+  // bank and row of the start
+  if ((BANKS & (BANKS - 1)) != 0) begin : g_split
+    localparam int LOW_BITS = 6;
+    localparam int HIGH_BITS = ADDR_BITS - LOW_BITS;
+
+    logic [2**HIGH_BITS-1:0][12:0] high_table;
+    logic [2**LOW_BITS-1:0][12:0]  low_table;
+    logic [12:0] high_position;
+    logic [12:0] low_position;
+    logic [4:0]  split_bank_sum;
+    logic        split_bank_carry;
+    logic [8:0]  held_row;
+    logic [3:0]  held_bank;
+    logic [12:0] pending_base_position;
+    logic [12:0] pending_start_position;
+    logic [4:0]  first_bank_sum;
+    logic        first_bank_carry;
+
+    // constant tables of {row, bank} for the high and low bits of the start
+    for (genvar value = 0; value < 2 ** HIGH_BITS; value++) begin : g_high
+      assign high_table[value] = position_of(value << LOW_BITS);
+    end
+
+    for (genvar value = 0; value < 2 ** LOW_BITS; value++) begin : g_low
+      assign low_table[value] = position_of(value);
+    end
+
+    // Every command passes the pending register, which takes the bank and row of its start, so the
+    // division by the bank count has a cycle of its own and the burst start only adds.
+    assign start_from_held = 1'b0;
+
+    // start div BANKS from the split of its high and low bits, with one bank carry
+    assign high_position = high_table[held_start[ADDR_BITS-1:LOW_BITS]];
+    assign low_position = low_table[held_start[LOW_BITS-1:0]];
+    assign split_bank_sum = {1'b0, high_position[3:0]} + {1'b0, low_position[3:0]};
+    assign split_bank_carry = split_bank_sum > 5'(BANKS - 1);
+    assign held_row = high_position[12:4] + low_position[12:4] + 9'(split_bank_carry);
+    assign held_bank = split_bank_carry ? 4'(split_bank_sum - 5'(BANKS)) : split_bank_sum[3:0];
+
+    always_ff @(posedge clk) begin
+      if (pending_load) begin
+        pending_base_position <= table_base_position;
+        pending_start_position <= {held_row, held_bank};
+      end
+    end
+
+    // first word of the burst, base plus start
+    assign first_bank_sum = {1'b0, pending_base_position[3:0]} + {1'b0, pending_start_position[3:0]};
+    assign first_bank_carry = first_bank_sum > 5'(BANKS - 1);
+    assign start_base_position = pending_base_position;
+    assign start_position[12:4] = pending_base_position[12:4] + pending_start_position[12:4] + 9'(first_bank_carry);
+    assign start_position[3:0] = first_bank_carry ? 4'(first_bank_sum - 5'(BANKS)) : first_bank_sum[3:0];
+  end else begin : g_wired
+    assign start_from_held = held_valid && !held_empty_command && !pending_valid && generator_free;
+    assign start_base_position = '0;
+    assign start_position = '0;
+  end
+
   assign start_burst = start_from_pending || start_from_held;
   assign pending_load = held_valid && !held_empty_command && !start_from_held && (!pending_valid || start_from_pending);
   assign pending_valid_next = pending_load || (pending_valid && !start_from_pending);
 
   assign start_base = pending_valid ? pending_base : table_base;
   assign start_size = pending_valid ? pending_size : table_size;
-  assign start_offset = pending_valid ? pending_start : {1'b0, held_start};
+  assign start_offset = pending_valid ? pending_start : 13'(held_start);
   assign start_length = pending_valid ? pending_length : held_length;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -186,7 +255,7 @@ module hsb_dec_port #(
     if (pending_load) begin
       pending_base <= table_base;
       pending_size <= table_size;
-      pending_start <= {1'b0, held_start};
+      pending_start <= 13'(held_start);
       pending_length <= held_length;
       pending_snapshot <= accept_count;
     end
@@ -200,17 +269,19 @@ module hsb_dec_port #(
   hsb_addr_gen #(
     .BANKS (BANKS)
   ) u_addr_gen (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .advance   (start_burst || issue),
-    .load      (start_burst),
-    .base      (start_base),
-    .size      (start_size),
-    .start     (start_offset),
-    .first     (1'b0),
-    .bank      (addr_bank),
-    .row       (addr_row),
-    .first_lap (unused_first_lap)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .advance        (start_burst || issue),
+    .load           (start_burst),
+    .base           (start_base),
+    .base_position  (start_base_position),
+    .start_position (start_position),
+    .size           (start_size),
+    .start          (start_offset),
+    .first          (1'b0),
+    .bank           (addr_bank),
+    .row            (addr_row),
+    .first_lap      (unused_first_lap)
   );
 
   // issue, with room in the FIFO for every word in flight

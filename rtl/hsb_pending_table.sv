@@ -1,6 +1,9 @@
 module hsb_pending_table (
   input  logic             clk,
+  // the checks below read the synchronized reset on the clock edge
+  /* verilator lint_off SYNCASYNCNET */
   input  logic             rst_n,
+  /* verilator lint_on SYNCASYNCNET */
 
   // lookups: 0 = CR0, 1 = CR1, 2 = DR0, 3 = DR1, 4 = DBG
   input  logic [4:0][8:0]  lookup_row,

@@ -24,6 +24,12 @@ module hsb_regs #(
   output logic [1:0][12:0]      dec_base,
   output logic [1:0][12:0]      dec_size,
 
+  // bank and row as {row, bank} of the base and of the first word of the redundancy version, for
+  // a bank count that is not a power of two
+  output logic [1:0][12:0]      layer_base_position,
+  output logic [1:0][12:0]      layer_start_position,
+  output logic [1:0][12:0]      dec_base_position,
+
   // debug access
   output logic                  dbg_valid,
   output logic                  dbg_write,
@@ -37,8 +43,6 @@ module hsb_regs #(
   input  logic [BANKS-1:0]      conflict_wait
 );
 
-  localparam int SHIFT = 17;
-  localparam logic [15:0] RECIPROCAL = 16'((2 ** SHIFT + BANKS - 1) / BANKS);
   localparam logic [31:0] STATUS = 32'(1) | (32'(BANKS) << 8) | (32'(SCAN_CHAINS) << 16);
 
   localparam logic [7:0] ADDR_COUNTER_CLEAR = 8'h50;
@@ -73,6 +77,8 @@ module hsb_regs #(
   logic                    debug_start;
   logic                    debug_complete;
   logic                    counter_clear;
+  logic                    divide_start;
+  logic                    divide_done;
 
   logic [8:0]              debug_row_of;
   logic [3:0]              debug_bank_of;
@@ -96,9 +102,9 @@ module hsb_regs #(
     end else begin
       if (start) begin
         access_busy <= 1'b1;
-        access_done <= !debug_start;
+        access_done <= !debug_start && !divide_start;
         waiting <= debug_start;
-      end else if (debug_complete) begin
+      end else if (debug_complete || divide_done) begin
         access_done <= 1'b1;
         waiting <= 1'b0;
       end else if (access_done && !access_request) begin
@@ -148,9 +154,118 @@ module hsb_regs #(
     end
   end
 
+  // bank and row of the stored addresses
+  if ((BANKS & (BANKS - 1)) != 0) begin : g_split
+    logic [15:0][12:0] base_position;
+    logic [15:0][12:0] first1_position;
+    logic [15:0][12:0] first2_position;
+    logic [15:0][12:0] first3_position;
+    logic [12:0]       debug_position;
+    logic              divide_pending;
+    logic [3:0]        divide_index;
+    logic              divide_debug;
+    logic [3:0][8:0]   divided_row;
+    logic [3:0][3:0]   divided_bank;
+    logic [2:0][4:0]   first_bank_sum;
+    logic [2:0]        first_bank_carry;
+    logic [2:0][12:0]  first_position;
+
+    // A base, start or debug address write is done only once its bank and row are stored, so that
+    // a beat or command after the acknowledge never sees the new address with the old split.
+    assign divide_start = write_strobe && ((access_addr[7:4] == 4'h0) || (access_addr[7:4] == 4'h2)
+                                           || (access_addr[7:4] == 4'h3) || (access_addr == ADDR_DEBUG_ADDR));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        divide_pending <= 1'b0;
+      end else begin
+        divide_pending <= divide_start;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (divide_start) begin
+        divide_index <= index;
+        divide_debug <= access_addr == ADDR_DEBUG_ADDR;
+      end
+    end
+
+    // the whole entry is split again, one cycle after the write has updated it
+    hsb_divider #(
+      .BANKS (BANKS),
+      .LANES (4),
+      .WIDTH (13)
+    ) u_divider (
+      .clk      (clk),
+      .rst_n    (rst_n),
+      .start    (divide_pending),
+      .dividend ({proc_start3[divide_index], proc_start2[divide_index], proc_start1[divide_index],
+                  divide_debug ? debug_addr : proc_base[divide_index]}),
+      .done     (divide_done),
+      .row      (divided_row),
+      .bank     (divided_bank)
+    );
+
+    // first word of each redundancy version, base plus start
+    always_comb begin
+      for (int version = 1; version < 4; version++) begin
+        first_bank_sum[version-1] = {1'b0, divided_bank[0]} + {1'b0, divided_bank[version]};
+        first_bank_carry[version-1] = first_bank_sum[version-1] > 5'(BANKS - 1);
+        first_position[version-1][12:4] = divided_row[0] + divided_row[version] + 9'(first_bank_carry[version-1]);
+        first_position[version-1][3:0] = first_bank_carry[version-1] ? 4'(first_bank_sum[version-1] - 5'(BANKS))
+                                                                      : first_bank_sum[version-1][3:0];
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        base_position <= '0;
+        first1_position <= '0;
+        first2_position <= '0;
+        first3_position <= '0;
+        debug_position <= '0;
+      end else if (divide_done) begin
+        if (divide_debug) begin
+          debug_position <= {divided_row[0], divided_bank[0]};
+        end else begin
+          base_position[divide_index] <= {divided_row[0], divided_bank[0]};
+          first1_position[divide_index] <= first_position[0];
+          first2_position[divide_index] <= first_position[1];
+          first3_position[divide_index] <= first_position[2];
+        end
+      end
+    end
+
+    always_comb begin
+      for (int k = 0; k < 2; k++) begin
+        layer_base_position[k] = base_position[layer_process[k]];
+        case (layer_rv[k])
+          2'd1: layer_start_position[k] = first1_position[layer_process[k]];
+          2'd2: layer_start_position[k] = first2_position[layer_process[k]];
+          2'd3: layer_start_position[k] = first3_position[layer_process[k]];
+          default: layer_start_position[k] = base_position[layer_process[k]];
+        endcase
+        dec_base_position[k] = base_position[dec_process[k]];
+      end
+    end
+
+    assign debug_row_of = debug_position[12:4];
+    assign debug_bank_of = debug_position[3:0];
+  end else begin : g_wired
+    localparam int SHIFT = 17;
+    localparam logic [15:0] RECIPROCAL = 16'((2 ** SHIFT + BANKS - 1) / BANKS);
+
+    assign divide_start = 1'b0;
+    assign divide_done = 1'b0;
+    assign layer_base_position = '0;
+    assign layer_start_position = '0;
+    assign dec_base_position = '0;
+
+    assign debug_row_of = 9'((29'(debug_addr) * 29'(RECIPROCAL)) >> SHIFT);
+    assign debug_bank_of = debug_addr[3:0] - 4'(debug_row_of * 9'(BANKS));
+  end
+
   // debug request
-  assign debug_row_of = 9'((29'(debug_addr) * 29'(RECIPROCAL)) >> SHIFT);
-  assign debug_bank_of = debug_addr[3:0] - 4'(debug_row_of * 9'(BANKS));
 
   always_ff @(posedge clk) begin
     if (debug_start) begin
