@@ -1,6 +1,6 @@
 #!/bin/bash
 # tools/sim.sh rtl|netlist TOP LOG FILE... [+PLUSARG...]
-# SIM and SIM_NETLIST_FLAGS come from tools.mk
+# SIM and SIM_NETLIST_FLAGS come from tools.mk, RTL_DEFINES from the Makefile
 set -euo pipefail
 
 simulator=${SIM:-poppy sim}
@@ -11,6 +11,11 @@ log=$3
 shift 3
 
 options=(--top "$top" --seed 1 --threads "${SIM_THREADS:-4}")
+
+# configuration defines of the RTL, such as the bank count of a derivative
+for define in ${RTL_DEFINES:-}; do
+    options+=(-D "$define")
+done
 
 # a netlist runs in four states from X, with the kit's cell and SRAM models and no delays
 if [ "$kind" = netlist ]; then
