@@ -67,11 +67,14 @@ scan-shift: $(addprefix scan-shift-,$(REVISIONS))
 reset-x: $(addprefix reset-x-,$(REVISIONS))
 clock-skew: $(addprefix clock-skew-,$(REVISIONS))
 
-# combine latency from the unit testbench, in RTL
-$(SCRIPTS_DIR)/combine_latency.pass: tb/hsb_combine_tb.sv tools/sim.sh $(RTL)
+# combine latency from the unit testbench, in RTL, at the bank count of RTL_DEFINES
+# The figure lies in the build folder of its configuration, so make b10-combine-latency keeps its own.
+COMBINE_DIR := $(BUILD)/scripts
+
+$(COMBINE_DIR)/combine_latency.pass: tb/hsb_combine_tb.sv tools/sim.sh $(RTL)
 	@rm -f $@
 	@mkdir -p $(@D)
-	$(SIM_RUN) rtl hsb_combine_tb $(@D)/combine_latency.log $(RTL) tb/hsb_combine_tb.sv \
+	RTL_DEFINES="$(RTL_DEFINES)" $(SIM_RUN) rtl hsb_combine_tb $(@D)/combine_latency.log $(RTL) tb/hsb_combine_tb.sv \
 	    || { grep -E "BENCH|FIGURE|rror" $(@D)/combine_latency.log | head -n 20; exit 1; }
 	grep -q "^BENCH PASS" $(@D)/combine_latency.log
 	@awk -v limit=$(COMBINE_LATENCY_LIMIT) '/^FIGURE combine_latency_cycles/ { found = 1; latency = $$3 } \
@@ -80,7 +83,7 @@ $(SCRIPTS_DIR)/combine_latency.pass: tb/hsb_combine_tb.sv tools/sim.sh $(RTL)
 	    $(@D)/combine_latency.log
 	@touch $@
 
-combine-latency: $(SCRIPTS_DIR)/combine_latency.pass
+combine-latency: $(COMBINE_DIR)/combine_latency.pass
 
 # sign-off of every level, then the project's own checks, which run whatever the command's verdict
 # A verdict of OPEN exits 0, because what fails is on the pending list, so only FAIL or ERROR fails here.

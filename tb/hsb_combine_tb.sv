@@ -1,8 +1,12 @@
 `timescale 1ns / 1ps
 
+`ifndef HSB_BANKS
+`define HSB_BANKS 8
+`endif
+
 module hsb_combine_tb;
 
-  localparam int BANKS = 8;
+  localparam int BANKS = `HSB_BANKS;
   localparam int ROWS = 512;
   localparam int LATENCY_LIMIT = 8;
   localparam int PERIOD_PS = 8695;
@@ -38,6 +42,8 @@ module hsb_combine_tb;
   logic [12:0] table_base;
   logic [12:0] table_size;
   logic [12:0] table_start;
+  logic [12:0] table_base_position;
+  logic [12:0] table_start_position;
   logic [3:0]  addr_bank;
   logic [8:0]  addr_row;
   logic        addr_first;
@@ -97,13 +103,15 @@ module hsb_combine_tb;
     .rst_n     (rst_n),
     .advance   (beat_take),
     .load      (beat_sop),
-    .base      (table_base),
-    .size      (table_size),
-    .start     (table_start),
-    .first     (beat_first),
-    .bank      (addr_bank),
-    .row       (addr_row),
-    .first_lap (addr_first)
+    .base           (table_base),
+    .base_position  (table_base_position),
+    .start_position (table_start_position),
+    .size           (table_size),
+    .start          (table_start),
+    .first          (beat_first),
+    .bank           (addr_bank),
+    .row            (addr_row),
+    .first_lap      (addr_first)
   );
 
   hsb_combine #(
@@ -140,6 +148,15 @@ module hsb_combine_tb;
   assign table_base = proc_base[beat_process];
   assign table_size = proc_size[beat_process];
   assign table_start = proc_start[beat_process][beat_rv];
+
+  // {row, bank} of the base and of the first word, as the register file stores them for a bank
+  // count that is not a power of two
+  function automatic logic [12:0] position_of(int word);
+    return {9'(word / BANKS), 4'(word % BANKS)};
+  endfunction
+
+  assign table_base_position = position_of(int'(table_base));
+  assign table_start_position = position_of(int'(table_base) + int'(table_start));
 
   int errors = 0;
 
