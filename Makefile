@@ -126,7 +126,7 @@ include scripts/scripts.mk
 # ten-bank derivative
 # Its targets are the base's, made again with its own build folder, period, defines and flow settings,
 # none of which the base reads: make b10-synth, b10-place and so on.
-B10_VARIABLES := BUILD=build/b10 PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="HSB_BANKS=10 HSB_SCAN_CHAINS=30" \
+B10_VARIABLES := BUILD=build/b10 PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="HSB_BANKS=10 HSB_SCAN_CHAINS=32" \
     PNR_DIR=build/b10/pnr PNR_NETLIST=build/b10/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10.tcl
 
 b10-%: FORCE
