@@ -305,3 +305,36 @@ The outcome is undefined unless the user keeps these rules:
 * The host holds ``reg_req`` and its payload until ``reg_ack``, then drops
   ``reg_req`` for at least one cycle.
 * A valid/ready source holds valid and its payload until the transfer.
+
+
+Ten-bank derivative
+===================
+
+The derivative ``hsb_b10`` has the same ports and registers as ``hsb``, with the
+differences below. Everything not listed here holds for it as written above,
+with C = 5,120 words.
+
+.. table:: Ports that differ at ``BANKS`` = 10
+
+   ======================  =====  ===============  ==========  ===================================================
+   Port                    Dir    Width            Clock       Function
+   ======================  =====  ===============  ==========  ===================================================
+   ``deck_cmd_start``      in     13               clk_core    First offset within the process, 0 to 5,119
+   ======================  =====  ===============  ==========  ===================================================
+
+``STATUS`` bits 11:8 read 10. A write of ``PROC_BASE``, ``PROC_START1``,
+``PROC_START23`` or ``DEBUG_ADDR`` is acknowledged later than at eight banks,
+because the core stores the bank and row of the new address before it
+completes the access. The new process entry takes effect for every beat with
+``llrk_sop`` at 1 and every decoder command that is accepted after the
+acknowledge. A ``sop`` beat or command of the same process that is accepted
+between the request and the acknowledge of such a write may use old and new
+values together, and the words it writes or returns are undefined. The host
+must therefore not write the entry of a process while a transmission or
+command of it can start. A ``DEBUG_CMD`` uses the ``DEBUG_ADDR`` of the last
+acknowledged write.
+
+Without contention the first word of a command is valid at the port 7 or 8
+cycles after the edge that accepted the command, one cycle later than at
+eight banks.
+

@@ -594,6 +594,94 @@ counted.
 A cell that is both resized and moved counts twice. Moves are measured from
 the cell's place in the base, so moves in two rounds add up.
 
+Ten-bank derivative
+===================
+
+The derivative ``hsb_b10`` is the same RTL at ``BANKS`` = 10, selected by the
+defines ``HSB_BANKS`` and ``HSB_SCAN_CHAINS`` (``make b10-synth`` and the other
+``b10-`` targets). It is closed at 120 MHz from the start. Clocks, modes, port
+names, port budgets and the ordering rules are those of the base. Everything
+that differs lies in generate branches that a power-of-two bank count does not
+elaborate, so the netlist at ``BANKS`` = 8 is that of release 1.0.
+
+.. table:: Sizes at ``BANKS`` = 10
+
+   =============================  =======================================================
+   Item                           Value
+   =============================  =======================================================
+   Capacity C                     10 x 512 = 5,120 words (81,920 soft bits)
+   Word address                   13 bits, as at eight banks
+   Bank and row                   bank = w mod 10, row = w div 10 (9 bits)
+   ``deck_cmd_start``             13 bits, $clog2(``BANKS`` x 512)
+   Core clock                     8.333 ns
+   =============================  =======================================================
+
+Address division
+----------------
+
+At ten banks the division by ``BANKS`` is a constant multiply, too slow to
+follow a process-table read in one cycle. It is therefore done where the
+register port or the decoder port leaves time for it, and the address
+generators only load:
+
+- A write of ``PROC_BASE``, ``PROC_START1`` or ``PROC_START23`` runs a serial
+  divider on base and on all three start offsets of the written process, one
+  quotient bit per cycle, and then stores bank and row of the base and of the
+  first word of each redundancy version (base + start). The register file keeps
+  these 52 bits per process beside the linear values, which are still the ones
+  read back. At ``sop`` the generator loads the stored first word, and at the
+  wrap the stored base.
+- A write of ``DEBUG_ADDR`` is split the same way, and ``DEBUG_CMD`` copies the
+  stored bank and row into the debug request.
+- Every decoder command passes the port's pending register. In that cycle the
+  start is split from two constant tables (bank and row of its bits 12:6 and
+  of its bits 5:0) with one bank carry. The burst start in the next cycle adds
+  base and start with a bank carry, as the base design does.
+
+A write that is split is marked done 15 core cycles later than other writes,
+in the cycle in which the split values are stored. The
+acknowledge follows later, after the crossing back to ``clk_reg``, so a beat or
+command that the port accepts after the acknowledge always sees the linear and
+the split values of the same write.
+
+Latencies
+---------
+
+.. table:: Latencies without contention at ``BANKS`` = 10
+
+   ====================================  ========  ===============  =====
+   Path                                  Cycles    At eight banks   Limit
+   ====================================  ========  ===============  =====
+   LLR accept to write-back issue        7         7                8
+   Decoder command to first word         7         6                8
+   ====================================  ========  ===============  =====
+
+The decoder port's extra cycle is the pending register, through which every
+command now passes. A following command waits there while the current one is
+read and starts without a gap, so the sustained rate does not change.
+
+Planned size
+------------
+
+Synthesis at 8.333 ns (run 26) gave the figures below. They replace the plan's
+estimate of about 80,000 cells and 13,300 flops. The split tables and the
+divider add about 950 flops and 3,000 cells to the ten-bank trial.
+
+.. table:: Synthesis of ten banks at 8.333 ns, run 26
+
+   =============================  ==============
+   Figure                         Value
+   =============================  ==============
+   Cells (SRAMs not counted)      83,226
+   Flops                          14,308
+   Standard-cell area             1.340 mm2
+   WNS / TNS (estimate)           -0.560 / -2.68 ns
+   =============================  ==============
+
+The worst paths after synthesis are the bank grant and next-tag loop of
+ordering rule 4, which cannot be pipelined. The address paths now have at
+least 0.30 ns of slack.
+
 Verification figures
 ====================
 
