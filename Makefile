@@ -5,8 +5,9 @@ include tools/tools.mk
 
 BUILD := build
 PERIOD ?= 8.695
-# configuration defines of the RTL, empty for the base
+# configuration defines of the RTL, empty for the base, and those of the ten-bank derivative
 RTL_DEFINES ?=
+B10_DEFINES := HSB_BANKS=10 HSB_SCAN_CHAINS=32
 
 RTL_PACKAGE := $(wildcard rtl/hsb_pkg.sv)
 RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
@@ -126,7 +127,7 @@ include scripts/scripts.mk
 # ten-bank derivative
 # Its targets are the base's, made again with its own build folder, period, defines and flow settings,
 # none of which the base reads: make b10-synth, b10-place and so on.
-B10_VARIABLES := BUILD=build/b10 PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="HSB_BANKS=10 HSB_SCAN_CHAINS=32" \
+B10_VARIABLES := BUILD=build/b10 PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="$(B10_DEFINES)" \
     PNR_DIR=build/b10/pnr PNR_NETLIST=build/b10/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10.tcl
 
 b10-%: FORCE

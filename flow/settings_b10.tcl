@@ -24,7 +24,7 @@ set clock_gap_index 0
 set pin_min_distance 1
 
 # scan
-set scan_chains 30
+set scan_chains 32
 
 # placement
 set bank_slice_regions 1

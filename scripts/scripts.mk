@@ -4,9 +4,16 @@ COMBINE_LATENCY_LIMIT ?= 8
 
 REVISION_DIR_hsb := $(PNR_DIR)
 REVISION_DIR_hsb_eco := build/eco
+REVISION_DIR_hsb_b10 := build/b10/pnr
 REVISION_PERIOD_hsb := 8.695
 REVISION_PERIOD_hsb_eco := 8.333
-REVISIONS := hsb hsb_eco
+REVISION_PERIOD_hsb_b10 := 8.333
+# the scan chains that the ECO revision keeps are the base's
+REVISION_CHAINS_hsb := $(PNR_DIR)/scan_chains.txt
+REVISION_CHAINS_hsb_eco := $(PNR_DIR)/scan_chains.txt
+REVISION_CHAINS_hsb_b10 := build/b10/pnr/scan_chains.txt
+REVISION_ENV_hsb_b10 := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10.tcl CORE_SETUP_UNCERTAINTY=0.25
+REVISIONS := hsb hsb_eco hsb_b10
 
 .PHONY: scan-shift reset-x clock-skew combine-latency
 
@@ -18,14 +25,14 @@ $(SCRIPTS_DIR)/$(1)/scan_shift.pass: tests/scan_shift_tb.sv scripts/check_scan_s
                                      tools/sim.sh $(REVISION_DIR_$(1))/final.odb
 	@rm -f $$@
 	@mkdir -p $$(@D)
-	python3 scripts/netlist_fault.py cut-chain $(REVISION_DIR_$(1))/final.v $(PNR_DIR)/scan_chains.txt 5 200 $$(@D)/scan_cut.v
-	$$(SIM_RUN) netlist scan_shift_tb $$(@D)/scan_cut.log $$(@D)/scan_cut.v tests/scan_shift_tb.sv
-	python3 scripts/check_scan_shift.py $$(@D)/scan_cut.log $(PNR_DIR)/scan_chains.txt > $$(@D)/scan_cut.check; \
+	python3 scripts/netlist_fault.py cut-chain $(REVISION_DIR_$(1))/final.v $(REVISION_CHAINS_$(1)) 5 200 $$(@D)/scan_cut.v
+	$(REVISION_ENV_$(1)) $$(SIM_RUN) netlist scan_shift_tb $$(@D)/scan_cut.log $$(@D)/scan_cut.v tests/scan_shift_tb.sv
+	python3 scripts/check_scan_shift.py $$(@D)/scan_cut.log $(REVISION_CHAINS_$(1)) > $$(@D)/scan_cut.check; \
 	    test $$$$? -ne 0
 	grep "^FAIL chain 5:" $$(@D)/scan_cut.check
-	$$(SIM_RUN) netlist scan_shift_tb $$(@D)/scan_shift.log $(REVISION_DIR_$(1))/final.v tests/scan_shift_tb.sv \
+	$(REVISION_ENV_$(1)) $$(SIM_RUN) netlist scan_shift_tb $$(@D)/scan_shift.log $(REVISION_DIR_$(1))/final.v tests/scan_shift_tb.sv \
 	    || { tail -n 20 $$(@D)/scan_shift.log; exit 1; }
-	python3 scripts/check_scan_shift.py $$(@D)/scan_shift.log $(PNR_DIR)/scan_chains.txt > $$(@D)/scan_shift.check \
+	python3 scripts/check_scan_shift.py $$(@D)/scan_shift.log $(REVISION_CHAINS_$(1)) > $$(@D)/scan_shift.check \
 	    || { grep -v "^PASS" $$(@D)/scan_shift.check; exit 1; }
 	@tail -n 1 $$(@D)/scan_shift.check
 	@touch $$@
@@ -36,9 +43,9 @@ $(SCRIPTS_DIR)/$(1)/reset_x.pass: tests/reset_x_tb.sv scripts/netlist_fault.py t
 	@rm -f $$@
 	@mkdir -p $$(@D)
 	python3 scripts/netlist_fault.py x-output $(REVISION_DIR_$(1))/final.v reg_ack $$(@D)/reset_x_fault.v
-	$$(SIM_RUN) netlist reset_x_tb $$(@D)/reset_x_fault.log $$(@D)/reset_x_fault.v tests/reset_x_tb.sv; test $$$$? -ne 0
+	$(REVISION_ENV_$(1)) $$(SIM_RUN) netlist reset_x_tb $$(@D)/reset_x_fault.log $$(@D)/reset_x_fault.v tests/reset_x_tb.sv; test $$$$? -ne 0
 	grep "^RESET X FAIL reg_ack" $$(@D)/reset_x_fault.log
-	$$(SIM_RUN) netlist reset_x_tb $$(@D)/reset_x.log $(REVISION_DIR_$(1))/final.v tests/reset_x_tb.sv \
+	$(REVISION_ENV_$(1)) $$(SIM_RUN) netlist reset_x_tb $$(@D)/reset_x.log $(REVISION_DIR_$(1))/final.v tests/reset_x_tb.sv \
 	    || { grep "RESET X" $$(@D)/reset_x.log; exit 1; }
 	@grep "^RESET X PASS" $$(@D)/reset_x.log
 	@touch $$@
@@ -47,10 +54,10 @@ $(SCRIPTS_DIR)/$(1)/reset_x.pass: tests/reset_x_tb.sv scripts/netlist_fault.py t
 # The script must first refuse the base's detailed placement, which has no parasitics.
 $(SCRIPTS_DIR)/$(1)/clock_skew.rpt: scripts/clock_skew.tcl $(PNR_COMMON) $(PNR_SDC) $(REVISION_DIR_$(1))/final.odb
 	@mkdir -p $$(@D)
-	STAGE=detail_place SKEW_REPORT=$$(@D)/clock_skew_placed.rpt $$(PNR_ENV) $$(PNR) scripts/clock_skew.tcl \
+	STAGE=detail_place SKEW_REPORT=$$(@D)/clock_skew_placed.rpt $$(PNR_ENV) BUILD_DIR=$(REVISION_DIR_$(1)) $(REVISION_ENV_$(1)) $$(PNR) scripts/clock_skew.tcl \
 	    > $$(@D)/clock_skew_placed.log 2>&1; test $$$$? -ne 0
 	grep "no parasitics" $$(@D)/clock_skew_placed.log
-	SKEW_REPORT=$$@.new BUILD_DIR=$(REVISION_DIR_$(1)) SDC=$(PNR_SDC) PERIOD=$(REVISION_PERIOD_$(1)) \
+	SKEW_REPORT=$$@.new BUILD_DIR=$(REVISION_DIR_$(1)) SDC=$(PNR_SDC) PERIOD=$(REVISION_PERIOD_$(1)) $(REVISION_ENV_$(1)) \
 	    $$(PNR) scripts/clock_skew.tcl > $$(@D)/clock_skew.log 2>&1 || { tail -n 20 $$(@D)/clock_skew.log; exit 1; }
 	@mv $$@.new $$@
 	@cat $$@
@@ -87,16 +94,17 @@ combine-latency: $(COMBINE_DIR)/combine_latency.pass
 
 # sign-off of every level, then the project's own checks, which run whatever the command's verdict
 # A verdict of OPEN exits 0, because what fails is on the pending list, so only FAIL or ERROR fails here.
-SIGNOFF_LEVELS ?= hsb hsb_eco
+SIGNOFF_LEVELS ?= hsb hsb_eco hsb_b10
 SIGNOFF_DIR ?= build/signoff
-SIGNOFF_SCRIPTS := release-compare check-floorplan eco-check $(foreach revision,$(REVISIONS),scan-shift-$(revision) \
-                   reset-x-$(revision) clock-skew-$(revision)) combine-latency
+SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check \
+                   $(foreach revision,$(REVISIONS),scan-shift-$(revision) reset-x-$(revision) clock-skew-$(revision)) \
+                   combine-latency b10-combine-latency
 
 .PHONY: signoff
 
 SIGNOFF_STATUS := $(foreach item,$(SIGNOFF_LEVELS) $(SIGNOFF_SCRIPTS),$(SIGNOFF_DIR)/$(item).status)
 
-signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds handoff port-timing
+signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds handoff port-timing
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_STATUS)
 	@for level in $(SIGNOFF_LEVELS); do \

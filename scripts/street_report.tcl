@@ -88,6 +88,12 @@ if {[llength $ends] == 0} {
 puts $report "\nloop paths into $loop_endpoints: slack_ns  wire_um (sum of net bounding boxes)  start"
 foreach path_end $ends {
     set length 0
+    set start ""
+    foreach pin [[$path_end path] pins] {
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+            set start [get_full_name $pin]
+        }
+    }
     foreach pin [[$path_end path] pins] {
         if {[get_property $pin direction] ne "output"} {
             continue
@@ -105,7 +111,7 @@ foreach path_end $ends {
         incr length [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
     }
     puts $report [format "%8.3f %8.0f  %s -> %s" [expr {[$path_end slack] * 1e9}] [expr {double($length) / $dbu}] \
-        [get_full_name [lindex [[$path_end path] pins] end]] [get_full_name [$path_end pin]]]
+        $start [get_full_name [$path_end pin]]]
 }
 close $report
 puts [exec cat $report_file]

@@ -1,10 +1,17 @@
 `timescale 1ns / 1ps
 
+`ifndef HSB_BANKS
+`define HSB_BANKS 8
+`endif
+`ifndef HSB_SCAN_CHAINS
+`define HSB_SCAN_CHAINS 27
+`endif
+
 module reset_x_tb;
 
-  localparam int CHAINS = 27;
-  localparam int BANKS = 8;
-  localparam real CORE_PERIOD_NS = 8.695;
+  localparam int CHAINS = `HSB_SCAN_CHAINS;
+  localparam int BANKS = `HSB_BANKS;
+  localparam real CORE_PERIOD_NS = BANKS == 8 ? 8.695 : 8.333;
   localparam real REG_PERIOD_NS = 25.0;
 
   logic clk_core = 1'b0;

@@ -1,8 +1,15 @@
 `timescale 1ns / 1ps
 
+`ifndef HSB_BANKS
+`define HSB_BANKS 8
+`endif
+`ifndef HSB_SCAN_CHAINS
+`define HSB_SCAN_CHAINS 27
+`endif
+
 module scan_shift_tb;
 
-  localparam int CHAINS = 27;
+  localparam int CHAINS = `HSB_SCAN_CHAINS;
   localparam int CYCLES = 1100;
   localparam real PERIOD_NS = 40.0;
 
