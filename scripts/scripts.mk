@@ -192,3 +192,11 @@ release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds
 	python3 scripts/release_compare.py $(SCRIPTS_DIR)/release_fault.sha256 > $(SCRIPTS_DIR)/release_fault.log; test $$? -ne 0
 	grep -q "^FAIL build/synth/hsb.v" $(SCRIPTS_DIR)/release_fault.log
 	python3 scripts/release_compare.py $(RELEASE_LISTING) | tee $(SCRIPTS_DIR)/release_compare.log
+
+# the chip's feed points in each sign-off configuration, from the revision's routed layout
+FEED_PITCH_UM := 200
+
+.PHONY: feed-points
+feed-points: $(PNR_DIR)/final.def build/eco/final.def
+	python3 scripts/feed_points.py $(PNR_DIR)/final.def signoff/hsb.toml $(FEED_PITCH_UM)
+	python3 scripts/feed_points.py build/eco/final.def signoff/hsb_eco.toml $(FEED_PITCH_UM)
