@@ -87,7 +87,7 @@ combine-latency: $(SCRIPTS_DIR)/combine_latency.pass
 SIGNOFF_LEVELS ?= hsb hsb_eco
 SIGNOFF_DIR ?= build/signoff
 SIGNOFF_SCRIPTS := release-compare check-floorplan eco-check $(foreach revision,$(REVISIONS),scan-shift-$(revision) \
-                   reset-x-$(revision) clock-skew-$(revision)) combine-latency
+                   reset-x-$(revision) clock-skew-$(revision) current-density-$(revision)) combine-latency
 
 .PHONY: signoff
 
@@ -200,3 +200,34 @@ FEED_PITCH_UM := 200
 feed-points: $(PNR_DIR)/final.def build/eco/final.def
 	python3 scripts/feed_points.py $(PNR_DIR)/final.def signoff/hsb.toml $(FEED_PITCH_UM)
 	python3 scripts/feed_points.py build/eco/final.def signoff/hsb_eco.toml $(FEED_PITCH_UM)
+
+# supply current density of sign-off's IR solution against the technology LEF's limits
+# The check must first fail on a copy of the LEF whose Metal5 limit is lowered a thousandfold.
+TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+IR_DIR_hsb ?= $(SIGNOFF_DIR)/hsb/ir
+IR_DIR_hsb_eco ?= $(SIGNOFF_DIR)/hsb_eco/ir
+
+define current_density
+$(SCRIPTS_DIR)/$(1)/current_density.pass: scripts/check_current_density.py signoff/$(1).toml \
+                                          $(REVISION_DIR_$(1))/final.def $$(IR_DIR_$(1))/VDD.current.csv
+	@rm -f $$@
+	@mkdir -p $$(@D)
+	sed '/^LAYER Metal5/,/^END Metal5/s/DCCURRENTDENSITY AVERAGE 2 ;/DCCURRENTDENSITY AVERAGE 0.002 ;/' \
+	    $(TECH_LEF) > $$(@D)/current_fault.lef
+	grep -q "AVERAGE 0.002 ;" $$(@D)/current_fault.lef
+	python3 scripts/check_current_density.py $$(@D)/current_fault.lef $(REVISION_DIR_$(1))/final.def \
+	    signoff/$(1).toml $$(IR_DIR_$(1)) > $$(@D)/current_fault.check; test $$$$? -ne 0
+	grep "^FAIL Metal5:" $$(@D)/current_fault.check
+	python3 scripts/check_current_density.py $(TECH_LEF) $(REVISION_DIR_$(1))/final.def signoff/$(1).toml \
+	    $$(IR_DIR_$(1)) > $$(@D)/current_density.check || { cat $$(@D)/current_density.check; exit 1; }
+	@cat $$(@D)/current_density.check
+	@touch $$@
+
+current-density-$(1): $(SCRIPTS_DIR)/$(1)/current_density.pass
+.PHONY: current-density-$(1)
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call current_density,$(revision))))
+
+.PHONY: current-density
+current-density: $(addprefix current-density-,$(REVISIONS))
