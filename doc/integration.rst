@@ -163,10 +163,9 @@ joining its own grid to those straps from TopMetal2. TopMetal2 is left
 entirely to the chip, which may route over the block on TopMetal2 only. The
 SRAM array supply is joined to ``VDD`` inside the block.
 
-The static IR drop limit of 3% per rail is the block's own share, measured with
-the supply fed at its TopMetal1 pins. The block uses 0.11% (1.3 mV) of it in
-both revisions. The chip's drop from its supply to those pins adds to it, and
-the chip's limit must leave room for the sum.
+The static IR drop limit of 3% per rail is the block's own share. The chip's
+drop from its supply to the block's pins adds to it, and the chip's limit must
+leave room for the sum.
 
 .. table:: Power of the bench's workload run (typical corner, extracted)
 
@@ -179,6 +178,84 @@ the chip's limit must leave room for the sum.
 
 The workload keeps both layers combining and both decoder ports streaming, so
 it is near the block's peak. Glitch power is not counted.
+
+Feed points
+-----------
+
+The chip joins its grid to the block only where its own TopMetal2 straps cross
+the block's TopMetal1 pins, through TopVia2. Sign-off therefore feeds each net
+at those crossings alone, each a 4 um square on the pin, and not along the
+whole length of every pin. The points stand in ``[power] sources`` of both
+sign-off configurations, written by ``scripts/feed_points.py`` from the routed
+DEF's pins and outline (``make feed-points``), so they follow the layout. The
+same rule serves any outline, the ten-bank derivative's included.
+
+The chip's straps are taken to run east to west, across the pins, with VDD and
+VSS alternating 100 um apart, so that each net has one strap every 200 um. The
+pattern is centred on the block's height. For the outline of 1,553.58 um this
+gives eight straps per net, VDD at y = 26.79 + 200k um and VSS at
+y = 126.79 + 200k um (k = 0 to 7), and 186 feed points on VDD and 185 on VSS.
+Besides the 23 full pins of each net, the short 2 um pins in the row D clock
+gap (y = 11 to 227 um) take two VDD points and one VSS point.
+
+The pitch of 200 um is twice the block's own strap pitch and about two and a
+half times that of the TopMetal2 grid in the open flow's platform for this kit
+(75.6 um). It is taken as the coarsest grid that the chip is expected to lay
+over the block, because a sparser grid gives the block the larger drop. A
+denser grid only adds feed points and cannot raise the drop, so the figures
+below hold for any chip grid that crosses every TopMetal1 pin of a net with a
+strap of that net at least every 200 um. The chip must keep to that rule.
+Between two feed points a pin has about 1 ohm (TopMetal1 at 0.021 ohm per
+square, 200 um by 4 um) and carries about 0.5 mA, so the pins add well under
+0.1 mV. The worst drop stays in the Metal1 rails and via stacks under the
+densest logic west of the centre (x = 460 to 600 um, y = 550 um).
+
+.. table:: Static IR drop with the feed points (typical corner, workload power)
+
+   ============  ======  =================  ======
+   Revision      Rail    Worst drop         Run
+   ============  ======  =================  ======
+   Base          VDD     0.121% (1.45 mV)   29
+   Base          VSS     0.102% (1.23 mV)   29
+   ECO           VDD     0.125% (1.50 mV)   30
+   ECO           VSS     0.097% (1.17 mV)   30
+   ============  ======  =================  ======
+
+Current density
+---------------
+
+``make current-density`` holds the supply currents of the same runs to the
+DCCURRENTDENSITY limits of the technology LEF, on every wire and via of both
+nets. A wire's width is taken from the DEF, and a cell or SRAM pin is taken at
+the layer's minimum width, which overstates its density. LEF gives a cut
+layer's limit per square micron, while the kit's values read like a limit per
+cut, so the stricter reading is applied. For a Via1 to Via4 cut of 0.19 um that
+is 0.0144 mA. The chip's side of each feed point is checked as one TopVia2 cut
+and a TopMetal2 strap of the minimum width of 2 um. The worst ratio must not
+exceed 1.
+
+.. table:: Worst current against the limit per layer (runs 29 and 30)
+
+   ==================  ============  =======  =======  ==========================================
+   Layer               Limit         Base     ECO      Where
+   ==================  ============  =======  =======  ==========================================
+   Metal1              1 mA/um       0.393    0.398    Cell supply pin, taken at 0.16 um
+   Via1 to Via4        0.4 mA/um2    0.854    0.828    Stack of 10 cuts from a rail to TopMetal1
+   Metal4              2 mA/um       0.175    0.185    SRAM supply pin, taken at 0.2 um
+   Metal5              2 mA/um       0.021    0.022    SRAM strap
+   TopVia1             1.4 mA/um2    0.125    0.121    Same stack as Via1 to Via4, 4 cuts
+   TopMetal1           15 mA/um      0.008    0.009    Pin, 4 um from a feed point
+   TopVia2 (chip)      10 mA/um2     0.122    0.128    One cut at the busiest feed point
+   TopMetal2 (chip)    16 mA/um      0.031    0.032    2 um strap at the busiest feed point
+   ==================  ============  =======  =======  ==========================================
+
+The busiest feed point takes 0.99 mA in the base and 1.04 mA in the ECO
+revision, and the feed points together take the whole workload current
+(91.4 and 96.0 mA per rail). One TopVia2 cut per crossing is therefore enough
+for current density. The worst via stacks lie 21 um from a feed point and
+carry the same current when the pins are fed along their whole length, so the
+feed points do not move them. Read per cut instead of per square micron, the
+Via1 to Via4 stacks would stand at 0.03 of their limit.
 
 Fill and density
 ================
