@@ -190,7 +190,10 @@ def main():
         raise CheckError(f"no feed points in {config_path}: {error!r}")
     feeds = {}
     for net, points in sources.items():
-        feeds[net] = [(float(x), float(y)) for _, x, y in points]
+        try:
+            feeds[net] = [(float(x), float(y)) for _, x, y in points]
+        except (TypeError, ValueError) as error:
+            raise CheckError(f"{config_path}: a feed point of {net} is not layer, x, y: {error}")
         if not feeds[net]:
             raise CheckError(f"{config_path} gives {net} no feed point")
     feed_cells = {}
@@ -227,19 +230,22 @@ def main():
                     raise CheckError(f"{path}:{number}: unknown layer or current: {line.strip()}")
                 milliamperes = abs(amperes) * 1000.0
                 segments += 1
+                layer = lower if lower == upper else cut_between(order, lower, upper, layers)
+                if layers[layer]["limit"] is None:
+                    raise CheckError(f"technology LEF gives {layer} no DCCURRENTDENSITY")
                 if lower == upper:
-                    layer = lower
                     width = wire_width(wires, net, layer, x0, y0, x1, y1)
                     if width is None:
                         width = layers[layer]["width"]
                         fallbacks["width"] += 1
+                    if width is None:
+                        raise CheckError(f"{path}:{number}: no width for a {layer} segment off the special wires")
                     capacity = layers[layer]["limit"] * width
                     detail = f"{width:g} um wide"
                     if layer == "TopMetal1":
                         for node in ((x0, y0), (x1, y1)):
                             top_nodes.setdefault(node, []).append((x0, y0, x1, y1, milliamperes))
                 else:
-                    layer = cut_between(order, lower, upper, layers)
                     cuts, area = via_cuts(via_places, net, layer, x0, y0, x1, y1)
                     if cuts is None:
                         cuts = 1
@@ -248,8 +254,6 @@ def main():
                     detail = f"{cuts} cuts of {capacity / cuts:.4g} mA"
                     if upper == "TopMetal1":
                         top_nodes.setdefault((x1, y1), []).append((x0, y0, x1, y1, milliamperes))
-                if layers[layer]["limit"] is None:
-                    raise CheckError(f"technology LEF gives {layer} no DCCURRENTDENSITY")
                 ratio = milliamperes / capacity
                 x, y = (x0 + x1) / 2, (y0 + y1) / 2
                 entry = (ratio, net, x, y, milliamperes, detail)
