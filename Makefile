@@ -87,7 +87,7 @@ SIGNOFF := signoff run signoff/hsb.toml
 SIGNOFF_CORES ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench function eco-config check-place early-place equiv-place ci signoff
+.PHONY: bench function function-b10 eco-config check-place early-place equiv-place ci signoff
 
 bench:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -115,6 +115,10 @@ early-place: $(PNR_DIR)/detail_place.odb
 equiv-place: $(PNR_DIR)/detail_place.odb
 	RTL="$(RTL)" RTL_DEFINES="$(RTL_DEFINES)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	    $(EQUIV) $(PNR_DIR)/detail_place.v $(SYNTH_DIR)/stages $(PNR_DIR)/equiv scan
+
+# the ten-bank derivative's configuration, compared with its locked limits, and its bench
+function-b10:
+	signoff run signoff/hsb_b10.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/function_b10
 
 # the 120 MHz revision's configuration is read and compared with the locked limits
 eco-config:

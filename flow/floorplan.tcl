@@ -132,6 +132,37 @@ dict for {bank inst} $banks {
     odb::dbBlockage_create $block $llx $lly $urx $ury
 }
 
+# Where a zone meets a street beside rows B and C, every north-south wire of the zone turns, and the
+# derivative's first placements overflowed there under the register file. Those mouths are kept free of
+# logic, though repair buffers may use them.
+if {$zone_mouth_depth > 0} {
+    set middle_llx 1e12
+    set middle_urx 0
+    foreach {row row_banks orient pin_edge street} $macro_rows {
+        if {$row in {B C}} {
+            foreach bank $row_banks {
+                set box [[dict get $banks $bank] getBBox]
+                set middle_llx [expr {min($middle_llx, [$box xMin])}]
+                set middle_urx [expr {max($middle_urx, [$box xMax])}]
+                set row_box($row) $box
+            }
+        }
+    }
+    set depth [expr {round($zone_mouth_depth * $dbu)}]
+    set halo_x [expr {round($halo_other * $dbu)}]
+    set halo_y [expr {round($halo_pin_edge * $dbu)}]
+    set south_mouth [list [expr {[$row_box(C) yMin] - $halo_y - $depth}] [expr {[$row_box(C) yMin] + $depth}]]
+    set north_mouth [list [expr {[$row_box(B) yMax] - $depth}] [expr {[$row_box(B) yMax] + $halo_y + $depth}]]
+    set zones [list [list [expr {round($core_llx * $dbu)}] [expr {$middle_llx - $halo_x}]] \
+        [list [expr {$middle_urx + $halo_x}] [expr {round($core_urx * $dbu)}]]]
+    foreach zone $zones {
+        foreach mouth [list $south_mouth $north_mouth] {
+            set blockage [odb::dbBlockage_create $block [lindex $zone 0] [lindex $mouth 0] [lindex $zone 1] [lindex $mouth 1]]
+            $blockage setSoft
+        }
+    }
+}
+
 # The 10 um gaps between the SRAMs of a row form channels of about 40 vertical tracks between the
 # streets, and the global router pulled about a hundred bank buses through them. They are closed below
 # Metal5, so that north-south wires go through the zones. The clock keeps its gap in the south row.

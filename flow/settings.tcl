@@ -59,6 +59,8 @@ set halo_pin_edge 20.0
 set halo_other 5.0
 set gap_blocked_layers {Metal2 Metal3 Metal4}
 set west_zone_share 0.5
+# depth of the soft blockages at the zones' mouths, none in the base
+set zone_mouth_depth 0
 
 # rows from north: banks, orientation, pin edge after orientation, street that the pins face
 set macro_rows {

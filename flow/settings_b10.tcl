@@ -7,8 +7,8 @@ set clock_period [setting PERIOD 8.333]
 # the middle, so that each street carries five bank slices. The south pins enter beside the ends of row
 # D, which leaves two thirds of the width beside it to the west end, where the register port and half
 # of the scan pins are.
-set core_width 2501.28
-set core_height 1651.86
+set core_width 2529.60
+set core_height 1689.66
 set bank_count 10
 set macro_rows {
     A {0 1 2} R0 south north
@@ -18,6 +18,7 @@ set macro_rows {
 }
 set west_zone_share 0.66
 set clock_gap_index 0
+set zone_mouth_depth 40.0
 
 # pins
 # about 110 pins beside the west end of row D, at every track
