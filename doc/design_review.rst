@@ -200,6 +200,29 @@ A reading of the signed-off base and its records before the ECO gave T1 to T5.
        diode was added.
      - run 17, ``make strict-antenna``
 
+A reading of release 1.0 and its sign-off records gave the U rows.
+
+.. list-table:: Findings on release 1.0
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U4
+     - Every sign-off run of release 1.0 replaced mutant 24, the round-robin
+       compare of rtl/hsb_arbiter.sv line 23 stuck at 0 in bank 0, as proved
+       equivalent, and the verdict had not been examined.
+     - low
+     - None needed. The mutant cuts the one compare of ``above_last[2]`` with
+       ``above_last[0]``, which only decides whether WB0 goes ahead of CR0.
+       The bank's ``preferred`` vector always puts CR0 and WB0 in different
+       classes, so that decision follows ``preferred`` and the round-robin
+       branch is never selected. The bench and the design are unchanged.
+     - run 32 (proofs of the block and of a bank slice in every state)
+
 The finding that the README showed the layout of run 8 changed no design or
 check, and the README now shows the signed-off layouts.
 
