@@ -192,3 +192,45 @@ release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds
 	python3 scripts/release_compare.py $(SCRIPTS_DIR)/release_fault.sha256 > $(SCRIPTS_DIR)/release_fault.log; test $$? -ne 0
 	grep -q "^FAIL build/synth/hsb.v" $(SCRIPTS_DIR)/release_fault.log
 	python3 scripts/release_compare.py $(RELEASE_LISTING) | tee $(SCRIPTS_DIR)/release_compare.log
+
+# the flow's extraction against sign-off's on both 1.0 layouts, outside CI: the worst 200 ends of each check
+# at sign-off's extraction, timed again with the flow's, the flow's with its own Liberty, and the proposed one.
+# RELEASE_BUILD is a build of release 1.0 with its sign-off runs of both revisions in signoff/.
+RELEASE_BUILD ?= build
+CORRELATION_DIR := build/correlation
+CORRELATION_PATHS := 200
+CORRELATION_SOURCE_hsb := $(RELEASE_BUILD)/pnr
+CORRELATION_SOURCE_hsb_eco := $(RELEASE_BUILD)/eco
+
+define extraction_correlation
+$(CORRELATION_DIR)/$(1)/routed.nominal.spef: scripts/extract_routed.tcl flow/parasitics.tcl $(PNR_COMMON) \
+                                              $(CORRELATION_SOURCE_$(1))/final.odb
+	@mkdir -p $$(@D)
+	ODB=$(CORRELATION_SOURCE_$(1))/final.odb SPEF_STEM=$(CORRELATION_DIR)/$(1)/routed $$(PNR) scripts/extract_routed.tcl \
+	    > $(CORRELATION_DIR)/$(1)/extract.log 2>&1 || { tail -n 20 $(CORRELATION_DIR)/$(1)/extract.log; exit 1; }
+
+$(CORRELATION_DIR)/$(1)/correlation.tsv: scripts/extraction_correlation.tcl $(PNR_COMMON) $(PNR_SDC) \
+                                         $(CORRELATION_DIR)/$(1)/routed.nominal.spef
+	ODB=$(CORRELATION_SOURCE_$(1))/final.odb FLOW_SPEF_STEM=$(CORRELATION_SOURCE_$(1))/final \
+	    PROPOSED_SPEF_STEM=$(CORRELATION_DIR)/$(1)/routed SIGNOFF_PARASITICS=$(RELEASE_BUILD)/signoff/$(1)/parasitics \
+	    CORRELATION_OUT=$$@ PATH_COUNT=$(CORRELATION_PATHS) SDC=$(PNR_SDC) PERIOD=$(REVISION_PERIOD_$(1)) \
+	    $$(PNR) scripts/extraction_correlation.tcl > $(CORRELATION_DIR)/$(1)/correlation.log 2>&1 \
+	    || { tail -n 20 $(CORRELATION_DIR)/$(1)/correlation.log; exit 1; }
+	@grep -E "^(setup|hold_slow|hold_fast): " $(CORRELATION_DIR)/$(1)/correlation.log
+endef
+
+$(foreach revision,$(REVISIONS),$(eval $(call extraction_correlation,$(revision))))
+
+# Repairs on the proposed extraction keep 0.10 ns of setup and 0.03 ns of hold in hand, and no path may read
+# faster there than at sign-off by more than that. The summary must first reject the flow's own extraction.
+CORRELATION_TABLES := $(foreach revision,$(REVISIONS),$(revision)=$(CORRELATION_DIR)/$(revision)/correlation.tsv)
+
+$(CORRELATION_DIR)/summary.txt: scripts/extraction_summary.py $(foreach revision,$(REVISIONS),$(CORRELATION_DIR)/$(revision)/correlation.tsv)
+	python3 scripts/extraction_summary.py --judge flow $(CORRELATION_TABLES) > $(CORRELATION_DIR)/summary_flow.txt; test $$? -eq 1
+	grep -q "^flow: FAIL" $(CORRELATION_DIR)/summary_flow.txt
+	python3 scripts/extraction_summary.py --judge proposed --spef $(CORRELATION_TABLES) > $@.new || { cat $@.new; exit 1; }
+	@mv $@.new $@
+	@cat $@
+
+.PHONY: extraction-correlation
+extraction-correlation: $(CORRELATION_DIR)/summary.txt
