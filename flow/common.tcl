@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
     source $::env(FLOW_SETTINGS)
 }
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # the slow corner alone, or named corners, each from its own list of libraries
 proc load_libraries {{corners slow}} {
@@ -45,6 +46,11 @@ proc read_constraints {{period 8.695} {scan_free 0}} {
     }
     read_sdc $::sdc_file
     source $::rc_script
+    if {$::lef_via_resistance} {
+        dict for {name ohms} [lef_cut_resistance $::tech_lef] {
+            set_layer_rc -via $name -resistance [expr {$ohms / 1000.0}]
+        }
+    }
 }
 
 # scan shift as a second mode, in scenes shift_slow and shift_fast, so that repairs see its hold
@@ -287,6 +293,10 @@ proc route_overflow {report} {
 
 # extract the routed layout and read it for each corner at that corner's capacitance scale
 proc read_corner_parasitics {stem} {
+    if {$::lef_via_resistance} {
+        read_routed_parasitics $stem
+        return
+    }
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $stem.nominal.spef
     foreach {corner scale} $::rc_corner_scale {

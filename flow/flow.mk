@@ -4,7 +4,7 @@ PNR_SDC ?= constraints/hsb_func.sdc
 PNR_PERIOD ?= 8.695
 # a derivative's own settings, read after the base's; the base reads none
 FLOW_SETTINGS ?=
-PNR_COMMON := flow/common.tcl flow/settings.tcl $(FLOW_SETTINGS)
+PNR_COMMON := flow/common.tcl flow/settings.tcl flow/parasitics.tcl $(FLOW_SETTINGS)
 PNR_ENV := BUILD_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PERIOD=$(PNR_PERIOD) FLOW_SETTINGS=$(FLOW_SETTINGS)
 OPENROAD ?= openroad -no_init -no_splash -exit
 

@@ -34,6 +34,9 @@ set fast_libs [list \
     $kit_dir/sg13g2_sram/lib/${sram_master}_fast_1p32V_m55C.lib]
 set corners {slow fast}
 set rc_script $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+# The platform's RC script gives vias a tenth of the technology LEF's resistance. The base keeps it;
+# the derivative sets the LEF's values for its estimates and extraction, as sign-off does.
+set lef_via_resistance 0
 set site CoreSite
 set site_width 0.48
 set row_height 3.78

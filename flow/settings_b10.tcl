@@ -29,3 +29,21 @@ set scan_chains 32
 
 # placement
 set bank_slice_regions 1
+
+# timing views and parasitics as sign-off reads them: the platform's Liberty and the LEF's via
+# resistance, which the extraction correlation of the 1.0 layouts found behind 70 to 270 ps of
+# optimism on the read-return paths
+set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set slow_libs [list \
+    $platform_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_lib_dir/${sram_master}_slow_1p08V_125C.lib]
+set fast_libs [list \
+    $platform_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_lib_dir/${sram_master}_fast_1p32V_m55C.lib]
+set lef_via_resistance 1
+
+# repair margins from that correlation: setup read up to 0.082 ns and hold up to 0.020 ns faster
+# than at sign-off
+set hold_margin 0.05
+set route_setup_margin 0.1
+set routed_setup_margin 0.1
