@@ -131,8 +131,19 @@ include scripts/scripts.mk
 # ten-bank derivative
 # Its targets are the base's, made again with its own build folder, period, defines and flow settings,
 # none of which the base reads: make b10-synth, b10-place and so on.
-B10_VARIABLES := BUILD=build/b10 PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="$(B10_DEFINES)" \
-    PNR_DIR=build/b10/pnr PNR_NETLIST=build/b10/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10.tcl
+B10_COMMON := BUILD=build/b10 PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="$(B10_DEFINES)" \
+    PNR_NETLIST=build/b10/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10.tcl
+B10_VARIABLES := $(B10_COMMON) PNR_DIR=build/b10/pnr
 
 b10-%: FORCE
 	$(MAKE) $(B10_VARIABLES) $*
+
+# the derivative's global route at three placement seeds, each in a folder of its own, for their spread
+B10_SEEDS := 1 2 3
+
+.PHONY: seeds-b10
+seeds-b10: $(B10_SEEDS:%=build/b10/seed%/global_route.summary)
+	@for seed in $(B10_SEEDS); do echo "seed $$seed"; cat build/b10/seed$$seed/global_route.summary; done
+
+build/b10/seed%/global_route.summary: FORCE
+	$(MAKE) $(B10_COMMON) PNR_DIR=build/b10/seed$* PLACE_SEED=$* build/b10/seed$*/global_route.odb

@@ -177,15 +177,12 @@ proc bank_slice_streets {} {
     return $result
 }
 
-# bank slice cell -> bank. Synthesis keeps the slice's name on its registers only, so logic joins a
-# bank when everything that it drives is of that bank: its registers, its SRAM or logic already joined.
-proc bank_slice_cells {{max_passes 80}} {
-    set labels [dict create]
+# cell -> label, from seed registers (a dict) and the logic that drives only cells of one label: the
+# seeds' own input cones, since synthesis keeps a name on registers only
+proc cone_labels {labels {max_passes 80}} {
     set free {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[regexp $::bank_slice_regex [$inst getName] -> bank]} {
-            dict set labels $inst $bank
-        } elseif {![[$inst getMaster] isBlock]} {
+        if {![dict exists $labels $inst] && ![[$inst getMaster] isBlock]} {
             lappend free $inst
         }
     }
@@ -233,6 +230,17 @@ proc bank_slice_cells {{max_passes 80}} {
         }
     }
     return $labels
+}
+
+# bank slice cell -> bank, with the SRAM of each bank among the seeds
+proc bank_slice_cells {} {
+    set labels [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp $::bank_slice_regex [$inst getName] -> bank]} {
+            dict set labels $inst $bank
+        }
+    }
+    return [cone_labels $labels]
 }
 
 # setup at the slow corner, hold at both corners in both modes, and the cell area, into STAGE.summary

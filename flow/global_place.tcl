@@ -48,6 +48,46 @@ if {$bank_slice_regions} {
     }
 }
 
+# The derivative's next-tag counters are fenced into the channel between the SRAMs of rows B and C,
+# where every bank of both streets reaches them without going round through a zone.
+if {$channel_gap > 0} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set banks [sram_instances]
+    set halo_x [expr {round($halo_other * $dbu)}]
+    set channel_llx 0
+    set channel_urx 0
+    set channel_lly 1e12
+    set channel_ury 0
+    foreach {row row_banks orient pin_edge street} $macro_rows {
+        if {$row ni $channel_rows} {
+            continue
+        }
+        set west [[dict get $banks [lindex $row_banks 0]] getBBox]
+        set east [[dict get $banks [lindex $row_banks 1]] getBBox]
+        set channel_llx [expr {[$west xMax] + $halo_x}]
+        set channel_urx [expr {[$east xMin] - $halo_x}]
+        set channel_lly [expr {min($channel_lly, [$west yMin])}]
+        set channel_ury [expr {max($channel_ury, [$west yMax])}]
+    }
+    set seeds [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp $channel_regex [$inst getName]]} {
+            dict set seeds $inst channel
+        }
+    }
+    set region [odb::dbRegion_create $block channel]
+    odb::dbBox_create $region $channel_llx $channel_lly $channel_urx $channel_ury
+    set group [odb::dbGroup_create $region channel]
+    set count 0
+    dict for {inst label} [cone_labels $seeds] {
+        $group addInst $inst
+        incr count
+    }
+    puts [format "global_place: %d next-tag cells in the channel, %.1f x %.1f um" $count \
+        [expr {double($channel_urx - $channel_llx) / $dbu}] [expr {double($channel_ury - $channel_lly) / $dbu}]]
+}
+
 # rough placement, then pins against it
 global_placement -skip_io -density $place_density -random_seed $seed
 constrain_pins
@@ -114,9 +154,9 @@ foreach inst $captures {
     $inst setPlacementStatus PLACED
 }
 
-# the fences have served once the slices sit in front of their pins, so that repair buffers and the
-# clock tree may use the whole street
-if {$bank_slice_regions} {
+# the fences have served once the slices sit in front of their pins and the counters in the channel, so
+# that repair buffers and the clock tree may use the whole street
+if {$bank_slice_regions || $channel_gap > 0} {
     foreach group [$block getGroups] {
         set region [$group getRegion]
         odb::dbGroup_destroy $group

@@ -19,6 +19,9 @@ set macro_rows {
 set west_zone_share 0.66
 set clock_gap_index 0
 set zone_mouth_depth 40.0
+# the grant to next-tag loop crosses between the streets through a channel in the middle of rows B
+# and C, where its counters are placed
+set channel_gap 40.0
 
 # pins
 # about 110 pins beside the west end of row D, at every track
