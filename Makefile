@@ -87,7 +87,7 @@ SIGNOFF := signoff run signoff/hsb.toml
 SIGNOFF_CORES ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench function function-b10 eco-config check-place early-place equiv-place ci signoff
+.PHONY: bench function function-b10 early-b10 eco-config check-place early-place equiv-place ci signoff
 
 bench:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -120,6 +120,10 @@ equiv-place: $(PNR_DIR)/detail_place.odb
 function-b10:
 	signoff run signoff/hsb_b10.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/function_b10
 
+# the derivative's constraints on its synthesized netlist, which CI does not place
+early-b10: b10-synth
+	signoff run signoff/hsb_b10.toml -j $(SIGNOFF_CORES) --early build/b10/synth/hsb.v --out $(BUILD)/signoff/early_b10
+
 # the 120 MHz revision's configuration is read and compared with the locked limits
 eco-config:
 	signoff run signoff/hsb_eco.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/eco_config
@@ -133,7 +137,9 @@ include scripts/scripts.mk
 # none of which the base reads: make b10-synth, b10-place and so on.
 B10_COMMON := BUILD=build/b10 PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="$(B10_DEFINES)" \
     PNR_NETLIST=build/b10/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10.tcl
-B10_VARIABLES := $(B10_COMMON) PNR_DIR=build/b10/pnr
+# the placement seed of the derivative's layout, chosen from the three below
+B10_SEED := 1
+B10_VARIABLES := $(B10_COMMON) PNR_DIR=build/b10/pnr PLACE_SEED=$(B10_SEED)
 
 b10-%: FORCE
 	$(MAKE) $(B10_VARIABLES) $*

@@ -70,15 +70,8 @@ foreach mterm [$sram getMTerms] {
 
 # Every row is centred on one line. The south row, with the clock gap, is the widest, and the space
 # beside it is shared between the zones.
-proc row_gap_of {row} {
-    if {$::channel_gap > 0 && $row in $::channel_rows} {
-        return $::channel_gap
-    }
-    return $::row_gap
-}
-
-proc row_width {row count clock_row} {
-    set gaps [expr {($count - 1) * [row_gap_of $row]}]
+proc row_width {count clock_row} {
+    set gaps [expr {($count - 1) * $::row_gap}]
     if {$clock_row} {
         set gaps [expr {$gaps + $::row_d_gap - $::row_gap}]
     }
@@ -87,8 +80,8 @@ proc row_width {row count clock_row} {
 
 set south_row [lindex $macro_rows end-4]
 set south_count [llength [lindex $macro_rows end-3]]
-set west_width [expr {($core_width - [row_width $south_row $south_count 1]) * $west_zone_share}]
-set center_x [snap [expr {$core_llx + $west_width + [row_width $south_row $south_count 1] / 2.0}] $site_width]
+set west_width [expr {($core_width - [row_width $south_count 1]) * $west_zone_share}]
+set center_x [snap [expr {$core_llx + $west_width + [row_width $south_count 1] / 2.0}] $site_width]
 set street [expr {($core_height - 4 * $sram_height - $back_to_back_gap) / 2.0}]
 if {$street < 2 * $halo_pin_edge + 20 * $row_height} {
     error "streets of [format %.1f $street] um leave too few rows between the SRAM halos"
@@ -104,7 +97,7 @@ set pin_edges [dict create]
 foreach {row row_banks orient pin_edge street} $macro_rows {
     set clock_row [expr {$row eq $south_row}]
     set y [snap [dict get $row_y $row] $manufacturing_grid]
-    set x [expr {$center_x - [row_width $row [llength $row_banks] $clock_row] / 2.0}]
+    set x [expr {$center_x - [row_width [llength $row_banks] $clock_row] / 2.0}]
     foreach bank $row_banks {
         set inst [dict get $banks $bank]
         set x_macro [snap $x $manufacturing_grid]
@@ -112,7 +105,7 @@ foreach {row row_banks orient pin_edge street} $macro_rows {
         $inst setPlacementStatus FIRM
         dict set pin_edges $bank $pin_edge
         puts [format "floorplan: bank %d %s at (%.3f, %.3f) %s" $bank [$inst getName] $x_macro $y $orient]
-        set gap [expr {$clock_row && $bank == [lindex $row_banks $clock_gap_index] ? $row_d_gap : [row_gap_of $row]}]
+        set gap [expr {$clock_row && $bank == [lindex $row_banks $clock_gap_index] ? $row_d_gap : $row_gap}]
         if {$clock_row && $bank == [lindex $row_banks $clock_gap_index]} {
             set gap_x [snap [expr {$x + $sram_width + $row_d_gap / 2.0}] $site_width]
         }
@@ -177,9 +170,6 @@ set tech [$db getTech]
 foreach {row row_banks orient pin_edge street} $macro_rows {
     for {set i 0} {$i + 1 < [llength $row_banks]} {incr i} {
         if {$row eq $south_row && $i == $clock_gap_index} {
-            continue
-        }
-        if {$channel_gap > 0 && $row in $channel_rows} {
             continue
         }
         set west_box [[dict get $banks [lindex $row_banks $i]] getBBox]

@@ -15,7 +15,7 @@ PNR_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts 
 
 # each stage reruns when its script, the shared settings or the tool change, or when the stage before it does.
 $(PNR_DIR)/%.inputs: FORCE
-	$(call write_stamp,flow/$*.tcl $(PNR_COMMON),$(PNR_VERSION) $(PNR_NETLIST) $(PNR_PERIOD))
+	$(call write_stamp,flow/$*.tcl $(PNR_COMMON),$(PNR_VERSION) $(PNR_NETLIST) $(PNR_PERIOD) $(PLACE_SEED))
 
 define pnr_stage
 	@mkdir -p $(PNR_DIR)

@@ -48,44 +48,35 @@ if {$bank_slice_regions} {
     }
 }
 
-# The derivative's next-tag counters are fenced into the channel between the SRAMs of rows B and C,
-# where every bank of both streets reaches them without going round through a zone.
-if {$channel_gap > 0} {
+# The derivative's next-tag counters, and the logic that drives only them, are fenced into a small
+# region in the middle of one street, whatever the seed, so that no bank of either street is farther
+# from them than half a street's length and a zone.
+if {[llength $counter_region] > 0} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    set banks [sram_instances]
-    set halo_x [expr {round($halo_other * $dbu)}]
-    set channel_llx 0
-    set channel_urx 0
-    set channel_lly 1e12
-    set channel_ury 0
-    foreach {row row_banks orient pin_edge street} $macro_rows {
-        if {$row ni $channel_rows} {
-            continue
-        }
-        set west [[dict get $banks [lindex $row_banks 0]] getBBox]
-        set east [[dict get $banks [lindex $row_banks 1]] getBBox]
-        set channel_llx [expr {[$west xMax] + $halo_x}]
-        set channel_urx [expr {[$east xMin] - $halo_x}]
-        set channel_lly [expr {min($channel_lly, [$west yMin])}]
-        set channel_ury [expr {max($channel_ury, [$west yMax])}]
-    }
+    lassign $counter_region street width height
+    lassign [dict get [street_bands] $street] band_lly band_ury
+    set middle_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+    set middle_y [expr {($band_lly + $band_ury) / 2}]
+    set half_width [expr {round($width * $dbu / 2)}]
+    set half_height [expr {round($height * $dbu / 2)}]
     set seeds [dict create]
     foreach inst [$block getInsts] {
-        if {[regexp $channel_regex [$inst getName]]} {
-            dict set seeds $inst channel
+        if {[regexp $counter_regex [$inst getName]]} {
+            dict set seeds $inst counter
         }
     }
-    set region [odb::dbRegion_create $block channel]
-    odb::dbBox_create $region $channel_llx $channel_lly $channel_urx $channel_ury
-    set group [odb::dbGroup_create $region channel]
+    set region [odb::dbRegion_create $block next_tag]
+    odb::dbBox_create $region [expr {$middle_x - $half_width}] [expr {$middle_y - $half_height}] \
+        [expr {$middle_x + $half_width}] [expr {$middle_y + $half_height}]
+    set group [odb::dbGroup_create $region next_tag]
     set count 0
     dict for {inst label} [cone_labels $seeds] {
         $group addInst $inst
         incr count
     }
-    puts [format "global_place: %d next-tag cells in the channel, %.1f x %.1f um" $count \
-        [expr {double($channel_urx - $channel_llx) / $dbu}] [expr {double($channel_ury - $channel_lly) / $dbu}]]
+    puts [format "global_place: %d next-tag cells in %.0f x %.0f um at (%.1f, %.1f)" $count $width $height \
+        [expr {double($middle_x) / $dbu}] [expr {double($middle_y) / $dbu}]]
 }
 
 # rough placement, then pins against it
@@ -154,9 +145,9 @@ foreach inst $captures {
     $inst setPlacementStatus PLACED
 }
 
-# the fences have served once the slices sit in front of their pins and the counters in the channel, so
-# that repair buffers and the clock tree may use the whole street
-if {$bank_slice_regions || $channel_gap > 0} {
+# the fences have served once the slices sit in front of their pins and the counters in their street,
+# so that repair buffers and the clock tree may use the whole street
+if {$bank_slice_regions || [llength $counter_region] > 0} {
     foreach group [$block getGroups] {
         set region [$group getRegion]
         odb::dbGroup_destroy $group

@@ -64,10 +64,9 @@ set gap_blocked_layers {Metal2 Metal3 Metal4}
 set west_zone_share 0.5
 # depth of the soft blockages at the zones' mouths, none in the base
 set zone_mouth_depth 0
-# an open channel between the two SRAMs of the middle rows, none in the base
-set channel_gap 0
-set channel_rows {B C}
-set channel_regex {^u_read_return\.next_tag}
+# the derivative places its next-tag counters in a region of their own; the base does not
+set counter_region {}
+set counter_regex {^u_read_return\.next_tag}
 
 # rows from north: banks, orientation, pin edge after orientation, street that the pins face
 set macro_rows {

@@ -19,9 +19,6 @@ set macro_rows {
 set west_zone_share 0.66
 set clock_gap_index 0
 set zone_mouth_depth 40.0
-# the grant to next-tag loop crosses between the streets through a channel in the middle of rows B
-# and C, where its counters are placed
-set channel_gap 40.0
 
 # pins
 # about 110 pins beside the west end of row D, at every track
@@ -32,6 +29,8 @@ set scan_chains 32
 
 # placement
 set bank_slice_regions 1
+# next-tag counters in the middle of the south street: street, width and height in um
+set counter_region {south 120 40}
 
 # timing views and parasitics as sign-off reads them: the platform's Liberty and the LEF's via
 # resistance, which the extraction correlation of the 1.0 layouts found behind 70 to 270 ps of

@@ -193,12 +193,7 @@ foreach row $row_list {
     set boxes [lsort -command by_x [dict get $row_boxes $row]]
     for {set i 0} {$i + 1 < [llength $boxes]} {incr i} {
         set gap [um [expr {[[lindex $boxes [expr {$i + 1}]] xMin] - [[lindex $boxes $i] xMax]}]]
-        set want $row_gap
-        if {$row eq [lindex $row_list end] && $i == $clock_gap_index} {
-            set want $row_d_gap
-        } elseif {$channel_gap > 0 && $row in $channel_rows} {
-            set want $channel_gap
-        }
+        set want [expr {$row eq [lindex $row_list end] && $i == $clock_gap_index ? $row_d_gap : $row_gap}]
         result [expr {abs($gap - $want) < 0.01}] gap_${row}_$i [format "%.2f um between SRAMs %d and %d of the row, expected %.2f" $gap $i [expr {$i + 1}] $want]
     }
 }

@@ -86,18 +86,21 @@ if {[llength $ends] == 0} {
     error "no paths into $loop_endpoints"
 }
 puts $report "\nloop paths into $loop_endpoints: slack_ns  wire_um (sum of net bounding boxes)  start"
+# The path's pins run from its end back to the clock root. The data path ends at the clock pin of the
+# launching register, and only its nets are summed.
 foreach path_end $ends {
     set length 0
     set start ""
+    set previous ""
     foreach pin [[$path_end path] pins] {
-        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-            set start [get_full_name $pin]
+        if {[string match */CLK [get_full_name $pin]]} {
+            set start $previous
+            break
         }
-    }
-    foreach pin [[$path_end path] pins] {
         if {[get_property $pin direction] ne "output"} {
             continue
         }
+        set previous [get_full_name $pin]
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         set xs {}
         set ys {}
@@ -109,6 +112,10 @@ foreach path_end $ends {
         set xs [lsort -integer $xs]
         set ys [lsort -integer $ys]
         incr length [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+    }
+    if {$start eq ""} {
+        close $report
+        error "no launching register on the path to [get_full_name [$path_end pin]]"
     }
     puts $report [format "%8.3f %8.0f  %s -> %s" [expr {[$path_end slack] * 1e9}] [expr {double($length) / $dbu}] \
         $start [get_full_name [$path_end pin]]]
