@@ -147,8 +147,11 @@ b10-%: FORCE
 # the derivative's global route at three placement seeds, each in a folder of its own, for their spread
 B10_SEEDS := 1 2 3
 
+# The netlist is made first, so that the seeds' makes, which may run side by side, find it current.
 .PHONY: seeds-b10
-seeds-b10: $(B10_SEEDS:%=build/b10/seed%/global_route.summary)
+seeds-b10:
+	$(MAKE) b10-synth
+	$(MAKE) $(B10_SEEDS:%=build/b10/seed%/global_route.summary)
 	@for seed in $(B10_SEEDS); do echo "seed $$seed"; cat build/b10/seed$$seed/global_route.summary; done
 
 build/b10/seed%/global_route.summary: FORCE
