@@ -72,7 +72,7 @@ $(PNR_DIR)/hsb.gds: flow/gds.py $(PNR_DIR)/final.odb
 HANDOFF_DIR := build/handoff
 HANDOFF_ECO_SOURCE ?= build/eco
 HANDOFF_ECO_PERIOD ?= 8.333
-HANDOFF_COMMON := flow/handoff.tcl $(PNR_COMMON)
+HANDOFF_COMMON := flow/handoff.tcl $(PNR_COMMON) flow/settings_b10.tcl
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # The typical corner takes the extraction itself. The slow and fast ones take its scaled copies.
@@ -88,7 +88,8 @@ HANDOFF_VIEWS := hsb.odb hsb.gds hsb.lef hsb.v $(HANDOFF_CORNERS:%=hsb_%.lib) $(
 report_corner = $(basename $(1))
 report_mode = $(subst .,,$(suffix $(1)))
 
-# $(1) hand-off folder, $(2) folder of the routed database, $(3) clock period, $(4) target suffix
+# $(1) hand-off folder, $(2) folder of the routed database, $(3) clock period, $(4) target suffix,
+# $(5) settings of a derivative
 define handoff_revision
 # sources, each hashed once a run
 $(1)/work/database.sha256: $(2)/final.odb FORCE
@@ -121,7 +122,7 @@ $(1)/work/abstract.inputs: $(1)/work/database.sha256 FORCE
 	$$(call write_stamp,flow/abstract.tcl $(HANDOFF_COMMON) $$<,$$(PNR_VERSION))
 
 $(1)/hsb.lef: $(1)/work/abstract.inputs
-	BUILD_DIR=$(2) OUTPUT=$$@ $$(PNR) flow/abstract.tcl > $(1)/work/abstract.log 2>&1 \
+	BUILD_DIR=$(2) $(5) OUTPUT=$$@ $$(PNR) flow/abstract.tcl > $(1)/work/abstract.log 2>&1 \
 	    || { tail -n 20 $(1)/work/abstract.log; exit 1; }
 
 # Liberty, one corner a session
@@ -134,7 +135,7 @@ $(HANDOFF_CORNERS:%=$(1)/work/model_%.inputs): $(1)/work/model_%.inputs: \
 # to every arc.
 $(HANDOFF_CORNERS:%=$(1)/hsb_%.lib): $(1)/hsb_%.lib: $(1)/work/model_%.inputs
 	grep -v set_driving_cell constraints/hsb_func.sdc > $(1)/work/model_$$*.sdc
-	BUILD_DIR=$(2) PERIOD=$(3) SDC=$(1)/work/model_$$*.sdc CORNER=$$* SPEF=$(2)/final.$$(HANDOFF_SPEF_$$*).spef \
+	BUILD_DIR=$(2) PERIOD=$(3) $(5) SDC=$(1)/work/model_$$*.sdc CORNER=$$* SPEF=$(2)/final.$$(HANDOFF_SPEF_$$*).spef \
 	    OUTPUT=$$@ $$(PNR) flow/timing_model.tcl > $(1)/work/model_$$*.log 2>&1 \
 	    || { tail -n 20 $(1)/work/model_$$*.log; exit 1; }
 
@@ -145,7 +146,7 @@ $(HANDOFF_MODES:%=$(1)/work/sdc_%.inputs): $(1)/work/sdc_%.inputs: \
 	    $$(filter-out FORCE,$$^),$$(PNR_VERSION) $(3))
 
 $(HANDOFF_MODES:%=$(1)/hsb_%.sdc): $(1)/hsb_%.sdc: $(1)/work/sdc_%.inputs
-	BUILD_DIR=$(2) PERIOD=$(3) SDC=constraints/hsb_$$*.sdc SPEF=$(2)/final.slow.spef OUTPUT=$$@ \
+	BUILD_DIR=$(2) PERIOD=$(3) $(5) SDC=constraints/hsb_$$*.sdc SPEF=$(2)/final.slow.spef OUTPUT=$$@ \
 	    $$(PNR) flow/write_sdc.tcl > $(1)/work/sdc_$$*.log 2>&1 \
 	    || { tail -n 20 $(1)/work/sdc_$$*.log; exit 1; }
 
@@ -156,7 +157,7 @@ $(HANDOFF_TIMINGS:%=$(1)/work/timing_%.inputs): $(1)/work/timing_%.inputs: \
 	    $(1)/work/database.sha256 $(1)/work/spef_$$(call report_corner,$$*).sha256,$$(PNR_VERSION) $(3))
 
 $(HANDOFF_TIMINGS:%=$(1)/hsb_%.rpt): $(1)/hsb_%.rpt: $(1)/work/timing_%.inputs
-	BUILD_DIR=$(2) PERIOD=$(3) SDC=constraints/hsb_$$(call report_mode,$$*).sdc MODE=$$(call report_mode,$$*) \
+	BUILD_DIR=$(2) PERIOD=$(3) $(5) SDC=constraints/hsb_$$(call report_mode,$$*).sdc MODE=$$(call report_mode,$$*) \
 	    CORNER=$$(call report_corner,$$*) SPEF=$(2)/final.$$(HANDOFF_SPEF_$$(call report_corner,$$*)).spef \
 	    OUTPUT=$$@ $$(PNR) flow/timing_report.tcl > $(1)/work/timing_$$*.log 2>&1 \
 	    || { tail -n 20 $(1)/work/timing_$$*.log; exit 1; }
@@ -174,7 +175,9 @@ endef
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/hsb,$(PNR_DIR),$(PNR_PERIOD),base))
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/hsb_eco,$(HANDOFF_ECO_SOURCE),$(HANDOFF_ECO_PERIOD),eco))
 
-handoff: handoff-base handoff-eco
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/hsb_b10,build/b10/pnr,8.333,b10,FLOW_SETTINGS=flow/settings_b10.tcl CORE_SETUP_UNCERTAINTY=0.25))
+
+handoff: handoff-base handoff-eco handoff-b10
 
 # the check must first reject a copy of the layout with one SRAM of row B turned to R0.
 $(PNR_DIR)/check_floorplan.pass: scripts/check_floorplan.tcl $(PNR_COMMON) $(PNR_DIR)/detail_place.odb

@@ -1,9 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# the typical corner serves the hand-off views alone
-set typ_libs [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    $kit_dir/sg13g2_sram/lib/${sram_master}_typ_1p20V_25C.lib]
+# the typical corner serves the hand-off views alone, from the same folders as the slow one
+set typ_libs [string map {slow_1p08V_125C typ_1p20V_25C} $slow_libs]
+foreach lib $typ_libs {
+    if {![file exists $lib]} {
+        error "no typical view $lib"
+    }
+}
 
 # a corner goes by its full name, whose first word picks the libraries
 set corner [setting CORNER slow_1p08V_125C]
