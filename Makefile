@@ -128,7 +128,8 @@ early-b10: b10-synth
 eco-config:
 	signoff run signoff/hsb_eco.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/eco_config
 
-ci: lint function eco-config combine-latency synth equiv place check-place check-floorplan equiv-place early-place
+ci: lint function eco-config combine-latency synth equiv place check-place check-floorplan equiv-place early-place \
+    b10-lint function-b10 b10-combine-latency early-b10
 
 include scripts/scripts.mk
 

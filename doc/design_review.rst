@@ -200,7 +200,8 @@ A reading of the signed-off base and its records before the ECO gave T1 to T5.
        diode was added.
      - run 17, ``make strict-antenna``
 
-A reading of release 1.0 and its sign-off records gave the U rows.
+A reading of release 1.0 and its sign-off records gave the U rows. None of
+their fixes changes a 1.0 layout.
 
 .. list-table:: Findings on release 1.0
    :header-rows: 1
@@ -211,6 +212,38 @@ A reading of release 1.0 and its sign-off records gave the U rows.
      - Severity
      - Fix
      - Covered by
+   * - U1
+     - The kit's extra DRC rules had never run on either revision, since a
+       release of over 10,000 cells leaves them out and the configurations
+       turn them off.
+     - medium
+     - They ran once on each 1.0 GDS with a run-time copy of the configuration
+       (``make drc-extra-hsb``, ``make drc-extra-hsb_eco``).
+     - runs 27 and 28
+   * - U2
+     - The IR figure of 0.11% fed the supply along every TopMetal1 strap of
+       the block, which shows little about the chip's grid.
+     - medium
+     - The configurations give sign-off the chip's feed points where its
+       TopMetal2 straps, one a net every 200 um, cross the TopMetal1 pins
+       (``scripts/feed_points.py``). The drop is 0.12% on VDD and 0.10% on VSS
+       in the base and 0.13% and 0.10% in the ECO revision, and
+       ``make current-density`` holds the supply currents to the LEF's limits
+       (worst 0.85 of its limit, in the via stacks). No layout changed.
+     - runs 29 and 30
+   * - U3
+     - The ECO rounds timed on the flow's extraction, which read the
+       read-return paths 70 to 110 ps faster than sign-off, and round 2 took a
+       blanket margin of 0.25 ns to cover it.
+     - medium
+     - Cause found on the worst 200 setup and hold paths of both revisions:
+       the platform's RC script gives vias a tenth of the LEF's resistance, and
+       the flow read the kit's Liberty where sign-off reads the platform's.
+       The derivative reads sign-off's Liberty, extracts with the LEF's via
+       resistance (``flow/parasitics.tcl``) and repairs with margins of
+       0.10 ns for setup and 0.05 ns for hold, from the measured worst
+       differences of 0.082 ns and 0.020 ns. The 1.0 layouts are unchanged.
+     - run 31
    * - U4
      - Every sign-off run of release 1.0 replaced mutant 24, the round-robin
        compare of rtl/hsb_arbiter.sv line 23 stuck at 0 in bank 0, as proved
@@ -222,6 +255,62 @@ A reading of release 1.0 and its sign-off records gave the U rows.
        classes, so that decision follows ``preferred`` and the round-robin
        branch is never selected. The bench and the design are unchanged.
      - run 32 (proofs of the block and of a bank slice in every state)
+
+The plan of the ten-bank derivative was reviewed with the requirements, the
+plan and the figures of release 1.0, and gave the D rows.
+
+.. list-table:: Findings on the ten-bank derivative
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Five rows of two SRAMs leave about 580 um for three streets at 56% and
+       3:2, so four bank slices would fill 73 to 90% of a street, where the
+       base's fill about half and still overflowed.
+     - high
+     - Rows A and D of three SRAMs on the north and south edges, rows B and C
+       of two in the middle, two streets of five bank slices. Trial
+       placements at 8.333 ns gave streets of 417 um filled to 64% and 66%
+       at global route and an overflow of about 210 tracks, which routed with
+       no violation. Soft blockages keep the zones' mouths free of logic.
+     - runs 33 and 35 to 37 (``runs/19_b10_floorplan.rst``)
+   * - D2
+     - Every ``sop`` beat and decoder command divided base and start by 10 in
+       the one-cycle address load, a path that already failed at eight banks
+       and 115 MHz.
+     - high
+     - Bank and row of bases and start offsets are computed by a serial
+       divider at register write and stored; the decoder port splits its
+       start in a stage of its own. No address path is among the 200 worst
+       ends at synthesis. Decoder command to first word is 7 cycles.
+     - run 26; ``latency`` and the ten-bank bench cases of run 34
+   * - D3
+     - The grant and next-tag loop, which can't be pipelined, would lengthen
+       in the wider die.
+     - high
+     - The counters and the logic that drives only them are fenced in the
+       middle of the south street. The loop still crosses rows B and C
+       through a zone for the north street's banks, about 5,100 um of net
+       bounding boxes against 2,500 um in the base, so the plan's rule that
+       no bank is farther from the counters than in the base is not met. A
+       channel through rows B and C, which would meet it, overflowed by 3,233
+       tracks (run 37). The loop meets timing after routing.
+     - runs 36 and 37; the derivative's sign-off
+   * - D4
+     - Parameterized widths or shared flow changes could pass equivalence at
+       eight banks and still move the 1.0 placement.
+     - high
+     - The derivative's RTL lies in generate branches that eight banks do not
+       elaborate, and its flow settings in ``flow/settings_b10.tcl``, which
+       the base never reads. ``make release-compare``, part of
+       ``make signoff``, holds the eight-bank netlist and both 1.0 layouts to
+       the digests of release 1.0.
+     - ``make release-compare`` in ``make signoff``
 
 The finding that the README showed the layout of run 8 changed no design or
 check, and the README now shows the signed-off layouts.
