@@ -1,9 +1,19 @@
 `timescale 1ns/1ps
 
+// the same defines that size the design
+`ifndef HSB_BANKS
+`define HSB_BANKS 8
+`endif
+`ifndef HSB_SCAN_CHAINS
+`define HSB_SCAN_CHAINS 27
+`endif
+
 module hsb_tb;
   import hsb_model::*;
 
-  localparam int SCAN_CHAINS = 27;
+  localparam int BANKS = `HSB_BANKS;
+  localparam int SCAN_CHAINS = `HSB_SCAN_CHAINS;
+  localparam int START_BITS = $clog2(BANKS * ROWS);
   localparam int ERROR_LIMIT = 10;
   localparam int REG_TIMEOUT = 400;
   localparam real REG_PERIOD_NS = 25.0;
@@ -42,7 +52,7 @@ module hsb_tb;
 
   typedef struct packed {
     logic [3:0] process;
-    logic [11:0] start;
+    logic [12:0] start;
     logic [12:0] length;
     logic [7:0] gap;
     logic triggered;
@@ -163,7 +173,7 @@ module hsb_tb;
     function void command_after(int port, int process, int start, int length, int layer, longint beats_accepted, int gap = 0);
       command_t entry;
       entry.process = process[3:0];
-      entry.start = start[11:0];
+      entry.start = start[12:0];
       entry.length = length[12:0];
       entry.gap = gap[7:0];
       entry.triggered = (beats_accepted > 0);
@@ -208,7 +218,7 @@ module hsb_tb;
 
   logic cmd_valid [2];
   logic [3:0] cmd_process [2];
-  logic [11:0] cmd_start [2];
+  logic [START_BITS-1:0] cmd_start [2];
   logic [12:0] cmd_length [2];
   logic cmd_ready [2];
 
@@ -544,7 +554,7 @@ module hsb_tb;
       llr_sop[k] = llr_busy[k] ? llr_now[k].sop : source.random32();
       cmd_valid[k] = cmd_busy[k];
       cmd_process[k] = cmd_busy[k] ? cmd_now[k].process : source.random32();
-      cmd_start[k] = cmd_busy[k] ? cmd_now[k].start : source.random32();
+      cmd_start[k] = cmd_busy[k] ? cmd_now[k].start[START_BITS-1:0] : source.random32();
       cmd_length[k] = cmd_busy[k] ? cmd_now[k].length : source.random32();
       out_ready[k] = ready_next[k];
     end
@@ -1704,7 +1714,7 @@ module hsb_tb;
     trace_beats.delete();
     trace_words.delete();
     trace_address = target;
-    source.send(0, 8, 0, 0, 8 * 24);
+    source.send(0, 8, 0, 0, 24 * model.banks);
     source.command(0, 9, 0, 80);
     wait_cycles(30);
     reg_write_checked(DEBUG_CMD, 2);
@@ -1830,9 +1840,9 @@ module hsb_tb;
     wait_quiet();
     read_all(5, 7);
 
-    // a debug write into a stream over a process of 8 words, once per bank
-    program_process(8, 896, 8);
-    source.send(0, 8, 0, 1, 8);
+    // a debug write into a stream over a process of one word per bank, once per bank
+    program_process(8, 896, model.banks);
+    source.send(0, 8, 0, 1, model.banks);
     wait_quiet();
     for (int b = 0; b < model.banks; b++)
       debug_write_traced(b);
@@ -2157,12 +2167,126 @@ module hsb_tb;
       end
   endtask
 
+  // addressing off the bank grid and at the top of the store
+
+  // Process 0 spans nearly the whole store, from word 13 to word C - 5, so that its base, size and
+  // start offsets are multiples of no bank count from 6 to 10. Where C exceeds 4,096 its offsets pass
+  // 4,095, which only a decoder start of 13 bits reaches. Processes 1 and 2 fill the words around it.
+  task automatic test_addressing();
+    int big;
+    int crossing;
+    int top;
+    int sizes[6];
+    longint accepted [2];
+    logic [63:0] word;
+
+    big = model.capacity - 17;
+    program_process(0, 13, big, big - 1003, big - 401, big - 1);
+    program_process(1, model.capacity - 4, 4, 3, 1, 2);
+    program_process(2, 0, 13, 7, 12, 5);
+    for (int k = 0; k < 2; k++)
+      accepted[k] = llr_accepted[k];
+
+    // first transmissions, the large one from its last word round through its end
+    source.send(0, 0, 3, 1, big);
+    source.send(1, 1, 1, 1, 4);
+    source.send(1, 2, 2, 1, 19);
+    for (int i = 0; i < 20; i++) begin
+      source.send(1, 1, i % 4, 0, 4 + i % 5, 10);
+      source.send(1, 2, (i + 1) % 4, 0, 13 + i % 7, 10);
+    end
+
+    // reads across the end of the process, across word 4,096, and once round the whole process
+    crossing = (4083 + 40 <= big) ? 4078 : big - 40;
+    source.command_after(0, 0, big - 1003, 1500, 0, accepted[0] + big);
+    source.command_after(0, 0, crossing, 40, 0, accepted[0] + big);
+    source.command_after(0, 0, big - 2, 3, 0, accepted[0] + big);
+    source.command_after(1, 0, big - 1, big + 2, 0, accepted[0] + big);
+    source.command_after(1, 1, 3, 9, 0, accepted[0] + big);
+    source.command_after(1, 2, 12, 27, 0, accepted[0] + big);
+    wait_quiet(60000);
+
+    // both layers combine across the end, with reads under way
+    for (int k = 0; k < 2; k++)
+      accepted[k] = llr_accepted[k];
+    source.send(0, 0, 1, 0, 1500, 10);
+    source.send(1, 0, 2, 0, 900, 10);
+    source.command_after(0, 0, big - 1003, 300, 0, accepted[0] + 700);
+    source.command_after(1, 0, big - 401, 900, 1, accepted[1] + 900);
+    source.command_after(0, 0, big - 1003, 1500, 0, accepted[0] + 1500);
+    wait_quiet(60000);
+
+    // short processes packed down from the top of the store, some written start offsets first
+    sizes = '{model.banks + 3, 2 * model.banks + 7, 7, model.banks - 1, 3 * model.banks + 1, 13};
+    top = model.capacity;
+    foreach (sizes[i]) begin
+      top -= sizes[i] + i % 3;
+      if (i % 2) begin
+        reg_write_checked(PROC_START23 + 3 + i, ((sizes[i] / 2) << 16) | (sizes[i] - 2));
+        reg_write_checked(PROC_START1 + 3 + i, sizes[i] - 1);
+        reg_write_checked(PROC_SIZE + 3 + i, sizes[i]);
+        reg_write_checked(PROC_BASE + 3 + i, top);
+      end else
+        program_process(3 + i, top, sizes[i], sizes[i] - 1, (sizes[i] / 2) | 1, source.random_range(1, sizes[i] - 1));
+    end
+    foreach (sizes[i])
+      source.send(i % 2, 3 + i, i % 4, 1, sizes[i] + sizes[i] / 2, 10);
+    for (int round = 0; round < 3; round++)
+      foreach (sizes[i]) begin
+        source.send((i + round) % 2, 3 + i, (i + round + 1) % 4, 0, 2 * sizes[i] + 1, 20);
+        source.command(i % 2, 3 + i, sizes[i] - 1, 2 * sizes[i] + 3, round);
+      end
+    wait_quiet();
+    read_all(3, 8);
+
+    // the base moved alone, with a transmission and a read offered as soon as the write is acknowledged
+    for (int version = 1; version < 4; version++) begin
+      top -= 1;
+      reg_write_checked(PROC_BASE + 3, top);
+      source.send(version % 2, 3, version, 1, sizes[0]);
+      source.command(version % 2, 3, sizes[0] - 1, sizes[0]);
+      wait_quiet();
+      read_all(3, 3);
+    end
+
+    // debug access to the top words
+    for (int i = 0; i < 4; i++)
+      debug_read(model.capacity - 1 - 37 * i, word);
+    debug_write(model.capacity - 1, {source.random32(), source.random32()});
+    debug_write(model.capacity - 4, {source.random32(), source.random32()});
+    source.command(0, 1, 3, 5);
+    source.command(1, 0, big - 1, 2);
+    wait_idle();
+    debug_read(model.capacity - 1, word);
+    read_all(0, 2);
+  endtask
+
   // the stimulus checker refuses a first transmission shorter than its process
 
   task automatic test_short_first();
     program_process(0, 0, 20);
     source.send(0, 0, 0, 1, 12);
     wait_quiet();
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "random": test_random();
+      "r1_order": test_r1_order();
+      "r2_first_lap": test_r2_first_lap();
+      "r3_rounding": test_r3_rounding();
+      "r4_short_process": test_r4_short_process();
+      "r5_resets": test_r5_resets();
+      "r7_debug": test_r7_debug();
+      "registers": test_registers();
+      "backpressure": test_backpressure();
+      "review2": test_review2();
+      "addressing": test_addressing();
+      "short_first": test_short_first();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
   endtask
 
   // main
@@ -2244,34 +2368,29 @@ module hsb_tb;
     repeat (4) @(posedge clk_core);
     checks_on = 1;
 
-    model = new(8, SCAN_CHAINS);
+    model = new(BANKS, SCAN_CHAINS);
+    source.model = model;
     begin
       longint unused;
+      logic [31:0] expected;
       reg_raw(1'b0, STATUS, '0, status, unused);
+      void'(model.register_expected(STATUS, expected));
+      if (status !== expected)
+        fail($sformatf("STATUS %08h, expected %08h for %0d banks and %0d chains", status, expected, BANKS, SCAN_CHAINS));
     end
-    if (status[0] !== 1'b1 || status[11:8] < 6 || status[11:8] > 10 || status[20:16] !== SCAN_CHAINS ||
-        status[31:21] !== '0 || status[15:12] !== '0 || status[7:1] !== '0)
-      fail($sformatf("STATUS %08h: expected bit 0 set, 6 to 10 banks in 11:8 and %0d chains in 20:16", status, SCAN_CHAINS));
-    model = new(status[11:8] >= 6 && status[11:8] <= 10 ? status[11:8] : 8, SCAN_CHAINS);
-    source.model = model;
-    $display("test %s, seed %0d, %0d banks", test_name, seed, model.banks);
+    $display("test %s, seed %0d, %0d banks, %0d-bit decoder start", test_name, seed, model.banks, START_BITS);
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "random": test_random();
-      "r1_order": test_r1_order();
-      "r2_first_lap": test_r2_first_lap();
-      "r3_rounding": test_r3_rounding();
-      "r4_short_process": test_r4_short_process();
-      "r5_resets": test_r5_resets();
-      "r7_debug": test_r7_debug();
-      "registers": test_registers();
-      "backpressure": test_backpressure();
-      "review2": test_review2();
-      "short_first": test_short_first();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may name several tests, separated by commas, which then run one after the other
+    begin
+      string part;
+      part = "";
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(part);
+          part = "";
+        end else
+          part = {part, test_name.substr(i, i)};
+    end
 
     // nothing may come out after the last expected word
     for (int k = 0; k < 2; k++)
