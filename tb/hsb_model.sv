@@ -528,7 +528,8 @@ package hsb_model;
           4'h7: begin
             value[0] = 1'b1;
             value[11:8] = banks;
-            value[20:16] = scan_chains;
+            // 32 chains at ten banks carry into bit 21
+            value[21:16] = scan_chains;
           end
           default: ;
         endcase

@@ -1230,25 +1230,28 @@ module hsb_tb;
     end
   endtask
 
-  // one engine on a process of 13 words, and processes of 1 to 7 words
+  // One engine on a process of B + 5 words (13 at eight banks), where the first read of each lap
+  // meets the write-back of offset size - 5 in one bank. Then processes of 1 to 7 words.
 
   task automatic test_r4_short_process();
     longint counts[];
     longint first_beat;
     longint first_cycle;
     int rate;
+    int wrap_size;
     logic [31:0] value;
     longint span[];
     longint stalls0[];
     longint stalls1[];
     longint conflicts[];
 
-    program_process(0, 3, 13, 5, 9, 12);
-    source.send(0, 0, 0, 1, 13);
+    wrap_size = model.banks + 5;
+    program_process(0, 3, wrap_size, 5, 9, wrap_size - 1);
+    source.send(0, 0, 0, 1, wrap_size);
     wait_quiet();
     reg_write_checked(COUNTER_CLEAR, 1);
 
-    source.send(0, 0, 1, 0, 40 * 13);
+    source.send(0, 0, 1, 0, 40 * wrap_size);
     wait_beats(0, llr_accepted[0] + 40);
     first_beat = llr_accepted[0];
     first_cycle = cycle;
@@ -1256,12 +1259,12 @@ module hsb_tb;
     rate = int'((llr_accepted[0] - first_beat) * 1000 / (cycle - first_cycle));
     wait_quiet();
     read_conflicts(counts);
-    note($sformatf("single engine on 13 words: %0d words per 1000 cycles", rate));
+    note($sformatf("single engine on %0d words: %0d words per 1000 cycles", wrap_size, rate));
     foreach (counts[b])
       note($sformatf("CONFLICT[%0d] = %0d", b, counts[b]));
     if (rate < 950)
-      fail($sformatf("single engine on a 13-word process: %0d words per 1000 cycles, at least 950 expected", rate));
-    source.command(0, 0, 4, 13);
+      fail($sformatf("single engine on a %0d-word process: %0d words per 1000 cycles, at least 950 expected", wrap_size, rate));
+    source.command(0, 0, 4, wrap_size);
     wait_idle();
 
     for (int size = 1; size <= 7; size++)
