@@ -31,7 +31,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 top = "hsb_tb"
 files = ["tb/hsb_model.sv", "tb/hsb_tb.sv", "tb/hsb_cell_checks.sv"]
 timescale = "1ns/1ps"
-defines = ["HSB_BANKS=10", "HSB_SCAN_CHAINS=30"]
+defines = ["HSB_BANKS=10", "HSB_SCAN_CHAINS=32"]
 plusargs = ["+test=workload +seed=1"]
 
 [[inserted]]
