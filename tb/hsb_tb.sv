@@ -304,6 +304,8 @@ module hsb_tb;
   bit llr_wait_loaded [2];
   longint llr_accepted [2];
   longint llr_stalled [2];
+  bit sop_taken [2];
+  longint sop_skidded [2];
 
   bit cmd_busy [2];
   command_t cmd_now [2];
@@ -395,8 +397,15 @@ module hsb_tb;
     int address;
     if (llr_valid[k] === 1'b1 && llr_ready[k] !== 1'b1)
       llr_stalled[k]++;
+
+    // ready falls right after an accept only when the beat went into the skid buffer
+    if (sop_taken[k] && llr_ready[k] === 1'b0 && rst_core_n === 1'b1)
+      sop_skidded[k]++;
+    sop_taken[k] = 0;
+
     if (!(llr_busy[k] && llr_valid[k] === 1'b1 && llr_ready[k] === 1'b1))
       return;
+    sop_taken[k] = llr_now[k].sop;
     if (model != null) begin
       address = model.accept_beat(k, llr_now[k].sop, llr_now[k].process, llr_now[k].rv, llr_now[k].first, llr_now[k].data, cycle);
       if (address >= 0 && address == trace_address)
@@ -1289,6 +1298,29 @@ module hsb_tb;
     if (llr_stalled[0] == 0)
       fail("llr0_ready never fell on a stream into a one-word process");
     read_all(0, 7);
+
+    // Beats into a one-word process hold up the engine, so the sop beat of the transmission after
+    // them is often taken into the skid buffer, where its redundancy version must survive.
+    program_process(8, 300, 23, 5, 11, 17);
+    program_process(9, 400, 19, 3, 9, 14);
+    program_process(10, 161, 1);
+    source.send(0, 8, 0, 1, 23);
+    source.send(1, 9, 0, 1, 19);
+    source.send(0, 10, 0, 1, 1);
+    wait_quiet();
+    for (int k = 0; k < 2; k++)
+      sop_skidded[k] = 0;
+    for (int i = 0; i < 24; i++)
+      for (int k = 0; k < 2; k++) begin
+        source.send(k, k ? 1 : 10, 0, 0, 1 + (i + k) % 4);
+        source.send(k, 8 + k, 1 + (i + k) % 3, 0, 3 + i % 5);
+      end
+    wait_quiet();
+    note($sformatf("sop beats taken into the skid buffer: %0d on llr0, %0d on llr1", sop_skidded[0], sop_skidded[1]));
+    for (int k = 0; k < 2; k++)
+      if (sop_skidded[k] == 0)
+        fail($sformatf("llr%0d: no sop beat was taken into the skid buffer", k));
+    read_all(8, 10);
 
     // Single-word processes on different rows of one bank fill its pending table. Every bank follows
     // the same rules and starts here from its reset state, so the same traffic into each bank in turn
@@ -2328,6 +2360,8 @@ module hsb_tb;
       llr_wait_loaded[k] = 0;
       llr_accepted[k] = 0;
       llr_stalled[k] = 0;
+      sop_taken[k] = 0;
+      sop_skidded[k] = 0;
       cmd_busy[k] = 0;
       cmd_wait[k] = 0;
       cmd_wait_loaded[k] = 0;
