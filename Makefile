@@ -139,7 +139,7 @@ include scripts/scripts.mk
 B10_COMMON := BUILD=build/b10 PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="$(B10_DEFINES)" \
     PNR_NETLIST=build/b10/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10.tcl
 # the placement seed of the derivative's layout, chosen from the three below
-B10_SEED := 1
+B10_SEED := 3
 B10_VARIABLES := $(B10_COMMON) PNR_DIR=build/b10/pnr PLACE_SEED=$(B10_SEED)
 
 b10-%: FORCE

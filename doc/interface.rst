@@ -161,7 +161,7 @@ leaves them as they are.
    0x54        ``DEBUG_RDATA_LO``    RO      0            31:0 word bits 31:0 of the last debug read
    0x55        ``DEBUG_RDATA_HI``    RO      0            31:0 word bits 63:32 of the last debug read
    0x56        ``DEBUG_CMD``         WO      0            1: debug read, 2: debug write, other values do nothing
-   0x57        ``STATUS``            RO      0x001B0801   0: core out of reset (1), 11:8 ``BANKS``, 20:16
+   0x57        ``STATUS``            RO      0x001B0801   0: core out of reset (1), 11:8 ``BANKS``, 21:16
                                                           ``SCAN_CHAINS``
    ==========  ====================  ======  ===========  ====================================================
 
@@ -322,7 +322,7 @@ with C = 5,120 words.
    ``deck_cmd_start``      in     13               clk_core    First offset within the process, 0 to 5,119
    ======================  =====  ===============  ==========  ===================================================
 
-``STATUS`` bits 11:8 read 10. A write of ``PROC_BASE``, ``PROC_START1``,
+``STATUS`` reads 0x00200A01: bits 11:8 read 10 and bits 21:16 read 32. A write of ``PROC_BASE``, ``PROC_START1``,
 ``PROC_START23`` or ``DEBUG_ADDR`` is acknowledged later than at eight banks,
 because the core stores the bank and row of the new address before it
 completes the access. The new process entry takes effect for every beat with

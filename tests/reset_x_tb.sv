@@ -162,7 +162,7 @@ module reset_x_tb;
       errors++;
     end
     access(1'b0, 8'h57, 32'h0, value);
-    if (value !== {11'd0, 5'(CHAINS), 4'd0, 4'(BANKS), 8'd1}) begin
+    if (value !== {10'd0, 6'(CHAINS), 4'd0, 4'(BANKS), 8'd1}) begin
       $display("RESET X FAIL STATUS reads %h", value);
       errors++;
     end
