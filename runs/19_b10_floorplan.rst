@@ -1,7 +1,7 @@
 Floorplan of ten banks
 ======================
 
-Runs 33 and 35 to 37 are the trial placements of the derivative ``hsb_b10``
+Runs 33 and 35 to 38 are the trial placements of the derivative ``hsb_b10``
 at 8.333 ns that design review findings D1 and D3 ask for, each taken to
 global route. They decided the arrangement of design review D1 (rows A and D
 of three SRAMs on the north and south edges, rows B and C of two back to back
@@ -86,6 +86,30 @@ The loop then crosses rows B and C once, through a zone, for the banks of the
 north street. Its wire is longer than in the base (about 5,100 um of net
 bounding boxes against 2,500 um), which finding D3 asks to avoid. It met timing
 by 0.12 ns after routing in run 36 and is watched in the later runs.
+
+Seeds
+-----
+
+Run 38 placed and routed globally the committed floorplan at placement seeds
+1 to 3 (``make seeds-b10``), each in a folder of its own, with the slice and
+counter fences. No bank slice register lay outside its street at any seed,
+where 1,411 did in run 33.
+
+.. table:: Global route at three seeds, run 38
+
+   ====  =========  =========  ========  ==========
+   Seed  WNS (ns)   Hold (ns)  Overflow  Cells
+   ====  =========  =========  ========  ==========
+   1     +0.255     +0.006     189       102,938
+   2     +0.144     -0.040     312       103,453
+   3     +0.312     +0.037     175       104,778
+   ====  =========  =========  ========  ==========
+
+The setup WNS spreads over 0.17 ns, against 11 ns in the base before its cause
+was found (run 16). Seed 2's hold miss is at the fast corner (-0.040 ns, TNS
+-0.29 ns) and is left to the repair after routing. Seed 3, the best in setup,
+hold and overflow, is pinned in the Makefile (``B10_SEED``), and its folder
+went on to detailed routing.
 
 Not checked in these runs: shift-mode timing beyond hold, and the typical
 corner. Run 36's early stages read the kit's Liberty and its later stages the

@@ -8,9 +8,9 @@ corners, overflow is the global router's, and DRC is the router's own count
 
 .. table:: Run table
 
-   ===  =================================  ========  ========  =========  ========  ===  ==========  ===========================
+   ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
    Run  Stage reached                      WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (mm2)  Record
-   ===  =================================  ========  ========  =========  ========  ===  ==========  ===========================
+   ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
    1    synthesis                          -1.747    -67.1                               1.123       01_first_synthesis.rst
    1b   synthesis, timing fixes            -0.173    -1.30                               1.088       01_first_synthesis.rst
    2    detailed placement                 +0.836    0                    2,605          1.291       02_first_placement.rst
@@ -37,13 +37,30 @@ corners, overflow is the global router's, and DRC is the router's own count
    23   release sign-off, base             +0.181    0         +0.137               0    1.400       12_release.rst
    24   release sign-off, ECO              +0.233    0         +0.137               0    1.401       12_release.rst
    25   stricter antenna deck, ECO GDS                                                               12_release.rst
-   ===  =================================  ========  ========  =========  ========  ===  ==========  ===========================
+   26   synthesis, ten banks, 8.333 ns     -0.560    -2.68                               1.340       13_b10_synthesis.rst
+   27   extra DRC rules, base GDS                                                                    14_extra_drc.rst
+   28   extra DRC rules, ECO GDS                                                                     14_extra_drc.rst
+   29   sign-off power and IR, base                                                                  15_feed_points.rst
+   30   sign-off power and IR, ECO                                                                   15_feed_points.rst
+   31   extraction correlation, 1.0                                                                  16_extraction_correlation.rst
+   32   mutant 24 proofs, 1.0                                                                        17_mutant_24.rst
+   33   ten banks, trial global route      +0.142    0         -0.011     202            1.629       19_b10_floorplan.rst
+   34   bench, coverage, mutants, B=10                                                               18_b10_bench.rst
+   35   ten banks, slice fences            -0.516    -12.632   -0.053     207            1.700       19_b10_floorplan.rst
+   36   ten banks, 56% outline             +0.380    0         +0.063     212            1.692       19_b10_floorplan.rst
+   36   ten banks, detailed route          +0.109    0         +0.103               0    1.693       19_b10_floorplan.rst
+   37   ten banks, channel in rows B, C    -1.802    -123.299  -0.124     3,233          1.707       19_b10_floorplan.rst
+   38   ten banks, seed 1, global route    +0.255    0         +0.006     189            1.691       19_b10_floorplan.rst
+   38   ten banks, seed 2, global route    +0.144    0         -0.040     312            1.702       19_b10_floorplan.rst
+   38   ten banks, seed 3, global route    +0.312    0         +0.037     175            1.707       19_b10_floorplan.rst
+   ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
 describes. Runs 11 and 12 are whole sign-off runs; their DRC column is the
 sign-off DRC, and global-route overflow is not measured there.
 
-From run 18 on, WNS and TNS of the ECO rows are at 8.333 ns, on the flow's
+From run 18 on, WNS and TNS of the ECO rows are at 8.333 ns, as are those of
+the ten-bank rows from run 26 on, on the flow's
 extraction for runs 18 to 20 and at sign-off for runs 21 to 24. Overflow of an ECO
 round is that of its incremental global route. Run 16 gives seed 1, the best
 of seeds 1 and 2 for setup, whose hold misses in shift mode; its record has
