@@ -682,6 +682,40 @@ The worst paths after synthesis are the bank grant and next-tag loop of
 ordering rule 4, which cannot be pipelined. The address paths now have at
 least 0.30 ns of slack.
 
+Floorplan and scan
+------------------
+
+Ten SRAMs do not fit the base's four rows of two with streets deep enough for
+their slices, so rows A and D hold three SRAMs each on the north and south
+edges of the core, and rows B and C two each, back to back in the middle. Each
+street carries five bank slices. The zones beside rows B and C hold the
+ingress ports and engines (west) and the decoder ports (east) and take the
+streets' ends. The core clock enters through the 20 um gap between banks 7 and
+8 of row D, and the other south pins beside the ends of row D, two thirds of
+the spare width lying at the west end, where the register port is.
+
+.. table:: Outline of the derivative, set from run 26 at 56% and about 3:2
+
+   ===============================  ===================================================
+   Item                             Value
+   ===============================  ===================================================
+   Core                             2,529.60 x 1,689.66 um (aspect 1.50)
+   Die                              2,549.76 x 1,712.34 um, 4,366,056 um2
+   Rows from north                  A: banks 0 to 2 (R0), B: 3 and 4 (MX), C: 5 and 6
+                                    (R0), D: 7 to 9 (MX)
+   Streets                          417 um between the halos, banks 0 to 4 north,
+                                    5 to 9 south
+   Utilization at the floorplan     55.8% with scan
+   Scan chains                      32 of 447 or 448 flops (ceil(14,308 / 450))
+   ===============================  ===================================================
+
+During global placement each bank slice is held in front of its SRAM's pins,
+and the next-tag counters of ordering rule 4 in a region of 120 x 40 um in the
+middle of the south street, so that placement does not depend on the seed.
+The grant and next-tag loop crosses rows B and C once, through a zone, for the
+banks of the north street. Soft blockages 40 um deep keep cells out of the
+four places where a zone meets a street.
+
 Verification figures
 ====================
 
