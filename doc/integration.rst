@@ -19,7 +19,13 @@ Revisions
    Base          115 MHz     Frozen netlist, placed and routed                            ``signoff/hsb.toml``
    ECO           120 MHz     Two timing ECO rounds on the routed base, equivalent to the  ``signoff/hsb_eco.toml``
                              frozen netlist
+   Ten banks     120 MHz     The same RTL at ten banks, its own outline and layout        ``signoff/hsb_b10.toml``
    ============  ==========  ===========================================================  ==================
+
+The ten-bank derivative ``hsb_b10`` is a block of its own for the next
+stepping, with a quarter more soft-bit store. Its outline, pin placement and
+views differ from the eight-bank revisions, and section Ten-bank derivative
+gives what differs.
 
 The ECO revision is for the stepping in which the turbo decoder, which shares
 the core clock, moves to 120 MHz. Function, outline, pins, SRAM placement,
@@ -284,7 +290,8 @@ Hand-off views
 ==============
 
 Each revision is handed off from its own routed database into a folder of its
-own, by ``make handoff`` (both), ``make handoff-base`` or ``make handoff-eco``.
+own, by ``make handoff`` (all three), ``make handoff-base``, ``make handoff-eco`` or
+``make handoff-b10``.
 
 .. table:: Revisions and their views
 
@@ -293,6 +300,7 @@ own, by ``make handoff`` (both), ``make handoff-base`` or ``make handoff-eco``.
    ================  ============================  ====================
    115 MHz base      ``build/handoff/hsb/``        ``build/pnr/``
    120 MHz ECO       ``build/handoff/hsb_eco/``    ``build/eco/``
+   Ten banks         ``build/handoff/hsb_b10/``    ``build/b10/pnr/``
    ================  ============================  ====================
 
 .. table:: Views in each folder (CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C)
@@ -330,3 +338,50 @@ Notes:
    are tighter than the constraints.
 3. Each port delay counts from a reference pin, the register whose clock
    arrival at the slow corner, on the extracted tree, is nearest the mean.
+
+Ten-bank derivative
+===================
+
+The derivative holds 5,120 words (81,920 soft bits) in ten SRAMs and runs the
+core clock at 120 MHz. Its ports, clocks, modes, resets and port budgets are
+those of the eight-bank block, with the widths and the outline below. Its
+views lie in ``build/handoff/hsb_b10/`` with the same file names, so they must
+not be mixed with the eight-bank views.
+
+.. table:: What differs in the derivative
+
+   ==============================  ==============================  ===============================
+   Item                            Eight banks                     Ten banks
+   ==============================  ==============================  ===============================
+   ``deck_cmd_start``              12 bits                         13 bits
+   Scan chains                     27 (``scan_in[26:0]``)          32 (``scan_in[31:0]``)
+   Die                             2,313.12 x 1,553.58 um          2,549.76 x 1,712.34 um
+   SRAM rows from north            2, 2, 2, 2                      3, 2, 2, 3
+   ``clk_core`` pin                gap between banks 6 and 7       gap between banks 7 and 8
+   Decoder command to first word   6 cycles                        7 cycles
+   ``STATUS``                      0x001B0801                      0x00200A01
+   ==============================  ==============================  ===============================
+
+The south pins other than ``clk_core`` enter beside the ends of row D, the
+register port, resets, ``test_mode``, ``scan_en`` and chains 0 to 15 at the
+west end and chains 16 to 31 at the east end. A write of a process base or
+start offset is acknowledged about 15 core cycles later than at eight banks,
+as *Alanyra-HSB interface* says.
+
+.. table:: Port timing of the derivative at the slow corner and 8.333 ns (``build/handoff/hsb_b10/ports.txt``)
+
+   =====================  ==========  ==========  ===========
+   Ports                  Arc         Worst (ns)  Budget (ns)
+   =====================  ==========  ==========  ===========
+   ``llr*`` inputs        setup       1.876       5.000
+   ``llr*_ready``         clock-out   3.166       5.000
+   ``dec*_cmd_*`` inputs  setup       1.444       4.583
+   ``dec*_cmd_ready``     clock-out   3.134       4.583
+   ``dec*_out_ready``     setup       0.717       4.167
+   ``dec*_out_*``         clock-out   3.305       4.167
+   ``reg_*`` inputs       setup       -1.289      15.000
+   ``reg_ack``, rdata     clock-out   2.933       15.000
+   =====================  ==========  ==========  ===========
+
+Every budget is also met at the typical and fast corners.
+
