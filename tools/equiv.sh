@@ -53,7 +53,9 @@ gatesyn ref --top hsb --lib "$cell_lib" --lib "$sram_lib" "${remove[@]}" "${defi
     echo "verilog_design2_top: 'hsb'"
     echo "liberty_files: ['$cell_lib', '$sram_lib']"
     echo "mode: replace"
-    echo "golden_x: free"
+    # An x of the reference is a value that the RTL leaves open, such as a read past the end of
+    # bank_busy at ten banks, so the netlist may hold any value there.
+    echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: ['clk_core', 'clk_reg']"
     # two clocks: glitches and the crossing are left to timing and the crossing check
