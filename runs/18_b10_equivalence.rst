@@ -65,5 +65,10 @@ Unchecked
 The proof from both resets with the x kept strict would also have shown that
 no reachable state reads past the end. It ran out of its search budget, so
 that point rests on the reading of the RTL above. The read past the end stays
-in the RTL, and synthesis still warns of it at both places. The placed
-ten-bank netlist with scan was not checked in this run.
+in the RTL, and synthesis still warns of it at both places.
+
+The same job on the placed netlists with scan, run by hand on copies of the
+latest ``detail_place.v`` of each bank count, passed at eight banks in 27 s. At ten banks
+it ended without an answer after 1,030 s, with no point found to differ and
+1,101 registers of the reference left unmatched. That open end is not
+explained yet, and ``make b10-equiv-place`` stays unproven.
