@@ -1,7 +1,7 @@
 Equivalence at ten banks
 ========================
 
-Run 33 proved the derivative's synthesized netlist (SHA-256
+Run 41 proved the derivative's synthesized netlist (SHA-256
 4ff6c8ab5f91c64be050b7a3787f6d2a41d5ec2a4059b9e0caa83ad106de46df, 83,226
 cells) equal to its RTL with ``make b10-equiv``. The run before it, on the
 same netlist, had ended without an answer.
@@ -48,9 +48,9 @@ either setting.
    Netlist                                    Value at an x        Result       Time
    =========================================  ===================  ===========  ======
    Ten banks, before the change               must agree           no answer    1,227 s
-   Ten banks, run 33                          any                  equivalent   24 s
-   Eight banks, run 33                        any                  equivalent   17 s
-   Eight banks, run 33                        must agree           equivalent   18 s
+   Ten banks, run 41                          any                  equivalent   24 s
+   Eight banks, run 41                        any                  equivalent   17 s
+   Eight banks, run 41                        must agree           equivalent   18 s
    Ten banks, one ``and4`` of decoder port 0  any                  differs      241 s
    made an ``or4``
    Ten banks, from both resets                must agree           no answer    1,501 s
