@@ -7,7 +7,7 @@ every release run of over 10,000 cells leave out, once on each GDS of release
 (``build/eco/hsb.gds``). Each used a run-time copy of its configuration with
 ``extra_rules = true`` and the sign-off command's drc check alone
 (``make drc-extra-hsb``, ``make drc-extra-hsb_eco``), in a clone of commit
-0919c04, outside CI. The two ran side by side.
+0919c04, outside CI. The two ran side by side, by hand with the commands of that target.
 
 .. table:: Extra rules on the 1.0 layouts
 

@@ -145,8 +145,9 @@ ANTENNA_DIR := build/antenna
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS_hsb := $(PNR_DIR)/hsb.gds
 ANTENNA_GDS_hsb_eco := build/eco/hsb.gds
+ANTENNA_GDS_hsb_b10 := build/b10/pnr/hsb.gds
 
-.PHONY: strict-antenna strict-antenna-base strict-antenna-eco
+.PHONY: strict-antenna strict-antenna-base strict-antenna-eco strict-antenna-b10
 
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
@@ -174,10 +175,12 @@ $(ANTENNA_DIR)/%.pass: $(ANTENNA_DIR)/probe.pass scripts/check_antenna.py
 
 $(ANTENNA_DIR)/hsb.pass: $(PNR_DIR)/hsb.gds
 $(ANTENNA_DIR)/hsb_eco.pass: build/eco/hsb.gds
+$(ANTENNA_DIR)/hsb_b10.pass: build/b10/pnr/hsb.gds
 
 strict-antenna-base: $(ANTENNA_DIR)/hsb.pass
 strict-antenna-eco: $(ANTENNA_DIR)/hsb_eco.pass
-strict-antenna: strict-antenna-base strict-antenna-eco
+strict-antenna-b10: $(ANTENNA_DIR)/hsb_b10.pass
+strict-antenna: strict-antenna-base strict-antenna-eco strict-antenna-b10
 
 # port timing of each revision's Liberty views against the port budgets, reported for the integration
 # notes; the script must first fail on the slow view read at a period of 4 ns
@@ -220,10 +223,9 @@ $(DRC_EXTRA_DIR)/%.toml: signoff/%.toml
 	sed 's/^extra_rules = false$$/extra_rules = true/' $< > $@
 	grep -q "^extra_rules = true$$" $@
 
-drc-extra-%: $(DRC_EXTRA_DIR)/%.toml
+# a pattern rule, so not declared phony; FORCE runs it every time
+drc-extra-%: $(DRC_EXTRA_DIR)/%.toml FORCE
 	signoff run $< --only drc --out $(DRC_EXTRA_DIR)/$*
-
-.PHONY: drc-extra-hsb drc-extra-hsb_eco drc-extra-hsb_b10
 
 # the chip's feed points in each sign-off configuration, from the revision's routed layout
 FEED_PITCH_UM := 200
