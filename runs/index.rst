@@ -53,6 +53,9 @@ corners, overflow is the global router's, and DRC is the router's own count
    38   ten banks, seed 1, global route    +0.255    0         +0.006     189            1.691       19_b10_floorplan.rst
    38   ten banks, seed 2, global route    +0.144    0         -0.040     312            1.702       19_b10_floorplan.rst
    38   ten banks, seed 3, global route    +0.312    0         +0.037     175            1.707       19_b10_floorplan.rst
+   38   ten banks, seed 3, detailed route  +0.097    0         +0.051               0    1.708       21_b10_signoff.rst
+   40   sign-off, ten banks, record        +0.103    0         +0.046               0    1.708       21_b10_signoff.rst
+   41   equivalence, ten banks                                                                       20_b10_equivalence.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
