@@ -180,6 +180,7 @@ leave room for the sum.
    ============  ===========  ==========  =================  ======
    Base          8.695        109.6       20.4               22
    ECO           8.333        115.2       21.3               22
+   Ten banks     8.333        133.3       27.5               40
    ============  ===========  ==========  =================  ======
 
 The workload keeps both layers combining and both decoder ports streaming, so
@@ -225,7 +226,14 @@ densest logic west of the centre (x = 460 to 600 um, y = 550 um).
    Base          VSS     0.102% (1.23 mV)   29
    ECO           VDD     0.125% (1.50 mV)   30
    ECO           VSS     0.097% (1.17 mV)   30
+   Ten banks     VDD     0.106% (1.27 mV)   40
+   Ten banks     VSS     0.190% (2.28 mV)   40
    ============  ======  =================  ======
+
+The ten-bank derivative's outline of 1,712.34 um gives nine straps per net,
+VDD at y = 6.17 + 200k um and VSS at y = 106.17 + 200k um (k = 0 to 8), and
+209 feed points on VDD and 203 on VSS. Its worst VSS drop lies at the west
+edge beside the LLR input registers (x = 11 um, y = 1,342 um).
 
 Current density
 ---------------
@@ -254,6 +262,10 @@ exceed 1.
    TopVia2 (chip)      10 mA/um2     0.122    0.128    One cut at the busiest feed point
    TopMetal2 (chip)    16 mA/um      0.031    0.032    2 um strap at the busiest feed point
    ==================  ============  =======  =======  ==========================================
+
+In the ten-bank derivative (run 40) the worst ratio is 0.611, on the Via1 to
+Via4 stacks, with Metal1 at 0.441, TopVia2 at 0.206 and TopMetal2 at 0.052 at
+the busiest feed point, which takes 1.67 mA of the 111 mA per rail.
 
 The busiest feed point takes 0.99 mA in the base and 1.04 mA in the ECO
 revision, and the feed points together take the whole workload current
