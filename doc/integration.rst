@@ -279,9 +279,10 @@ Fill and density
 ================
 
 The block contains filler cells in every free site of its rows but no metal
-fill. Its DRC ran with the kit's main deck, without the extra rules and without
-the density rules, so the chip's fill must bring every layer over the block to
-the kit's density limits, and the chip's density check covers the block.
+fill. Sign-off runs the kit's main deck. The extra rules ran once on both 1.0
+layouts with no marker (runs 27 and 28). The density rules ran on no level, so
+the chip's fill must bring every layer over the block to the kit's density
+limits, and the chip's density check covers the block.
 
 Scan and test
 =============
