@@ -111,6 +111,19 @@ was found (run 16). Seed 2's hold miss is at the fast corner (-0.040 ns, TNS
 hold and overflow, is pinned in the Makefile (``B10_SEED``), and its folder
 went on to detailed routing.
 
+.. image:: run38_seed3_maps.png
+   :width: 700
+   :alt: cell density and global-route overflow of seed 3
+
+The picture (``make build/b10/pnr/global_route.maps.png``, from seed 3's
+global route) gives the cell density in bins of 25 um on the left, from dark
+blue (empty) through green (half full) to red (full), and the global router's
+overflow on the right, with the SRAMs in grey. The zones beside rows B and C
+and the strips in front of the SRAM pins, where the slices are fenced, are the
+densest. The zone mouths stay empty. The overflow of 175 tracks lies mostly in
+vertical columns at the east end of the north street, where the decoder ports'
+zone meets it, and in a few gcells at the west zone.
+
 Not checked in these runs: shift-mode timing beyond hold, and the typical
 corner. Run 36's early stages read the kit's Liberty and its later stages the
 platform's, so its figures are not repeated by a later build.

@@ -313,3 +313,10 @@ $(CORRELATION_DIR)/summary.txt: scripts/extraction_summary.py $(foreach revision
 
 .PHONY: extraction-correlation
 extraction-correlation: $(CORRELATION_DIR)/summary.txt
+
+# cell density and global-route overflow of a layout side by side, for the floorplan records:
+# make build/b10/pnr/global_route.maps.png
+%.maps.png: %.def %.congestion.rpt scripts/density_bins.tcl scripts/layout_maps.py
+	DEF=$*.def OUTPUT=$*.bins FLOW_SETTINGS=$(if $(findstring /b10/,$*),flow/settings_b10.tcl) \
+	    $(OPENROAD) scripts/density_bins.tcl > $*.bins.log 2>&1 || { tail -n 5 $*.bins.log; exit 1; }
+	python3 scripts/layout_maps.py $*.bins $*.congestion.rpt $@
