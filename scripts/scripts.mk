@@ -9,6 +9,10 @@ REVISION_PERIOD_hsb := 8.695
 REVISION_PERIOD_hsb_eco := 8.333
 REVISION_PERIOD_hsb_b10 := 8.333
 # the scan chains that the ECO revision keeps are the base's
+# the placed stage of each revision, whose missing parasitics the skew script must refuse
+REVISION_PLACED_hsb := $(PNR_DIR)
+REVISION_PLACED_hsb_eco := $(PNR_DIR)
+REVISION_PLACED_hsb_b10 := build/b10/pnr
 REVISION_CHAINS_hsb := $(PNR_DIR)/scan_chains.txt
 REVISION_CHAINS_hsb_eco := $(PNR_DIR)/scan_chains.txt
 REVISION_CHAINS_hsb_b10 := build/b10/pnr/scan_chains.txt
@@ -54,7 +58,7 @@ $(SCRIPTS_DIR)/$(1)/reset_x.pass: tests/reset_x_tb.sv scripts/netlist_fault.py t
 # The script must first refuse the base's detailed placement, which has no parasitics.
 $(SCRIPTS_DIR)/$(1)/clock_skew.rpt: scripts/clock_skew.tcl $(PNR_COMMON) $(PNR_SDC) $(REVISION_DIR_$(1))/final.odb
 	@mkdir -p $$(@D)
-	STAGE=detail_place SKEW_REPORT=$$(@D)/clock_skew_placed.rpt $$(PNR_ENV) BUILD_DIR=$(REVISION_DIR_$(1)) $(REVISION_ENV_$(1)) $$(PNR) scripts/clock_skew.tcl \
+	STAGE=detail_place SKEW_REPORT=$$(@D)/clock_skew_placed.rpt $$(PNR_ENV) BUILD_DIR=$(REVISION_PLACED_$(1)) $(REVISION_ENV_$(1)) $$(PNR) scripts/clock_skew.tcl \
 	    > $$(@D)/clock_skew_placed.log 2>&1; test $$$$? -ne 0
 	grep "no parasitics" $$(@D)/clock_skew_placed.log
 	SKEW_REPORT=$$@.new BUILD_DIR=$(REVISION_DIR_$(1)) SDC=$(PNR_SDC) PERIOD=$(REVISION_PERIOD_$(1)) $(REVISION_ENV_$(1)) \
