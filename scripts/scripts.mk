@@ -100,10 +100,12 @@ combine-latency: $(COMBINE_DIR)/combine_latency.pass
 # A verdict of OPEN exits 0, because what fails is on the pending list, so only FAIL or ERROR fails here.
 SIGNOFF_LEVELS ?= hsb hsb_eco hsb_b10
 SIGNOFF_DIR ?= build/signoff
-# SIGNOFF_FLAGS=--release holds every level to the release bars; SIGNOFF_SIDE_BY_SIDE=1 runs the levels
-# at once, each with SIGNOFF_CORES threads
+# SIGNOFF_FLAGS=--release holds every level to the release bars; SIGNOFF_SIDE_BY_SIDE=1 runs all the
+# levels at once, each with SIGNOFF_CORES threads, and SIGNOFF_AT_ONCE=N runs them N at a time, in the
+# order of SIGNOFF_LEVELS (three at once can fill 47 GB of memory)
 SIGNOFF_FLAGS ?=
 SIGNOFF_SIDE_BY_SIDE ?=
+SIGNOFF_AT_ONCE ?= $(if $(SIGNOFF_SIDE_BY_SIDE),$(words $(SIGNOFF_LEVELS)),1)
 SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check \
                    $(foreach revision,$(REVISIONS),scan-shift-$(revision) reset-x-$(revision) clock-skew-$(revision) \
                    current-density-$(revision)) combine-latency b10-combine-latency
@@ -115,10 +117,12 @@ SIGNOFF_STATUS := $(foreach item,$(SIGNOFF_LEVELS) $(SIGNOFF_SCRIPTS),$(SIGNOFF_
 signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds handoff port-timing
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_STATUS)
-	@for level in $(SIGNOFF_LEVELS); do \
+	@started=0; \
+	for level in $(SIGNOFF_LEVELS); do \
 	    { signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/$$level; \
 	      echo $$? > $(SIGNOFF_DIR)/$$level.status; } > $(SIGNOFF_DIR)/$$level.log 2>&1 & \
-	    if [ -z "$(SIGNOFF_SIDE_BY_SIDE)" ]; then wait; fi; \
+	    started=$$((started + 1)); \
+	    if [ $$((started % $(SIGNOFF_AT_ONCE))) = 0 ]; then wait; fi; \
 	done; \
 	wait; \
 	for level in $(SIGNOFF_LEVELS); do cat $(SIGNOFF_DIR)/$$level.log; done
