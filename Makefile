@@ -12,6 +12,9 @@ B10_DEFINES := HSB_BANKS=10 HSB_SCAN_CHAINS=32
 RTL_PACKAGE := $(wildcard rtl/hsb_pkg.sv)
 RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 
+# the kit's install folder, where the environment does not give it
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
