@@ -148,6 +148,12 @@ B10_VARIABLES := $(B10_COMMON) PNR_DIR=build/b10/pnr PLACE_SEED=$(B10_SEED)
 b10-%: FORCE
 	$(MAKE) $(B10_VARIABLES) $*
 
+# The derivative's layout comes from the make above, so that a parallel make (-j) must wait for it
+# before it reads the layout here; the make above, whose PNR_DIR is the derivative's, has the rules.
+ifneq ($(PNR_DIR),build/b10/pnr)
+build/b10/pnr/final.odb build/b10/pnr/final.v build/b10/pnr/hsb.gds: | b10-gds
+endif
+
 # the derivative's global route at three placement seeds, each in a folder of its own, for their spread
 B10_SEEDS := 1 2 3
 
