@@ -219,7 +219,7 @@ their fixes changes a 1.0 layout.
      - medium
      - They ran once on each 1.0 GDS with a run-time copy of the configuration
        (``make drc-extra-hsb``, ``make drc-extra-hsb_eco``).
-     - runs 27 and 28
+     - runs 27 and 28; run 47 on the derivative's GDS, also with no marker
    * - U2
      - The IR figure of 0.11% fed the supply along every TopMetal1 strap of
        the block, which shows little about the chip's grid.
@@ -300,7 +300,7 @@ plan and the figures of release 1.0, and gave the D rows.
        no bank is farther from the counters than in the base is not met. A
        channel through rows B and C, which would meet it, overflowed by 3,233
        tracks (run 37). The loop meets timing after routing.
-     - runs 36 and 37; the derivative's sign-off
+     - runs 36 and 37; the derivative's sign-off, runs 40 and 45
    * - D4
      - Parameterized widths or shared flow changes could pass equivalence at
        eight banks and still move the 1.0 placement.
@@ -310,7 +310,8 @@ plan and the figures of release 1.0, and gave the D rows.
        the base never reads. ``make release-compare``, part of
        ``make signoff``, holds the eight-bank netlist and both 1.0 layouts to
        the digests of release 1.0.
-     - ``make release-compare`` in ``make signoff``
+     - ``make release-compare`` in ``make signoff``, run 45 (all nine files
+       the same)
 
 The finding that the README showed the layout of run 8 changed no design or
 check, and the README now shows the signed-off layouts.

@@ -280,7 +280,10 @@ Fill and density
 
 The block contains filler cells in every free site of its rows but no metal
 fill. Sign-off runs the kit's main deck. The extra rules ran once on both 1.0
-layouts with no marker (runs 27 and 28). The density rules ran on no level, so
+layouts with no marker (runs 27 and 28), and on the derivative's, also with
+no marker (run 47). The kit's antenna deck made stricter, so that a net counts as
+protected only by a diode of its own, found no marker on any level (runs 17,
+25 and 46). The density rules ran on no level, so
 the chip's fill must bring every layer over the block to the kit's density
 limits, and the chip's density check covers the block.
 

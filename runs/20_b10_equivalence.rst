@@ -72,3 +72,26 @@ latest ``detail_place.v`` of each bank count, passed at eight banks in 27 s. At 
 it ended without an answer after 1,030 s, with no point found to differ and
 1,101 registers of the reference left unmatched. That open end is not
 explained yet, and ``make b10-equiv-place`` stays unproven.
+
+Run 49 ran ``make b10-equiv-place`` on the placed netlist with scan of the
+release layout (run 48's build, whose netlists and layout are those of run
+45), and two
+variants of its job by hand on copies of the same inputs, each on four threads:
+
+.. table:: Run 49, the derivative's placed netlist with scan
+
+   =================================================  ===========  ======================  ======
+   Job                                                Result       Reference registers     Time
+                                                                   left unknown
+   =================================================  ===========  ======================  ======
+   ``make b10-equiv-place`` (mode replace)            no answer    1,101                   1,004 s
+   mode replace, both resets named, held 4 ticks      no answer    1,165                   1,679 s
+   mode settled                                       no answer    1,101                   1,017 s
+   =================================================  ===========  ======================  ======
+
+None found a point where the two differ. Each left the same 3,242 compare
+points undecided, starting with the data bits of a bank slice's pending table
+(``g_bank[2].u_bank.u_table.entry_data``, 256 flops with no reset behind the
+slice's clock gate), and each named the one lockup latch of the scan chains
+as a register without partner. The cause is not found, and the placed
+netlist's equivalence at ten banks stays unproven.

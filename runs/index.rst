@@ -56,6 +56,16 @@ corners, overflow is the global router's, and DRC is the router's own count
    38   ten banks, seed 3, detailed route  +0.097    0         +0.051               0    1.708       21_b10_signoff.rst
    40   sign-off, ten banks, record        +0.103    0         +0.046               0    1.708       21_b10_signoff.rst
    41   equivalence, ten banks                                                                       20_b10_equivalence.rst
+   42   release sign-off, all three, cut                                                             22_release_1_1.rst
+   43   extra DRC rules, ten banks, cut                                                              22_release_1_1.rst
+   44   stricter antenna deck, ten banks                                                             22_release_1_1.rst
+   45   release sign-off, base             +0.181    0         +0.137               0    1.400       22_release_1_1.rst
+   45   release sign-off, ECO              +0.233    0         +0.137               0    1.401       22_release_1_1.rst
+   45   release sign-off, ten banks        +0.103    0         +0.046               0    1.708       22_release_1_1.rst
+   46   stricter antenna deck, ten banks                                                             22_release_1_1.rst
+   47   extra DRC rules, ten banks                                                                   22_release_1_1.rst
+   48   ten banks rebuilt, second build                                                              22_release_1_1.rst
+   49   equivalence, ten banks, placed                                                               20_b10_equivalence.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
