@@ -64,6 +64,10 @@ gatesyn ref --top hsb --lib "$cell_lib" --lib "$sram_lib" "${remove[@]}" "${defi
         echo "constants: {scan_en: 0}"
     fi
     echo "hints: ['in/stages']"
+    # keys that the synthesis asks of the job, such as clock gates proved as enables
+    if [ -f "$stages/hints.lec" ]; then
+        sed -n 's/^# the job needs \([a-z_]*\): \(.*\)$/\1: \2/p' "$stages/hints.lec"
+    fi
     echo "threads: ${EQUIV_THREADS:-4}"
     echo "budget_wall_s: ${EQUIV_WALL_S:-3600}"
     echo "report_json: report.json"

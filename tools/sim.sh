@@ -1,6 +1,7 @@
 #!/bin/bash
 # tools/sim.sh rtl|netlist TOP LOG FILE... [+PLUSARG...]
-# SIM and SIM_NETLIST_FLAGS come from tools.mk, RTL_DEFINES from the Makefile
+# SIM and SIM_NETLIST_FLAGS come from tools.mk, RTL_DEFINES from the Makefile, and SIM_ACTIVITY with
+# SIM_ACTIVITY_SCOPE from the power estimate
 set -euo pipefail
 
 simulator=${SIM:-poppy sim}
@@ -28,6 +29,11 @@ if [ "$kind" = netlist ]; then
 elif [ "$kind" != rtl ]; then
     echo "sim.sh: unknown kind $kind" >&2
     exit 2
+fi
+
+# switching activity of one instance and all below it, as SAIF over the whole run
+if [ -n "${SIM_ACTIVITY:-}" ]; then
+    options+=(--activity "$SIM_ACTIVITY" --activity-scope "${SIM_ACTIVITY_SCOPE:?no SIM_ACTIVITY_SCOPE}")
 fi
 
 mkdir -p "$(dirname "$log")"
