@@ -262,10 +262,40 @@ The rules as built are:
    decoder port compares a snapshot of the accept counts, taken at command
    accept, with the granted counts.
 
-The round-robin bounds every wait. A read that is ready waits at most 7 grants
-of its bank, one for each of the other 4 readers and 3 write-backs while the
-table is full. The banks are alike, so the same traffic into any bank from
-reset gives the same grants, stalls and conflict counts.
+The round-robin pointer of a bank moves past every grant, write-backs
+included. Within a priority class the requesters above the last grant go
+first, in index order, and then the others from the lowest index. A read is
+eligible in a cycle in which its tag matches and rules 2 and 3 let it through.
+A read that stays eligible is granted after at most 5 grants of its bank to
+other requesters, except CR1, which can wait without bound.
+
+.. table:: Longest wait of a read that stays eligible
+
+   ======  ==========================
+   Read    Grants to other requesters
+   ======  ==========================
+   CR0     5
+   CR1     no bound
+   DR0     5
+   DR1     5
+   DBG     5
+   ======  ==========================
+
+A write-back grant leaves both combine reads below the pointer, so in the next
+cycle CR0 wins over CR1. When engine 0 reads a new row of a bank in every
+second cycle while the bank's table is full in the cycles between, the grants
+alternate between WB0, which frees an entry, and CR0, which takes it again. CR1
+loses every one of these cycles, even when it takes over an entry that holds
+data and is eligible throughout. A write-back of engine 1 loses to WB0 as well,
+because after a grant to CR0 both lie above the pointer and WB0 has the lower
+index. The wait ends when engine 0 stops reading that bank. Such traffic can
+come from short transmissions on layer 0, for example retransmissions of two
+beats whose first words lie in one bank. A combine read that needs a new entry
+is not eligible while the table is full, and its count of grants starts again
+when it becomes eligible.
+
+The banks are alike, so the same traffic into any bank from reset gives the
+same grants, stalls and conflict counts.
 
 Write-backs carry no tag because forwarding can drop one. A tag given to the
 dropped write-back would leave a gap in the order that no grant could close,
@@ -294,30 +324,55 @@ compare, write-backs granted only when the table is full).
 
 .. table:: Model runs
 
-   ==========  ========================================  ==========  =======
-   Model       Size                                      States      Time
-   ==========  ========================================  ==========  =======
-   Messages    one bank, 2 rows, 2 entries, 2-bit tags   1,450,016   35 s
-   Messages    one bank, 3 rows, 2 entries               8,561,668   267 s
-   Pipeline    two banks of 2 rows, 2 entries            721,332     222 s
-   ==========  ========================================  ==========  =======
+   ==========  ==============================================  ================  ========
+   Model       Size                                            States            Time
+   ==========  ==============================================  ================  ========
+   Messages    one bank, 2 rows, 2 entries, 2-bit tags         1,450,016         35 s
+   Messages    one bank, 3 rows, 2 entries                     8,561,668         267 s
+   Pipeline    two banks of 2 rows, 2 entries                  721,332           222 s
+   Pipeline    as above, with the pointer of the RTL           835,425           295 s
+   Arbiter     one bank, 4 entries, CR0, DR0, DR1 or DBG       81,085 to 86,809  2 to 5 s
+   Arbiter     one bank, 4 entries, cycle search for CR0       118,283           4 s
+   ==========  ==============================================  ================  ========
 
 The models settle these points, which the RTL follows: a forwarded read uses
-its bank's one grant of the cycle and advances its tag; the round-robin pointer
-moves past a granted read and not past a write-back; with a full table a
+its bank's one grant of the cycle and advances its tag; with a full table a
 write-back that holds data goes ahead of every read, while reads that need no
 slot can still be granted if no entry holds data; the compare and the full flag
 use the table as it stood at the start of the cycle. The decoder hold of rule 6
 compares each layer's granted count with its snapshot for equality, so the
 match is latched per layer while the port waits for the other layer.
 
-The models leave out the round-robin order (the message model grants any ready
-request), first-transmission reads, the decoder hold, debug (pipeline model) and
-the address stage. The pipeline model joins the SRAM access and the capture
-register into one stage. Row values are kept modulo 2, and starvation under
-continuous traffic is not checked. A debug write to a word under continuous
-combining (a process of four words or fewer on both layers) can wait until the
-combining stops, because takeovers keep an entry on its row.
+The pipeline model was written with a pointer that moves past a granted read
+and not past a write-back. The RTL moves it past every grant, so that a
+write-back grant puts CR0 first. The pipeline model is also run with that
+pointer (``make model-arbiter``) and finds no error.
+
+The wait of a read under the arbiter of the RTL is checked by a third model
+(``make model-arbiter``). It holds one bank with the 4 entries of the RTL, in
+which an entry takes its data 5 cycles after the grant that reserved it, and
+keeps only the watched read as a request. A request that loses changes nothing
+in the bank, so every other read is offered in the cycle in which it wins. For
+CR0, DR0, DR1 and DBG the model finds no wait longer than 5 grants, and each
+run with a bound of 4 fails with a wait of 5. For CR1 it finds a cycle of 6
+clock cycles with the grants WB0, CR0, WB0, CR0, WB0, CR0, through which CR1
+stays eligible by taking over an entry of its own that holds data, and is never
+granted. The same traffic replayed on the RTL bank keeps CR1 eligible through
+100 grants to other requesters. A copy of the arbiter whose pointer holds on
+write-back grants lets CR1 through in the first cycle in which it is eligible,
+and the replay must fail on it.
+
+The message and pipeline models leave out the seven-way round-robin order (the
+message model grants any ready request, and the pipeline model orders only the
+two combine reads), first-transmission reads, the decoder hold, debug (pipeline
+model) and the address stage. The pipeline model joins the SRAM access and the
+capture register into one stage. Row values are kept modulo 2, and starvation
+under continuous traffic is checked only for the arbiter order. The arbiter
+model keeps no rows, data or other banks, and lets the debug requester return
+in the cycle after its grant, which the register port cannot do. A debug write
+to a word under continuous combining (a process of four words or fewer on both
+layers) can wait until the combining stops, because takeovers keep an entry on
+its row.
 
 Clocks, resets and modes
 ========================
