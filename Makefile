@@ -4,6 +4,7 @@ include tools/tools.mk
 -include eco/eco.mk
 
 BUILD := build
+-include formal/formal.mk
 PERIOD ?= 8.695
 # configuration defines of the RTL, empty for the base, and those of the ten-bank derivative
 RTL_DEFINES ?=
@@ -42,26 +43,31 @@ endef
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
-SYNTH_INPUTS := $(RTL) constraints/hsb_func.sdc $(SYNTH_SCRIPT) tools/tools.mk
+# a level whose synthesis reads its own constraints names them in SYNTH_SDC
+SYNTH_SDC ?=
+SYNTH_INPUTS := $(RTL) constraints/hsb_func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_SDC)
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(PERIOD) $(SYNTH_VERSION) $(RTL_DEFINES))
 
 $(SYNTH_DIR)/hsb.v: $(SYNTH_DIR)/inputs.sha256
 	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
-	PERIOD=$(PERIOD) RTL_DEFINES="$(RTL_DEFINES)" $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	PERIOD=$(PERIOD) RTL_DEFINES="$(RTL_DEFINES)" $(if $(SYNTH_SDC),SYNTH_SDC=$(SYNTH_SDC)) $(SYNTH) $(SYNTH_SCRIPT) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@cat $(SYNTH_DIR)/counts.rpt
 
 synth: $(SYNTH_DIR)/hsb.v
 
 # equivalence of the synthesized netlist
+# the synthesis's hints for the checker: its inner stages, or with clock gates the folder that names them
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+
 $(SYNTH_DIR)/equiv_inputs.sha256: $(SYNTH_DIR)/hsb.v FORCE
 	$(call write_stamp,$(SYNTH_DIR)/hsb.v $(EQUIV),$(EQUIV_WALL_S) $(RTL_DEFINES))
 
 $(SYNTH_DIR)/equiv.pass: $(SYNTH_DIR)/equiv_inputs.sha256
 	@rm -f $@
 	RTL="$(RTL)" RTL_DEFINES="$(RTL_DEFINES)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
-	    $(EQUIV) $(SYNTH_DIR)/hsb.v $(SYNTH_DIR)/stages $(SYNTH_DIR)/equiv
+	    $(EQUIV) $(SYNTH_DIR)/hsb.v $(EQUIV_HINTS) $(SYNTH_DIR)/equiv
 	@touch $@
 
 equiv: $(SYNTH_DIR)/equiv.pass
@@ -90,7 +96,7 @@ SIGNOFF := signoff run signoff/hsb.toml
 SIGNOFF_CORES ?= 8
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench function function-b10 early-b10 eco-config check-place early-place equiv-place ci signoff
+.PHONY: bench function function-b10 early-b10 eco-config lp-config check-place early-place equiv-place ci signoff
 
 bench:
 	$(SIGNOFF) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(BUILD)/signoff/bench
@@ -117,7 +123,7 @@ early-place: $(PNR_DIR)/detail_place.odb
 # the placed netlist, with scan, against the RTL
 equiv-place: $(PNR_DIR)/detail_place.odb
 	RTL="$(RTL)" RTL_DEFINES="$(RTL_DEFINES)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
-	    $(EQUIV) $(PNR_DIR)/detail_place.v $(SYNTH_DIR)/stages $(PNR_DIR)/equiv scan
+	    $(EQUIV) $(PNR_DIR)/detail_place.v $(EQUIV_HINTS) $(PNR_DIR)/equiv scan
 
 # the ten-bank derivative's configuration, compared with its locked limits, and its bench
 function-b10:
@@ -131,16 +137,24 @@ early-b10: b10-synth
 eco-config:
 	signoff run signoff/hsb_eco.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/eco_config
 
+# the low-power revision's configuration is read and compared with its locked limits
+lp-config:
+	signoff run signoff/hsb_b10_lp.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/lp_config
+
 ci: lint function eco-config combine-latency synth equiv place check-place check-floorplan equiv-place early-place \
-    b10-lint function-b10 b10-combine-latency early-b10
+    b10-lint function-b10 b10-combine-latency early-b10 lp-config bank-code-proof
 
 include scripts/scripts.mk
+include scripts/power.mk
 
 # ten-bank derivative
 # Its targets are the base's, made again with its own build folder, period, defines and flow settings,
 # none of which the base reads: make b10-synth, b10-place and so on.
+# A sub-make inherits the variables of the make that called it, so those that only the low-power
+# revision sets are given their shared values again.
 B10_COMMON := BUILD=build/b10 PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="$(B10_DEFINES)" \
-    PNR_NETLIST=build/b10/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10.tcl
+    PNR_NETLIST=build/b10/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10.tcl \
+    SYNTH_SCRIPT=tools/synth.tcl SYNTH_SDC= PNR_EXTRA_INPUTS= STAGE_DIR= EQUIV_HINTS=build/b10/synth/stages
 # the placement seed of the derivative's layout, chosen from the three below
 B10_SEED := 3
 B10_VARIABLES := $(B10_COMMON) PNR_DIR=build/b10/pnr PLACE_SEED=$(B10_SEED)
@@ -151,8 +165,48 @@ b10-%: FORCE
 # The derivative's layout comes from the make above, so that a parallel make (-j) must wait for it
 # before it reads the layout here; the make above, whose PNR_DIR is the derivative's, has the rules.
 ifneq ($(PNR_DIR),build/b10/pnr)
-build/b10/pnr/final.odb build/b10/pnr/final.v build/b10/pnr/hsb.gds: | b10-gds
+build/b10/synth/hsb.v build/b10/pnr/final.odb build/b10/pnr/final.def build/b10/pnr/final.v build/b10/pnr/hsb.gds: | b10-gds
 endif
+
+# low-power revision of the derivative
+# The derivative's RTL and period, with clock gates inferred at synthesis, and its own settings and
+# stage scripts, which no released level reads: make lp-synth, lp-route and so on.
+LP_COMMON := BUILD=build/b10_lp PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="$(B10_DEFINES)" \
+    SYNTH_SCRIPT=tools/synth_lp.tcl SYNTH_SDC=constraints/hsb_synth_gating.sdc \
+    PNR_NETLIST=build/b10_lp/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10_lp.tcl \
+    PNR_EXTRA_INPUTS=flow/settings_b10.tcl STAGE_DIR=flow/lp EQUIV_HINTS=build/b10_lp/synth/hints
+LP_VARIABLES := $(LP_COMMON) PNR_DIR=build/b10_lp/pnr PLACE_SEED=$(B10_SEED)
+
+lp-%: FORCE
+	$(MAKE) $(LP_VARIABLES) $*
+
+# pins come from the released derivative's layout
+ifeq ($(PNR_DIR),build/b10_lp/pnr)
+build/b10_lp/pnr/global_place.odb: build/b10/pnr/final.def
+endif
+
+# as for the derivative, a parallel make waits for the revision's layout before reading it
+ifneq ($(PNR_DIR),build/b10_lp/pnr)
+build/b10_lp/synth/hsb.v build/b10_lp/pnr/final.odb build/b10_lp/pnr/final.def build/b10_lp/pnr/final.v \
+build/b10_lp/pnr/hsb.gds: | lp-gds
+endif
+
+# SRAM placement, supply grid and die against the released derivative; the check must first reject a
+# copy of the revision in which one SRAM stands 1 um off its place
+build/b10_lp/pnr/check_layout.pass: scripts/check_lp_layout.py build/b10/pnr/final.def build/b10_lp/pnr/final.def
+	@rm -f $@
+	awk '!done && /RM_IHPSG13_1P_512x64_c2_bm_bist \+ FIXED \( [0-9]+ /{ \
+	    match($$0, /FIXED \( [0-9]+/); x = substr($$0, RSTART + 8, RLENGTH - 8); \
+	    sub(/FIXED \( [0-9]+/, "FIXED ( " x + 1000); done = 1 } 1' build/b10_lp/pnr/final.def > build/b10_lp/pnr/sram_moved.def
+	python3 scripts/check_lp_layout.py build/b10/pnr/final.def build/b10_lp/pnr/sram_moved.def \
+	    > build/b10_lp/pnr/check_sram_moved.log; test $$? -ne 0
+	grep "^FAIL srams" build/b10_lp/pnr/check_sram_moved.log
+	@rm -f build/b10_lp/pnr/sram_moved.def
+	python3 scripts/check_lp_layout.py build/b10/pnr/final.def build/b10_lp/pnr/final.def | tee build/b10_lp/pnr/check_layout.log
+	@touch $@
+
+.PHONY: lp-check-layout
+lp-check-layout: build/b10_lp/pnr/check_layout.pass
 
 # the derivative's global route at three placement seeds, each in a folder of its own, for their spread
 B10_SEEDS := 1 2 3

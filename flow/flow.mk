@@ -4,7 +4,9 @@ PNR_SDC ?= constraints/hsb_func.sdc
 PNR_PERIOD ?= 8.695
 # a derivative's own settings, read after the base's; the base reads none
 FLOW_SETTINGS ?=
-PNR_COMMON := flow/common.tcl flow/settings.tcl flow/parasitics.tcl $(FLOW_SETTINGS)
+# a level's files beside its settings, such as the settings that these read, hashed into its stages
+PNR_EXTRA_INPUTS ?=
+PNR_COMMON := flow/common.tcl flow/settings.tcl flow/parasitics.tcl $(FLOW_SETTINGS) $(PNR_EXTRA_INPUTS)
 PNR_ENV := BUILD_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PERIOD=$(PNR_PERIOD) FLOW_SETTINGS=$(FLOW_SETTINGS)
 OPENROAD ?= openroad -no_init -no_splash -exit
 
@@ -13,13 +15,17 @@ PNR_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts 
 .PHONY: floorplan pdn scan_swap global_place scan_stitch detail_place place pnr-report picture check-floorplan \
         cts global_route detail_route route gds handoff handoff-base handoff-eco route-picture
 
+# a level with stage scripts of its own keeps them in STAGE_DIR, and runs the shared ones for the rest
+STAGE_DIR ?=
+stage_script = $(or $(if $(STAGE_DIR),$(wildcard $(STAGE_DIR)/$(1).tcl)),flow/$(1).tcl)
+
 # each stage reruns when its script, the shared settings or the tool change, or when the stage before it does.
 $(PNR_DIR)/%.inputs: FORCE
-	$(call write_stamp,flow/$*.tcl $(PNR_COMMON),$(PNR_VERSION) $(PNR_NETLIST) $(PNR_PERIOD) $(PLACE_SEED))
+	$(call write_stamp,$(call stage_script,$*) $(PNR_COMMON),$(PNR_VERSION) $(PNR_NETLIST) $(PNR_PERIOD) $(PLACE_SEED))
 
 define pnr_stage
 	@mkdir -p $(PNR_DIR)
-	$(PNR_ENV) $(PNR) flow/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
+	$(PNR_ENV) $(PNR) $(call stage_script,$(1)) > $(PNR_DIR)/$(1).log 2>&1 || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.inputs $(PNR_NETLIST) $(PNR_SDC)
@@ -177,7 +183,9 @@ $(eval $(call handoff_revision,$(HANDOFF_DIR)/hsb_eco,$(HANDOFF_ECO_SOURCE),$(HA
 
 $(eval $(call handoff_revision,$(HANDOFF_DIR)/hsb_b10,build/b10/pnr,8.333,b10,FLOW_SETTINGS=flow/settings_b10.tcl CORE_SETUP_UNCERTAINTY=0.25))
 
-handoff: handoff-base handoff-eco handoff-b10
+$(eval $(call handoff_revision,$(HANDOFF_DIR)/hsb_b10_lp,build/b10_lp/pnr,8.333,b10_lp,FLOW_SETTINGS=flow/settings_b10_lp.tcl CORE_SETUP_UNCERTAINTY=0.25))
+
+handoff: handoff-base handoff-eco handoff-b10 handoff-b10_lp
 
 # the check must first reject a copy of the layout with one SRAM of row B turned to R0.
 $(PNR_DIR)/check_floorplan.pass: scripts/check_floorplan.tcl $(PNR_COMMON) $(PNR_DIR)/detail_place.odb

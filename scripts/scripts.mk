@@ -5,19 +5,24 @@ COMBINE_LATENCY_LIMIT ?= 8
 REVISION_DIR_hsb := $(PNR_DIR)
 REVISION_DIR_hsb_eco := build/eco
 REVISION_DIR_hsb_b10 := build/b10/pnr
+REVISION_DIR_hsb_b10_lp := build/b10_lp/pnr
 REVISION_PERIOD_hsb := 8.695
 REVISION_PERIOD_hsb_eco := 8.333
 REVISION_PERIOD_hsb_b10 := 8.333
+REVISION_PERIOD_hsb_b10_lp := 8.333
 # the scan chains that the ECO revision keeps are the base's
 # the placed stage of each revision, whose missing parasitics the skew script must refuse
 REVISION_PLACED_hsb := $(PNR_DIR)
 REVISION_PLACED_hsb_eco := $(PNR_DIR)
 REVISION_PLACED_hsb_b10 := build/b10/pnr
+REVISION_PLACED_hsb_b10_lp := build/b10_lp/pnr
 REVISION_CHAINS_hsb := $(PNR_DIR)/scan_chains.txt
 REVISION_CHAINS_hsb_eco := $(PNR_DIR)/scan_chains.txt
 REVISION_CHAINS_hsb_b10 := build/b10/pnr/scan_chains.txt
+REVISION_CHAINS_hsb_b10_lp := build/b10_lp/pnr/scan_chains.txt
 REVISION_ENV_hsb_b10 := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10.tcl CORE_SETUP_UNCERTAINTY=0.25
-REVISIONS := hsb hsb_eco hsb_b10
+REVISION_ENV_hsb_b10_lp := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10_lp.tcl CORE_SETUP_UNCERTAINTY=0.25
+REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp
 
 .PHONY: scan-shift reset-x clock-skew combine-latency
 
@@ -98,7 +103,7 @@ combine-latency: $(COMBINE_DIR)/combine_latency.pass
 
 # sign-off of every level, then the project's own checks, which run whatever the command's verdict
 # A verdict of OPEN exits 0, because what fails is on the pending list, so only FAIL or ERROR fails here.
-SIGNOFF_LEVELS ?= hsb hsb_eco hsb_b10
+SIGNOFF_LEVELS ?= hsb hsb_eco hsb_b10 hsb_b10_lp
 SIGNOFF_DIR ?= build/signoff
 # SIGNOFF_FLAGS=--release holds every level to the release bars; SIGNOFF_SIDE_BY_SIDE=1 runs all the
 # levels at once, each with SIGNOFF_CORES threads, and SIGNOFF_AT_ONCE=N runs them N at a time, in the
@@ -106,7 +111,7 @@ SIGNOFF_DIR ?= build/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_SIDE_BY_SIDE ?=
 SIGNOFF_AT_ONCE ?= $(if $(SIGNOFF_SIDE_BY_SIDE),$(words $(SIGNOFF_LEVELS)),1)
-SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check \
+SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check lp-check-floorplan lp-check-layout \
                    $(foreach revision,$(REVISIONS),scan-shift-$(revision) reset-x-$(revision) clock-skew-$(revision) \
                    current-density-$(revision)) combine-latency b10-combine-latency
 
@@ -114,7 +119,7 @@ SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check
 
 SIGNOFF_STATUS := $(foreach item,$(SIGNOFF_LEVELS) $(SIGNOFF_SCRIPTS),$(SIGNOFF_DIR)/$(item).status)
 
-signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds handoff port-timing
+signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds lp-gds handoff port-timing
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_STATUS)
 	@started=0; \
@@ -210,17 +215,21 @@ $(foreach revision,$(REVISIONS),$(eval $(call port_timing,$(revision))))
 .PHONY: port-timing
 port-timing: $(foreach revision,$(REVISIONS),$(HANDOFF_DIR)/$(revision)/ports.txt)
 
-# the B = 8 netlist and both 1.0 layouts against release 1.0, byte for byte (GDS stream dates aside)
+# the released levels against releases 1.0 and 1.1, byte for byte (GDS stream dates aside): the B = 8
+# netlist, both 1.0 layouts, and the derivative's netlist and layout
 # The comparison must first fail on a listing whose netlist digest is changed in one digit.
-RELEASE_LISTING := runs/release_1.0.sha256
+RELEASE_LISTINGS := runs/release_1.0.sha256 runs/release_1.1.sha256
 .PHONY: release-compare
-release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds
+release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds build/b10/synth/hsb.v build/b10/pnr/hsb.gds
 	@mkdir -p $(SCRIPTS_DIR)
 	awk '!/^#/ && !done { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); done = 1 } { print }' \
-	    $(RELEASE_LISTING) > $(SCRIPTS_DIR)/release_fault.sha256
+	    $(lastword $(RELEASE_LISTINGS)) > $(SCRIPTS_DIR)/release_fault.sha256
 	python3 scripts/release_compare.py $(SCRIPTS_DIR)/release_fault.sha256 > $(SCRIPTS_DIR)/release_fault.log; test $$? -ne 0
 	grep -q "^FAIL build/synth/hsb.v" $(SCRIPTS_DIR)/release_fault.log
-	python3 scripts/release_compare.py $(RELEASE_LISTING) | tee $(SCRIPTS_DIR)/release_compare.log
+	for listing in $(RELEASE_LISTINGS); do \
+	    echo "$$listing"; python3 scripts/release_compare.py $$listing || exit 1; \
+	done > $(SCRIPTS_DIR)/release_compare.log || { cat $(SCRIPTS_DIR)/release_compare.log; exit 1; }
+	@cat $(SCRIPTS_DIR)/release_compare.log
 
 # the kit's extra DRC rules on a revision's GDS, outside CI: a run-time copy of its configuration with
 # the extra rules on, run for drc alone (over an hour on one core for each revision)
@@ -254,6 +263,7 @@ TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 IR_DIR_hsb ?= $(SIGNOFF_DIR)/hsb/ir
 IR_DIR_hsb_eco ?= $(SIGNOFF_DIR)/hsb_eco/ir
 IR_DIR_hsb_b10 ?= $(SIGNOFF_DIR)/hsb_b10/ir
+IR_DIR_hsb_b10_lp ?= $(SIGNOFF_DIR)/hsb_b10_lp/ir
 
 define current_density
 $(SCRIPTS_DIR)/$(1)/current_density.pass: scripts/check_current_density.py signoff/$(1).toml \

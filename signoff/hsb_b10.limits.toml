@@ -61,3 +61,8 @@ min = 800                          # each stream at least 0.8 words per cycle, a
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 8                            # decoder command to first word, without contention
+
+# the outline frozen with the derivative's RTL: a die of 2,549.76 x 1,712.34 um
+[[goal]]
+figure = "die_area_um2"
+max = 4366100

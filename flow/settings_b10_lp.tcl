@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] settings_b10.tcl]
+set build_dir [file normalize [setting BUILD_DIR $root_dir/build/b10_lp/pnr]]
+
+# the released derivative's layout, whose pins, outline, SRAM placement and grid the revision keeps
+set reference_def [file normalize [setting REFERENCE_DEF $root_dir/build/b10/pnr/final.def]]
+
+# inferred clock gates
+set clock_gate_master sg13g2_slgcp_1
+
+# synthesis buffers, all but those on the clocks, the scan controls, the resets and the ties
+set remove_synthesis_buffers 1
+set synthesis_buffer_pattern sg13g2_buf_*
+set kept_clock_ports {clk_core clk_reg}
+set reset_net_patterns {*rst*}
