@@ -180,6 +180,10 @@ LP_VARIABLES := $(LP_COMMON) PNR_DIR=build/b10_lp/pnr PLACE_SEED=$(B10_SEED)
 lp-%: FORCE
 	$(MAKE) $(LP_VARIABLES) $*
 
+# The revision reads the derivative's layout, so a parallel make builds that first, in one sub-make.
+lp-gds: b10-gds
+	$(MAKE) $(LP_VARIABLES) gds
+
 # pins come from the released derivative's layout
 ifeq ($(PNR_DIR),build/b10_lp/pnr)
 build/b10_lp/pnr/global_place.odb: build/b10/pnr/final.def
