@@ -1,6 +1,6 @@
 # the own power estimate of a routed level on the bench's workload, by group, unit and register family:
-# make power-estimate-hsb_b10, or with another routed folder,
-# make power-estimate-hsb_b10_lp POWER_ROUTED_hsb_b10_lp=build/b10_lp/pnr
+# make power-estimate-hsb_b10_lp, or for another layout and its sign-off run,
+# make power-estimate-hsb_b10 POWER_ROUTED_hsb_b10=DIR POWER_SIGNOFF_hsb_b10=DIR
 POWER_DIR := build/power
 POWER_LEVELS := hsb_b10 hsb_b10_lp
 POWER_ROUTED_hsb_b10 ?= build/b10/pnr

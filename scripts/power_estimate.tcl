@@ -85,7 +85,7 @@ if {$window_ns < $shortest_window_ns} {
         $window_ns $shortest_window_ns]
 }
 
-# layout and typical libraries
+# layout, with the typical libraries from the folders of the slow ones
 set typical_libs [string map {slow_1p08V_125C typ_1p20V_25C} $slow_libs]
 read_lef $tech_lef
 read_lef $cell_lef
@@ -98,7 +98,7 @@ read_def $def_file
 read_spef $spef
 
 # The clocks are propagated after the constraints are read. With the tree flag set, the port budgets
-# would time the whole layout first, which takes longer than the power itself and changes nothing in it.
+# would time the whole layout first, which takes as long as the power and changes nothing in it.
 unset -nocomplain ::clock_tree_built
 read_constraints $clock_period
 set_propagated_clock [all_clocks]
