@@ -13,9 +13,11 @@ B10_DEFINES := HSB_BANKS=10 HSB_SCAN_CHAINS=32
 RTL_PACKAGE := $(wildcard rtl/hsb_pkg.sv)
 RTL := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 
-# the kit's install folder, where the environment does not give it
+# the kit's install folder and the flow scripts' platforms, where the environment does not give them
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 KIT_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
               $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
