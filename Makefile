@@ -156,7 +156,8 @@ include scripts/power.mk
 # revision sets are given their shared values again.
 B10_COMMON := BUILD=build/b10 PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="$(B10_DEFINES)" \
     PNR_NETLIST=build/b10/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10.tcl \
-    SYNTH_SCRIPT=tools/synth.tcl SYNTH_SDC= PNR_EXTRA_INPUTS= STAGE_DIR= EQUIV_HINTS=build/b10/synth/stages
+    SYNTH_SCRIPT=tools/synth.tcl SYNTH_SDC= PNR_EXTRA_INPUTS= STAGE_DIR= EQUIV_HINTS=build/b10/synth/stages \
+    STAGE_INPUTS_detail_route=
 # the placement seed of the derivative's layout, chosen from the three below
 B10_SEED := 3
 B10_VARIABLES := $(B10_COMMON) PNR_DIR=build/b10/pnr PLACE_SEED=$(B10_SEED)
@@ -176,7 +177,8 @@ endif
 LP_COMMON := BUILD=build/b10_lp PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="$(B10_DEFINES)" \
     SYNTH_SCRIPT=tools/synth_lp.tcl SYNTH_SDC=constraints/hsb_synth_gating.sdc \
     PNR_NETLIST=build/b10_lp/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10_lp.tcl \
-    PNR_EXTRA_INPUTS=flow/settings_b10.tcl STAGE_DIR=flow/lp EQUIV_HINTS=build/b10_lp/synth/hints
+    PNR_EXTRA_INPUTS=flow/settings_b10.tcl STAGE_DIR=flow/lp EQUIV_HINTS=build/b10_lp/synth/hints \
+    STAGE_INPUTS_detail_route="flow/detail_route.tcl scripts/def_path_order.py"
 LP_VARIABLES := $(LP_COMMON) PNR_DIR=build/b10_lp/pnr PLACE_SEED=$(B10_SEED)
 
 lp-%: FORCE
@@ -194,7 +196,7 @@ endif
 # as for the derivative, a parallel make waits for the revision's layout before reading it
 ifneq ($(PNR_DIR),build/b10_lp/pnr)
 build/b10_lp/synth/hsb.v build/b10_lp/pnr/final.odb build/b10_lp/pnr/final.def build/b10_lp/pnr/final.v \
-build/b10_lp/pnr/hsb.gds: | lp-gds
+build/b10_lp/pnr/hsb.gds build/b10_lp/pnr/final.nominal.spef: | lp-gds
 endif
 
 # SRAM placement, supply grid and die against the released derivative; the check must first reject a
@@ -213,6 +215,23 @@ build/b10_lp/pnr/check_layout.pass: scripts/check_lp_layout.py build/b10/pnr/fin
 
 .PHONY: lp-check-layout
 lp-check-layout: build/b10_lp/pnr/check_layout.pass
+
+# every pin of every net joined by resistors in the flow's extraction, where sign-off's parasitics check
+# leaves one net in pieces; the check must first reject a copy whose first resistor is taken out
+build/b10_lp/pnr/check_spef.pass: scripts/check_spef_connected.py build/b10_lp/pnr/final.nominal.spef
+	@rm -f $@
+	awk '!done && cut { done = 1; next } /^\*RES/ { cut = 1 } { print }' build/b10_lp/pnr/final.nominal.spef \
+	    > build/b10_lp/pnr/cut.spef
+	python3 scripts/check_spef_connected.py build/b10_lp/pnr/cut.spef > build/b10_lp/pnr/check_spef_cut.log; test $$? -ne 0
+	grep "^FAIL connected: 1 of" build/b10_lp/pnr/check_spef_cut.log
+	@rm -f build/b10_lp/pnr/cut.spef
+	python3 scripts/check_spef_connected.py build/b10_lp/pnr/final.nominal.spef > build/b10_lp/pnr/check_spef.log \
+	    || { head -n 20 build/b10_lp/pnr/check_spef.log; exit 1; }
+	@tail -n 1 build/b10_lp/pnr/check_spef.log
+	@touch $@
+
+.PHONY: lp-check-spef
+lp-check-spef: build/b10_lp/pnr/check_spef.pass
 
 # the derivative's global route at three placement seeds, each in a folder of its own, for their spread
 B10_SEEDS := 1 2 3

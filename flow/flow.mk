@@ -18,10 +18,12 @@ PNR_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts 
 # a level with stage scripts of its own keeps them in STAGE_DIR, and runs the shared ones for the rest
 STAGE_DIR ?=
 stage_script = $(or $(if $(STAGE_DIR),$(wildcard $(STAGE_DIR)/$(1).tcl)),flow/$(1).tcl)
+# files that a level's own stage script reads besides itself, such as the shared script that it runs
+STAGE_INPUTS_detail_route ?=
 
 # each stage reruns when its script, the shared settings or the tool change, or when the stage before it does.
 $(PNR_DIR)/%.inputs: FORCE
-	$(call write_stamp,$(call stage_script,$*) $(PNR_COMMON),$(PNR_VERSION) $(PNR_NETLIST) $(PNR_PERIOD) $(PLACE_SEED))
+	$(call write_stamp,$(call stage_script,$*) $(STAGE_INPUTS_$*) $(PNR_COMMON),$(PNR_VERSION) $(PNR_NETLIST) $(PNR_PERIOD) $(PLACE_SEED))
 
 define pnr_stage
 	@mkdir -p $(PNR_DIR)
