@@ -313,6 +313,113 @@ plan and the figures of release 1.0, and gave the D rows.
      - ``make release-compare`` in ``make signoff``, run 45 (all nine files
        the same)
 
+A reading of release 1.1 and its records gave the V rows. None of their fixes
+changes a released layout.
+
+.. list-table:: Findings on release 1.1
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - *Alanyra-HSB specification* said that the round-robin pointer moves
+       past a granted read and not past a write-back, that the RTL follows
+       this, and that a ready read waits at most 7 grants. The RTL moves the
+       pointer past every grant.
+     - high
+     - The specification now gives the RTL's rule and the waits that the
+       arbiter model shows: CR0, DR0, DR1 and the debug read wait at most 5
+       grants while eligible, and CR1 can wait without bound when engine 0
+       reads a new row of the bank in every second cycle of a full table.
+       The RTL and the bench are unchanged, so this starvation is an open
+       defect of all three released levels.
+     - ``make model-arbiter``: the arbiter model at bounds 5 and 4, its loop
+       search, the pipeline model with the RTL's pointer, and the replay of
+       CR1's loop on the RTL bank (run 55)
+   * - V2
+     - At ten banks two reads of ``bank_busy`` could pass its end if a bank
+       code reached 10 to 15, which rested on a reading of the RTL.
+     - medium
+     - Proof by k-induction, unit by unit, that every bank code stays below
+       10 in every state reached from a core reset.
+     - ``make bank-code-proof`` (run 56)
+   * - V3
+     - ``make release-compare`` held the 1.0 listing only, so the
+       derivative's netlist and layout were not compared at a release.
+     - medium
+     - It compares the 1.0 and the 1.1 listings.
+     - ``make release-compare`` in ``make signoff`` (run 58)
+   * - V4
+     - Two ten-bank mutants that the design's bench leaves alive were not
+       named: 6, the SRAM wrapper's read enable left on in a write, and 14,
+       decoder port 1's clock gate enable stuck at 1.
+     - low
+     - Named in the README with the reason each survives. Their better tests
+       wait for the bench, which is locked during the low-power work.
+     - README
+
+The plan of the low-power revision ``hsb_b10_lp`` was reviewed with the
+requirements, the plan and a build of the 1.1 layout, and gave the L rows.
+
+.. list-table:: Findings on the low-power revision
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - The first plan's levers (tree clusters, buffer removal, downsizing,
+       hold) summed to 6 to 9 mW, and the flops' own clock pins, about
+       36 mW, were untouched.
+     - high
+     - Register clock gating inferred at synthesis is the first lever.
+       Sign-off's power by group and unit was read for 1.1 and for each
+       routed attempt.
+     - runs 51 to 54 and 58 (``runs/23_b10_low_power.rst``)
+   * - L2
+     - The 1.1 flow places pins from a first global placement, so any change
+       before it would move the 554 signal pins unnoticed.
+     - high
+     - The revision's global placement places every pin as the released
+       layout has it and places none of its own.
+     - sign-off ``frozen`` (pins, pin order, outline) from the released
+       derivative's DEF, and ``make lp-check-layout`` (SRAMs, grid, die),
+       run 58
+   * - L3
+     - Power corner, mode and window were the configuration's to choose.
+       Figures from a placed netlist leave out the tree and hold repair.
+     - high
+     - Locked mode, corner and workload length. Attempts are judged on
+       routed, extracted layouts.
+     - the locked limits; sign-off's power of attempts 1 and 2 beside the
+       project's estimate (runs 53, 54)
+   * - L4
+     - Moving an SRAM clock pin away from its slice's registers loses the
+       common path credit of the one-cycle paths into the SRAM.
+     - medium
+     - The bank's request registers, pending table and arbiter and the
+       next-tag counters keep free clocks (no inferred gate), so they share
+       the SRAM's branch. Setup into the SRAMs improved, but read return and
+       fast hold at the SRAM pins are slightly worse than in 1.1, so the
+       rule is not met in full.
+     - routed SRAM path groups of 1.1 and of attempts 1 and 2 (runs 53, 54,
+       57)
+   * - L5
+     - New commands in shared stage scripts would make the released levels'
+       byte equality rest on every new branch doing nothing.
+     - medium
+     - Stage scripts and settings of its own (``flow/lp/``,
+       ``flow/settings_b10_lp.tcl``, ``tools/synth_lp.tcl``); shared scripts
+       unchanged.
+     - ``make release-compare`` after each flow change (runs 50 and 58)
+
 The finding that the README showed the layout of run 8 changed no design or
 check, and the README now shows the signed-off layouts.
 

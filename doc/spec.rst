@@ -771,6 +771,35 @@ The grant and next-tag loop crosses rows B and C once, through a zone, for the
 banks of the north street. Soft blockages 40 um deep keep cells out of the
 four places where a zone meets a street.
 
+Low-power revision
+------------------
+
+The low-power revision ``hsb_b10_lp`` is the derivative's RTL with register
+clock gates inferred at synthesis (``make lp-synth`` and the other ``lp-``
+targets), at 120 MHz, within 120 mW on the workload at the typical corner.
+Synthesis turns the enable of every register group of four bits or more into
+an ``sg13g2_slgcp_1`` gate, except for the registers of the one-cycle paths
+into the SRAMs (each bank's request registers, pending table and arbiter, and
+the next-tag counters), which keep a free clock on their SRAM's branch of the
+tree. Each inferred gate takes ``scan_en`` on its test enable, as the six gates
+of the RTL do, so every flop is clocked in scan shift, and is placed at the
+centre of the flops that it drives.
+
+Outline, pins and pin order, SRAM placement, power grid and feed points are
+those of the derivative as released in 1.1. The layout reads the pins from the
+released DEF and places none of its own. Utilization at the floorplan is
+therefore not 56% but what the smaller netlist leaves, 51.4% with scan.
+
+.. table:: Netlists of the derivative and of its low-power revision
+
+   ==============================  ===========  ===========
+   Item                            ``hsb_b10``  ``hsb_b10_lp``
+   ==============================  ===========  ===========
+   Cells at synthesis              83,226       65,962
+   Clock gates, RTL and inferred   6 and 0      6 and 1,378
+   Register bits behind a gate     RTL gates    7,960 more
+   ==============================  ===========  ===========
+
 Verification figures
 ====================
 
