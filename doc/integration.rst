@@ -401,3 +401,41 @@ as *Alanyra-HSB interface* says.
 
 Every budget is also met at the typical and fast corners.
 
+
+Low-power revision of the derivative
+====================================
+
+``hsb_b10_lp`` is the ten-bank derivative with register clock gates, for a
+chip that takes the derivative and needs less power. Function, registers,
+ports, clocks, modes and port budgets are those of ``hsb_b10``. Its outline,
+pins and pin order, SRAM placement, power grid and feed points are those of
+release 1.1, so a floorplan made for ``hsb_b10`` holds. The LEF views of the
+two have the same pins and shapes and differ only in the antenna figures of
+the pins. Its views lie in ``build/handoff/hsb_b10_lp/`` and must not be mixed
+with those of ``hsb_b10``. The chip's scan sequence is the same, since every
+inferred gate takes ``scan_en`` and passes the clock in shift.
+
+The clock tree is deeper behind the gates, which moves the arcs of the timing
+views. Insertion delay of ``clk_core`` at the slow corner is 2.3 to 2.7 ns
+(mean 2.49 ns) against 2.2 to 2.4 ns (mean 2.28 ns) in ``hsb_b10``, so the
+chip's tree must deliver the core clock to the revision earlier than to
+``hsb_b10``, by the latency that its Liberty views give.
+
+.. table:: Port timing of the low-power revision at the slow corner and 8.333 ns (``build/handoff/hsb_b10_lp/ports.txt``, run 59)
+
+   =====================  ==========  ==========  ===========
+   Ports                  Arc         Worst (ns)  Budget (ns)
+   =====================  ==========  ==========  ===========
+   ``llr*`` inputs        setup       1.199       5.000
+   ``llr*_ready``         clock-out   3.732       5.000
+   ``dec*_cmd_*`` inputs  setup       0.521       4.583
+   ``dec*_cmd_ready``     clock-out   3.371       4.583
+   ``dec*_out_ready``     setup       0.271       4.167
+   ``dec*_out_*``         clock-out   3.632       4.167
+   ``reg_*`` inputs       setup       -1.304      15.000
+   ``reg_ack``, rdata     clock-out   3.214       15.000
+   =====================  ==========  ==========  ===========
+
+Every budget is also met at the typical and fast corners. The power on the
+workload at 120 MHz and the typical corner is 107.3 mW (run 60) against 133.3 mW,
+so the supply current drawn by the block falls in proportion.
