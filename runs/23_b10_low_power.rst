@@ -5,7 +5,7 @@ The low-power revision ``hsb_b10_lp`` takes the derivative from 133.3 mW to
 107.3 mW on the workload at 120 MHz, on the same frozen RTL (053c111),
 bench, clocks, outline, pins, SRAM placement and grid. Register clock gating
 inferred at synthesis gave nearly all of it. Runs 51 to 54 and 57 are recorded
-here, run 58 in ``runs/25_release_1_2.rst``.
+here, runs 58 to 63 in ``runs/25_release_1_2.rst``.
 
 Where the power of 1.1 goes (run 52)
 ------------------------------------

@@ -66,6 +66,22 @@ corners, overflow is the global router's, and DRC is the router's own count
    47   extra DRC rules, ten banks                                                                   22_release_1_1.rst
    48   ten banks rebuilt, second build                                                              22_release_1_1.rst
    49   equivalence, ten banks, placed                                                               20_b10_equivalence.rst
+   50   ten banks rebuilt, make files                                                                24_findings_1_1.rst
+   51   synthesis, low power, clock gates                                                1.189       23_b10_low_power.rst
+   52   power split and estimate, 1.1                                                                23_b10_low_power.rst
+   53   detailed route, low power 1        +0.057    0         +0.051     39        0    1.581       23_b10_low_power.rst
+   54   detailed route, low power 2        +0.110    0         +0.060     58        0    1.602       23_b10_low_power.rst
+   54   sign-off checks, low power 2       +0.132    0         +0.056                    1.602       23_b10_low_power.rst
+   55   arbiter model, round-robin wait                                                              24_findings_1_1.rst
+   56   bank code proof, ten banks                                                                   24_findings_1_1.rst
+   57   detailed route, low power, make    +0.108    0         +0.056     66        0    1.607       23_b10_low_power.rst
+   58   release sign-off, ten banks        +0.103    0         +0.046               0    1.708       25_release_1_2.rst
+   58   release sign-off, low power        +0.084    0         +0.056               0    1.607       25_release_1_2.rst
+   59   make signoff, four levels                                                                    25_release_1_2.rst
+   60   sign-off, low power, record        +0.084    0         +0.056               0    1.607       25_release_1_2.rst
+   61   release sign-off, base             +0.181    0         +0.137               0    1.400       25_release_1_2.rst
+   62   release sign-off, ECO, cut off                                                   1.401       25_release_1_2.rst
+   63   release sign-off, low power, cut                                                 1.607       25_release_1_2.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
