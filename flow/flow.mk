@@ -13,7 +13,7 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 PNR_STAGES := floorplan pdn scan_swap global_place scan_stitch detail_place cts global_route
 
 .PHONY: floorplan pdn scan_swap global_place scan_stitch detail_place place pnr-report picture check-floorplan \
-        cts global_route detail_route route gds handoff handoff-base handoff-eco route-picture
+        cts global_route detail_route route gds handoff handoff-base handoff-eco route-picture power_recovery
 
 # a level with stage scripts of its own keeps them in STAGE_DIR, and runs the shared ones for the rest
 STAGE_DIR ?=
@@ -56,6 +56,11 @@ $(PNR_DIR)/global_route.odb: $(PNR_DIR)/global_route.inputs $(PNR_DIR)/cts.odb $
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/detail_route.inputs $(PNR_DIR)/global_route.odb $(PNR_SDC)
 	$(call pnr_stage,detail_route)
+
+# power recovery after routing, for a level with a stage script of that name (the low-power
+# revision's); it writes recovered.odb, .def and .v, and the level's layout stays final.odb
+$(PNR_DIR)/recovered.odb: $(PNR_DIR)/power_recovery.inputs $(PNR_DIR)/final.odb $(PNR_SDC)
+	$(call pnr_stage,power_recovery)
 
 $(PNR_DIR)/detail_place.summary: $(PNR_DIR)/report.inputs $(PNR_DIR)/detail_place.odb $(PNR_SDC)
 	$(call pnr_stage,report)
@@ -208,6 +213,7 @@ detail_route: $(PNR_DIR)/final.odb
 route: detail_route
 gds: $(PNR_DIR)/hsb.gds
 route-picture: $(PNR_DIR)/final.png
+power_recovery: $(PNR_DIR)/recovered.odb
 pnr-report: $(PNR_DIR)/detail_place.summary
 picture: $(PNR_DIR)/detail_place.png
 check-floorplan: $(PNR_DIR)/check_floorplan.pass
