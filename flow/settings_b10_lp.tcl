@@ -12,3 +12,9 @@ set remove_synthesis_buffers 1
 set synthesis_buffer_pattern sg13g2_buf_*
 set kept_clock_ports {clk_core clk_reg}
 set reset_net_patterns {*rst*}
+
+# The tree may spend up to 0.3 ns of skew where it pays. With the flow's hold aim at the SRAM clock
+# pins (constraints/hsb_b10_lp_flow.sdc) it clocks each SRAM earlier against its bank's registers,
+# which takes back the read return and the hold at the SRAM pins that the deeper gated tree cost
+# against the released derivative (design review L4).
+set cts_max_skew 0.3
