@@ -31,19 +31,19 @@ hsb_b10,timed_endpoints,67798
 hsb_b10,wire_length_um,9.12643e+06
 hsb_b10_lp,bench_read_latency_cycles,7
 hsb_b10_lp,bench_sustained_rate_permille,1000
-hsb_b10_lp,cell_area_um2,1.60668e+06
+hsb_b10_lp,cell_area_um2,1.60734e+06
 hsb_b10_lp,core_area_um2,4.27416e+06
 hsb_b10_lp,die_area_um2,4.36606e+06
 hsb_b10_lp,excepted_endpoints,11870
 hsb_b10_lp,exceptions,13
-hsb_b10_lp,hold_slack_ns,0.055943
+hsb_b10_lp,hold_slack_ns,0.072955
 hsb_b10_lp,max_delays_ns,73.333
 hsb_b10_lp,period_ns,8.333
-hsb_b10_lp,power_mw,107.347
-hsb_b10_lp,setup_slack_ns,0.084378
+hsb_b10_lp,power_mw,107.684
+hsb_b10_lp,setup_slack_ns,0.130439
 hsb_b10_lp,synth_cells,65962
 hsb_b10_lp,timed_endpoints,70554
-hsb_b10_lp,wire_length_um,8.38633e+06
+hsb_b10_lp,wire_length_um,8.34555e+06
 hsb_eco,bench_read_latency_cycles,6
 hsb_eco,bench_sustained_rate_permille,996
 hsb_eco,cell_area_um2,1.40127e+06
