@@ -159,8 +159,9 @@ ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS_hsb := $(PNR_DIR)/hsb.gds
 ANTENNA_GDS_hsb_eco := build/eco/hsb.gds
 ANTENNA_GDS_hsb_b10 := build/b10/pnr/hsb.gds
+ANTENNA_GDS_hsb_b10_lp := build/b10_lp/pnr/hsb.gds
 
-.PHONY: strict-antenna strict-antenna-base strict-antenna-eco strict-antenna-b10
+.PHONY: strict-antenna strict-antenna-base strict-antenna-eco strict-antenna-b10 strict-antenna-b10_lp
 
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
@@ -189,11 +190,13 @@ $(ANTENNA_DIR)/%.pass: $(ANTENNA_DIR)/probe.pass scripts/check_antenna.py
 $(ANTENNA_DIR)/hsb.pass: $(PNR_DIR)/hsb.gds
 $(ANTENNA_DIR)/hsb_eco.pass: build/eco/hsb.gds
 $(ANTENNA_DIR)/hsb_b10.pass: build/b10/pnr/hsb.gds
+$(ANTENNA_DIR)/hsb_b10_lp.pass: build/b10_lp/pnr/hsb.gds
 
 strict-antenna-base: $(ANTENNA_DIR)/hsb.pass
 strict-antenna-eco: $(ANTENNA_DIR)/hsb_eco.pass
 strict-antenna-b10: $(ANTENNA_DIR)/hsb_b10.pass
-strict-antenna: strict-antenna-base strict-antenna-eco strict-antenna-b10
+strict-antenna-b10_lp: $(ANTENNA_DIR)/hsb_b10_lp.pass
+strict-antenna: strict-antenna-base strict-antenna-eco strict-antenna-b10 strict-antenna-b10_lp
 
 # port timing of each revision's Liberty views against the port budgets, reported for the integration
 # notes; the script must first fail on the slow view read at a period of 4 ns
