@@ -381,8 +381,12 @@ requirements, the plan and a build of the 1.1 layout, and gave the L rows.
      - high
      - Register clock gating inferred at synthesis is the first lever.
        Sign-off's power by group and unit was read for 1.1 and for each
-       routed attempt.
-     - runs 51 to 54 and 58 (``runs/23_b10_low_power.rst``)
+       routed attempt. The power recovery stage after routing saved
+       0.15 mW and is not part of the layout; the tree's skew bound saved
+       0.9 mW alone but was adopted for timing, with the SRAM hold aim,
+       at +0.33 mW.
+     - runs 51 to 54 and 58 (*Low-power revision of the derivative*), runs
+       65 to 70 (*Levers of the low-power revision*)
    * - L2
      - The 1.1 flow places pins from a first global placement, so any change
        before it would move the 554 signal pins unnoticed.
@@ -406,11 +410,14 @@ requirements, the plan and a build of the 1.1 layout, and gave the L rows.
      - medium
      - The bank's request registers, pending table and arbiter and the
        next-tag counters keep free clocks (no inferred gate), so they share
-       the SRAM's branch. Setup into the SRAMs improved, but read return and
-       fast hold at the SRAM pins are slightly worse than in 1.1, so the
-       rule is not met in full.
+       the SRAM's branch. That left read return and fast hold at the SRAM
+       pins worse than in 1.1 (run 64). The tree may now spend 0.3 ns of
+       skew, and the layout flow aims hold at the SRAM clock pins at
+       0.11 ns, so that each SRAM is clocked earlier against its bank's
+       registers: read return +0.879, setup into the SRAMs +0.103 and fast
+       hold at the SRAM pins +0.159 ns, each above 1.1's.
      - routed SRAM path groups of 1.1 and of attempts 1 and 2 (runs 53, 54,
-       57)
+       57), the tree trials and the adopted revision (runs 64 to 70)
    * - L5
      - New commands in shared stage scripts would make the released levels'
        byte equality rest on every new branch doing nothing.

@@ -306,18 +306,20 @@ Hand-off views
 ==============
 
 Each revision is handed off from its own routed database into a folder of its
-own, by ``make handoff`` (all three), ``make handoff-base``, ``make handoff-eco`` or
-``make handoff-b10``.
+own, by ``make handoff`` (all four), ``make handoff-base``, ``make handoff-eco``,
+``make handoff-b10`` or ``make handoff-b10_lp``.
 
 .. table:: Revisions and their views
 
-   ================  ============================  ====================
-   Revision          Folder                        Routed database
-   ================  ============================  ====================
-   115 MHz base      ``build/handoff/hsb/``        ``build/pnr/``
-   120 MHz ECO       ``build/handoff/hsb_eco/``    ``build/eco/``
-   Ten banks         ``build/handoff/hsb_b10/``    ``build/b10/pnr/``
-   ================  ============================  ====================
+   ================  ==============================  ======================
+   Revision          Folder                          Routed database
+   ================  ==============================  ======================
+   115 MHz base      ``build/handoff/hsb/``          ``build/pnr/``
+   120 MHz ECO       ``build/handoff/hsb_eco/``      ``build/eco/``
+   Ten banks         ``build/handoff/hsb_b10/``      ``build/b10/pnr/``
+   Ten banks, low    ``build/handoff/hsb_b10_lp/``   ``build/b10_lp/pnr/``
+   power
+   ================  ==============================  ======================
 
 .. table:: Views in each folder (CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C)
 
@@ -416,26 +418,28 @@ with those of ``hsb_b10``. The chip's scan sequence is the same, since every
 inferred gate takes ``scan_en`` and passes the clock in shift.
 
 The clock tree is deeper behind the gates, which moves the arcs of the timing
-views. Insertion delay of ``clk_core`` at the slow corner is 2.3 to 2.7 ns
-(mean 2.49 ns) against 2.2 to 2.4 ns (mean 2.28 ns) in ``hsb_b10``, so the
-chip's tree must deliver the core clock to the revision earlier than to
-``hsb_b10``, by the latency that its Liberty views give.
+views. Insertion delay of ``clk_core`` at the slow corner is 2.59 to 3.01 ns (mean 2.84 ns)
+against 2.2 to 2.4 ns (mean 2.28 ns) in ``hsb_b10``, so the chip's tree must
+deliver the core clock to the revision earlier than to ``hsb_b10``, by the
+latency that its Liberty views give. The SRAMs are clocked earlier than their
+bank's registers on purpose (the tree may spend 0.3 ns of skew), which the
+views include.
 
-.. table:: Port timing of the low-power revision at the slow corner and 8.333 ns (``build/handoff/hsb_b10_lp/ports.txt``, run 59)
+.. table:: Port timing of the low-power revision at the slow corner and 8.333 ns (``build/handoff/hsb_b10_lp/ports.txt``, run 71)
 
    =====================  ==========  ==========  ===========
    Ports                  Arc         Worst (ns)  Budget (ns)
    =====================  ==========  ==========  ===========
-   ``llr*`` inputs        setup       1.199       5.000
-   ``llr*_ready``         clock-out   3.732       5.000
-   ``dec*_cmd_*`` inputs  setup       0.521       4.583
-   ``dec*_cmd_ready``     clock-out   3.371       4.583
-   ``dec*_out_ready``     setup       0.271       4.167
-   ``dec*_out_*``         clock-out   3.632       4.167
-   ``reg_*`` inputs       setup       -1.304      15.000
-   ``reg_ack``, rdata     clock-out   3.214       15.000
+   ``llr*`` inputs        setup       0.226       5.000
+   ``llr*_ready``         clock-out   4.022       5.000
+   ``dec*_cmd_*`` inputs  setup       -0.052      4.583
+   ``dec*_cmd_ready``     clock-out   3.660       4.583
+   ``dec*_out_ready``     setup       -0.098      4.167
+   ``dec*_out_*``         clock-out   3.908       4.167
+   ``reg_*`` inputs       setup       -1.599      15.000
+   ``reg_ack``, rdata     clock-out   3.473       15.000
    =====================  ==========  ==========  ===========
 
 Every budget is also met at the typical and fast corners. The power on the
-workload at 120 MHz and the typical corner is 107.3 mW (run 60) against 133.3 mW,
+workload at 120 MHz and the typical corner is 107.7 mW (run 71) against 133.3 mW,
 so the supply current drawn by the block falls in proportion.

@@ -7,7 +7,10 @@ and failed on the revision. Run 59 built all four from a clean clone of commit
 f1549ca, and runs 60 to 63 signed them off on that build, the revision once
 with ``--record`` and then at the release bars. Runs 62 and 63 were cut off
 when the machine was shut down. Run 64 built and signed off all four levels
-at the release bars from a clean clone of commit 6ae7822, the release.
+at the release bars from a clean clone of commit 6ae7822. Runs 65 to 70
+changed the revision's clock tree (run record *Levers of the low-power
+revision*), and runs 71 and 72 built and signed off all four levels from a
+clean clone of commit b12b231, the release.
 
 Run 58
 ------
@@ -117,3 +120,91 @@ run 62 did not finish.
 
 Not run for the revision: the kit's extra DRC rules, the stricter antenna deck,
 the density rules and the placed netlist's equivalence with scan.
+
+Run 64
+------
+
+A clean clone of commit 6ae7822, ``make -j3 signoff SIGNOFF_AT_ONCE=2
+SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release``, 43 minutes from the RTL to the last
+own check. Every level passed at the release bars::
+
+   SIGNOFF PASS hsb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hsb_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hsb_b10: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hsb_b10_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+``make release-compare`` found the 9 files of the 1.0 listing and the 14 of
+both listings the same, and the low-power revision's layout gave run 57's
+figures (88,527 cells, flow setup +0.108 ns). Every own check passed but the revision's
+utilization at the floorplan, a listed miss::
+
+   FAIL utilization: 51.4% at the floorplan with scan, target 56%
+
+Current density at the feed points: 0.854 (base), 0.828 (ECO), 0.611
+(derivative) and 0.540 (revision) of the LEF's limits. The revision's SRAM
+paths still missed the rule of L4 (read return +0.613 ns, fast hold at the SRAM
+pins +0.078 ns), which runs 65 to 70 took up.
+
+Run 71
+------
+
+A clean clone of commit b12b231, ``make -j3 signoff SIGNOFF_AT_ONCE=2
+SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release``. It built all four levels from the
+RTL; the low-power revision's DEF equals that of run 70 byte for byte. The
+base, the derivative and the revision passed at the release bars::
+
+   SIGNOFF PASS hsb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hsb_b10: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hsb_b10_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+The ECO revision's sign-off was killed by the kernel for want of memory after
+its power check, because the kit's extra DRC rules and the stricter antenna
+deck of the revision had been started beside the two sign-off runs. The make
+stopped there, before the own checks. The extra DRC run was stopped.
+
+Run 72
+------
+
+``make -j3 signoff SIGNOFF_AT_ONCE=2 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release``
+again in the clone of run 71, whose build was current, so that it ran the four
+sign-off configurations and every own check, with only the stricter antenna
+deck of the revision beside it for its first 15 minutes.
+
+It took 47 minutes. Every level passed at the release bars::
+
+   SIGNOFF PASS hsb: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hsb_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS hsb_b10: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS hsb_b10_lp: 31 passed; not applicable: rebuilt, levels, faults
+
+with the revision's figures equal to run 70's record (power 107.68 mW, setup
++0.130 ns, hold +0.073 ns, port register skew 0.113 ns, IR drop 0.15% on VDD
+and 0.11% on VSS). ``make release-compare`` found the 9 files of the 1.0
+listing and the 14 of both listings the same. Every own check passed but the
+revision's utilization at the floorplan, the listed miss, so the make ended
+with an error::
+
+   FAIL utilization: 51.4% at the floorplan with scan, target 56%
+   lp-check-floorplan: FAIL
+
+Current density at the feed points: 0.854 (base), 0.828 (ECO), 0.611
+(derivative) and 0.557 (revision) of the LEF's limits. The revision's clock
+skew report (own check) gives 2.587 to 3.010 ns of insertion at the slow
+corner, 0.423 ns of skew, its earliest pin an SRAM clock pin, and 0.206 ns
+among the port registers. Sign-off's power split (``make
+power-estimate-hsb_b10_lp`` on this build): sequential 46.10, clock network
+24.47, combinational 20.79 and SRAM 16.32 mW; the own estimate gave 107.55 mW.
+
+Runs 73 and 74
+--------------
+
+On the revision's layout as built in the working copy, whose DEF equals that
+of runs 70 to 72 byte for byte (its GDS differs only in the time stamps of
+the library and cell headers):
+the stricter antenna deck (``make strict-antenna-b10_lp``, 42 minutes) found no
+marker::
+
+   PASS antenna: 0 violations in 0 markers of 31 rules, metal ratios up to 220 standing
+
+The kit's extra DRC rules on the same GDS (run 74, ``make
+drc-extra-hsb_b10_lp``) had not ended when this record was written.

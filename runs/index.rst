@@ -82,6 +82,25 @@ corners, overflow is the global router's, and DRC is the router's own count
    61   release sign-off, base             +0.181    0         +0.137               0    1.400       25_release_1_2.rst
    62   release sign-off, ECO, cut off                                                   1.401       25_release_1_2.rst
    63   release sign-off, low power, cut                                                 1.607       25_release_1_2.rst
+   64   release sign-off, base             +0.181    0         +0.137               0    1.400       25_release_1_2.rst
+   64   release sign-off, ECO              +0.233    0         +0.137               0    1.401       25_release_1_2.rst
+   64   release sign-off, ten banks        +0.103    0         +0.046               0    1.708       25_release_1_2.rst
+   64   release sign-off, low power        +0.084    0         +0.056               0    1.607       25_release_1_2.rst
+   65   power recovery stage, low power    +0.106    0         +0.062               0    1.602       26_b10_lp_levers.rst
+   66   tree, skew bound 0.3, sign-off     +0.170    0         +0.061                    1.608       26_b10_lp_levers.rst
+   67   tree, SRAM pin on capture branch   +0.102    0         +0.056               0    1.609       26_b10_lp_levers.rst
+   67   the same, skew bound 0.3           +0.153    0         +0.061               0    1.604       26_b10_lp_levers.rst
+   68   detailed route, skew bound 0.3     +0.103    0         +0.056               0    1.600       26_b10_lp_levers.rst
+   68   sign-off checks, SRAM hold aim     +0.130    0         +0.073                    1.607       26_b10_lp_levers.rst
+   69   routed DEF read back                                                                         26_b10_lp_levers.rst
+   70   sign-off, low power, record        +0.130    0         +0.073               0    1.607       26_b10_lp_levers.rst
+   71   clean build, four levels, cut                                                    1.607       25_release_1_2.rst
+   72   release sign-off, base             +0.181    0         +0.137               0    1.400       25_release_1_2.rst
+   72   release sign-off, ECO              +0.233    0         +0.137               0    1.401       25_release_1_2.rst
+   72   release sign-off, ten banks        +0.103    0         +0.046               0    1.708       25_release_1_2.rst
+   72   release sign-off, low power        +0.130    0         +0.073               0    1.607       25_release_1_2.rst
+   73   stricter antenna deck, low power                                                             25_release_1_2.rst
+   74   extra DRC rules, low power                                                                   25_release_1_2.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
