@@ -34,9 +34,8 @@ It saved 0.15 mW, all of it in the combinational group. Downsizing reaches only
 the internal power of logic cells, 3.6 mW in all; the switching power of the
 logic nets (17.3 mW) follows their wires and pins, and the flops (46.1 mW) and
 the tree (24.0 mW) are not its to change. The power by unit shows where the
-rest lies: 20,000 repair buffers draw 13.2 mW, nearly all of them from the
-placer's timing-driven repair for the kit's fanout limit of 8, and the tree
-24.3 mW. The stage stays in the flow as a target of its own and is not part
+rest of the logic's lies: 20,000 repair buffers draw 13.2 mW, nearly all of
+them from the placer's timing-driven repair for the kit's fanout limit of 8. The stage stays in the flow as a target of its own and is not part
 of the revision's layout, since 0.15 mW is within the estimate's distance from
 sign-off.
 
@@ -47,8 +46,8 @@ The revision's tree has 4,523 buffers for 14,194 sinks of the core clock, at
 depths of 13 to 18 (``cts.log``), against about 2,000 buffers for a tree of
 fanout 8. About 3,000 of them, mostly inverter pairs, stand behind the 1,378
 inferred gates, which clock about six flops each. The SRAM report of run 64
-shows why L4 failed: every SRAM clock pin hangs on its own leaf, so that its
-path and its capture registers' paths part high in the tree, and the 5% derate
+shows why L4 failed: every SRAM clock pin hangs on a small leaf buffer of its
+own, so that its path and its capture registers' paths part high in the tree, and the 5% derate
 on the unshared part of a tree 0.3 ns deeper than the derivative's cost the
 read return.
 
@@ -78,7 +77,8 @@ Run 67 moved each SRAM clock pin after the tree onto the net above the leaf
 buffer that clocks most of its capture registers
 (``flow/lp/trials/cts_sram_branch.tcl``, no build reads it). Only 5 of 64
 capture registers shared that branch, the repairs that followed made the
-whole tree about 0.25 ns later, and read return fell to 0.575 ns. The trial was
+whole tree about 0.25 ns later (by hand, at the setup uncertainty of 0.261 ns
+as in run 66), and read return fell to 0.575 ns. The trial was
 dropped.
 
 Run 68 built the revision by ``make`` in scratch worktrees. The skew bound
