@@ -352,7 +352,7 @@ changes a released layout.
        derivative's netlist and layout were not compared at a release.
      - medium
      - It compares the 1.0 and the 1.1 listings.
-     - ``make release-compare`` in ``make signoff`` (run 58)
+     - ``make release-compare`` in ``make signoff`` (runs 58, 64 and 72)
    * - V4
      - Two ten-bank mutants that the design's bench leaves alive were not
        named: 6, the SRAM wrapper's read enable left on in a write, and 14,
@@ -395,7 +395,7 @@ requirements, the plan and a build of the 1.1 layout, and gave the L rows.
        layout has it and places none of its own.
      - sign-off ``frozen`` (pins, pin order, outline) from the released
        derivative's DEF, and ``make lp-check-layout`` (SRAMs, grid, die),
-       run 58
+       runs 58, 64 and 72
    * - L3
      - Power corner, mode and window were the configuration's to choose.
        Figures from a placed netlist leave out the tree and hold repair.
@@ -425,7 +425,8 @@ requirements, the plan and a build of the 1.1 layout, and gave the L rows.
      - Stage scripts and settings of its own (``flow/lp/``,
        ``flow/settings_b10_lp.tcl``, ``tools/synth_lp.tcl``); shared scripts
        unchanged.
-     - ``make release-compare`` after each flow change (runs 50 and 58)
+     - ``make release-compare`` after each flow change (runs 50, 58, 64
+       and 72)
 
 The finding that the README showed the layout of run 8 changed no design or
 check, and the README now shows the signed-off layouts.
