@@ -208,3 +208,18 @@ marker::
 
 The kit's extra DRC rules on the same GDS (run 74, ``make
 drc-extra-hsb_b10_lp``) had not ended when this record was written.
+
+Run 75
+------
+
+Equivalence of the revision's placed netlist with scan against its RTL
+(``make lp-equiv-place``'s job, run by its command line so that the layout
+in use was not rebuilt, with the synthesis hints of the revision) ended after
+14 minutes without an answer, as the derivative's did in runs 41 and 49::
+
+   EQUIV FAIL: no answer (exit 2)
+
+The checker found no partner for 5,701 registers and no trace in which the two
+netlists part. The synthesized netlist's proof (run 54) and sign-off's
+``equiv`` and ``rtl`` checks on the routed netlist (run 72) stand; the placed
+netlist's proof is listed as open.

@@ -101,6 +101,7 @@ corners, overflow is the global router's, and DRC is the router's own count
    72   release sign-off, low power        +0.130    0         +0.073               0    1.607       25_release_1_2.rst
    73   stricter antenna deck, low power                                                             25_release_1_2.rst
    74   extra DRC rules, low power                                                                   25_release_1_2.rst
+   75   equivalence, low power, placed                                                               25_release_1_2.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
