@@ -207,7 +207,10 @@ marker::
    PASS antenna: 0 violations in 0 markers of 31 rules, metal ratios up to 220 standing
 
 The kit's extra DRC rules on the same GDS (run 74, ``make
-drc-extra-hsb_b10_lp``) had not ended when this record was written.
+drc-extra-hsb_b10_lp``, 55 minutes, started after run 72) passed, density not
+checked::
+
+   PASS  drc          3 of 3 items passed, 3302 s
 
 Run 75
 ------
