@@ -218,12 +218,13 @@ $(foreach revision,$(REVISIONS),$(eval $(call port_timing,$(revision))))
 .PHONY: port-timing
 port-timing: $(foreach revision,$(REVISIONS),$(HANDOFF_DIR)/$(revision)/ports.txt)
 
-# the released levels against releases 1.0 and 1.1, byte for byte (GDS stream dates aside): the B = 8
-# netlist, both 1.0 layouts, and the derivative's netlist and layout
+# the released levels against releases 1.0, 1.1 and 1.2, byte for byte (GDS stream dates aside): the
+# B = 8 netlist, both 1.0 layouts, and the netlists and layouts of the derivative and its low-power revision
 # The comparison must first fail on a listing whose netlist digest is changed in one digit.
-RELEASE_LISTINGS := runs/release_1.0.sha256 runs/release_1.1.sha256
+RELEASE_LISTINGS := runs/release_1.0.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256
 .PHONY: release-compare
-release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds build/b10/synth/hsb.v build/b10/pnr/hsb.gds
+release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds build/b10/synth/hsb.v build/b10/pnr/hsb.gds \
+                 build/b10_lp/synth/hsb.v build/b10_lp/pnr/hsb.gds
 	@mkdir -p $(SCRIPTS_DIR)
 	awk '!/^#/ && !done { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); done = 1 } { print }' \
 	    $(lastword $(RELEASE_LISTINGS)) > $(SCRIPTS_DIR)/release_fault.sha256
@@ -246,6 +247,18 @@ $(DRC_EXTRA_DIR)/%.toml: signoff/%.toml
 # a pattern rule, so not declared phony; FORCE runs it every time
 drc-extra-%: $(DRC_EXTRA_DIR)/%.toml FORCE
 	signoff run $< --only drc --out $(DRC_EXTRA_DIR)/$*
+
+# the kit's density rules on a revision's GDS as built, outside CI: no level carries metal fill, so
+# this shows which density rules the chip's fill has to meet over the block
+DRC_DENSITY_DIR := build/drc_density
+
+$(DRC_DENSITY_DIR)/%.toml: signoff/%.toml
+	@mkdir -p $(@D)
+	sed 's/^\[decks\]$$/[decks]\ndensity = true/' $< > $@
+	grep -q "^density = true$$" $@
+
+drc-density-%: $(DRC_DENSITY_DIR)/%.toml FORCE
+	signoff run $< -j $(SIGNOFF_CORES) --only drc --out $(DRC_DENSITY_DIR)/$*
 
 # the chip's feed points in each sign-off configuration, from the revision's routed layout
 FEED_PITCH_UM := 200
