@@ -351,8 +351,10 @@ changes a released layout.
      - ``make release-compare`` held the 1.0 listing only, so the
        derivative's netlist and layout were not compared at a release.
      - medium
-     - It compares the 1.0 and the 1.1 listings.
-     - ``make release-compare`` in ``make signoff`` (runs 58, 64 and 72)
+     - It compares the 1.0 and the 1.1 listings, and the 1.2 listing,
+       which adds the low-power revision's netlist and layout.
+     - ``make release-compare`` in ``make signoff`` (runs 58, 64, 72 and
+       76); the 1.2 listing written in run 76 and matched by run 78
    * - V4
      - Two ten-bank mutants that the design's bench leaves alive were not
        named: 6, the SRAM wrapper's read enable left on in a write, and 14,

@@ -280,12 +280,36 @@ Fill and density
 
 The block contains filler cells in every free site of its rows but no metal
 fill. Sign-off runs the kit's main deck. The extra rules ran once on both 1.0
-layouts with no marker (runs 27 and 28), and on the derivative's, also with
-no marker (run 47). The kit's antenna deck made stricter, so that a net counts as
-protected only by a diode of its own, found no marker on any level (runs 17,
-25 and 46). The density rules ran on no level, so
-the chip's fill must bring every layer over the block to the kit's density
-limits, and the chip's density check covers the block.
+layouts with no marker (runs 27 and 28), on the derivative's (run 47) and on
+the low-power revision's (run 74), also with no marker. The kit's antenna deck
+made stricter, so that a net counts as protected only by a diode of its own,
+found no marker on any level (runs 17, 25, 46 and 73).
+
+The kit's density rules ran once on every level as released (run 77, ``make
+drc-density-NAME``). Every level misses the same minimum densities and
+exceeds no maximum:
+
+.. table:: Global density without fill, run 77 (%)
+
+   ==========  ===========  ====================  =======================
+   Layer       kit's range  eight banks, both     ten banks, both revisions
+                            revisions
+   ==========  ===========  ====================  =======================
+   Activ       35 to 55     34.1                  34.0 to 34.4
+   Metal1      35 to 60     31.6                  31.2 to 31.9
+   Metal2      35 to 60     19.9 to 20.0          19.7 to 20.7
+   Metal3      35 to 60     25.0                  26.2 to 27.8
+   Metal4      35 to 60     23.6 to 23.7          25.9 to 26.7
+   Metal5      35 to 60     13.2 to 13.3          15.4 to 15.8
+   TopMetal1   25 to 70     7.9                   8.0
+   TopMetal2   25 to 70     0 (the chip's layer)  0 (the chip's layer)
+   ==========  ===========  ====================  =======================
+
+Metal2 and Metal5 also miss the 25% of every 800 um window, and Metal3 and
+Metal4 that of 3 to 8 windows. The chip's fill must therefore reach inside
+the block's outline on Metal1 to TopMetal1, working on the merged GDS rather
+than around the block's LEF obstructions, and the chip's density check covers
+the block.
 
 Scan and test
 =============

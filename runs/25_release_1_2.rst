@@ -226,3 +226,55 @@ The checker found no partner for 5,701 registers and no trace in which the two
 netlists part. The synthesized netlist's proof (run 54) and sign-off's
 ``equiv`` and ``rtl`` checks on the routed netlist (run 72) stand; the placed
 netlist's proof is listed as open.
+
+Run 76
+------
+
+A clean clone of commit 53cb75e on a replaced machine, under ``/var/cache``,
+``make -j3 signoff SIGNOFF_AT_ONCE=2 SIGNOFF_CORES=7 SIGNOFF_FLAGS=--release``.
+The commits after b12b231 change records, the tools' notes and the target of
+the stricter antenna deck, and no input of a build stage, so this is the
+release built again. It built all four levels from the RTL and signed them off
+in 49 minutes::
+
+   SIGNOFF PASS hsb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS hsb_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+   SIGNOFF PASS hsb_b10: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS hsb_b10_lp: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The lock check had nothing to compare in a clone under ``/var/cache``; ``signoff
+lock`` in the working copy, at the same commit, passed (0 of 8 locked files
+missing or changed). Every figure equals run 72's: the revision draws
+107.68 mW with setup +0.130 ns and hold +0.073 ns, and the base, the ECO
+revision and the derivative 109.64, 115.17 and 133.3 mW. ``make
+release-compare`` found the 9 files of the 1.0 listing and the 14 of the 1.1
+listing the same. Every own check passed but the revision's utilization at the
+floorplan, the listed miss::
+
+   FAIL utilization: 51.4% at the floorplan with scan, target 56%
+
+The release 1.2 listing, ``runs/release_1.2.sha256``, was written from this
+build: the 14 files of the 1.1 listing and the revision's netlist, DEF,
+database, routed netlist and GDS. The files of runs 70 and 71 were not kept,
+so this listing is compared with them only through the figures, which are
+equal.
+
+Run 78
+------
+
+``make -j2 lp-gds`` in the working copy at commit 53cb75e, on the same
+machine as run 76 but in a build folder of its own, which built the
+derivative and the revision again from the RTL in 11 minutes, beside the
+density runs of run 77. ``scripts/release_compare.py runs/release_1.2.sha256``
+found the derivative's and the revision's 10 files the same as run 76's::
+
+   SAME build/b10_lp/synth/hsb.v
+   SAME build/b10_lp/pnr/final.def
+   SAME build/b10_lp/pnr/final.odb
+   SAME build/b10_lp/pnr/final.v
+   SAME build/b10_lp/pnr/hsb.gds
+
+The eight-bank files were not built there, so the same command counted those
+9 as failed (missing files). ``make release-compare`` now compares the 1.2
+listing after the 1.0 and 1.1 listings, and its first step, the comparison
+that must fail on a listing with one digit changed, uses the 1.2 listing.

@@ -102,6 +102,12 @@ corners, overflow is the global router's, and DRC is the router's own count
    73   stricter antenna deck, low power                                                             25_release_1_2.rst
    74   extra DRC rules, low power                                                                   25_release_1_2.rst
    75   equivalence, low power, placed                                                               25_release_1_2.rst
+   76   release sign-off, base             +0.181    0         +0.137               0    1.400       25_release_1_2.rst
+   76   release sign-off, ECO              +0.233    0         +0.137               0    1.401       25_release_1_2.rst
+   76   release sign-off, ten banks        +0.103    0         +0.046               0    1.708       25_release_1_2.rst
+   76   release sign-off, low power        +0.130    0         +0.073               0    1.607       25_release_1_2.rst
+   77   density rules, four levels                                                                   27_density.rst
+   78   rebuild, ten banks and low power                                                             25_release_1_2.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
