@@ -6,23 +6,27 @@ REVISION_DIR_hsb := $(PNR_DIR)
 REVISION_DIR_hsb_eco := build/eco
 REVISION_DIR_hsb_b10 := build/b10/pnr
 REVISION_DIR_hsb_b10_lp := build/b10_lp/pnr
+REVISION_DIR_hsb_feco := build/feco
 REVISION_PERIOD_hsb := 8.695
 REVISION_PERIOD_hsb_eco := 8.333
 REVISION_PERIOD_hsb_b10 := 8.333
 REVISION_PERIOD_hsb_b10_lp := 8.333
-# the scan chains that the ECO revision keeps are the base's
+REVISION_PERIOD_hsb_feco := 8.333
+# the scan chains that the ECO revisions keep are the base's
 # the placed stage of each revision, whose missing parasitics the skew script must refuse
 REVISION_PLACED_hsb := $(PNR_DIR)
 REVISION_PLACED_hsb_eco := $(PNR_DIR)
 REVISION_PLACED_hsb_b10 := build/b10/pnr
 REVISION_PLACED_hsb_b10_lp := build/b10_lp/pnr
+REVISION_PLACED_hsb_feco := $(PNR_DIR)
 REVISION_CHAINS_hsb := $(PNR_DIR)/scan_chains.txt
 REVISION_CHAINS_hsb_eco := $(PNR_DIR)/scan_chains.txt
 REVISION_CHAINS_hsb_b10 := build/b10/pnr/scan_chains.txt
 REVISION_CHAINS_hsb_b10_lp := build/b10_lp/pnr/scan_chains.txt
+REVISION_CHAINS_hsb_feco := $(PNR_DIR)/scan_chains.txt
 REVISION_ENV_hsb_b10 := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10.tcl CORE_SETUP_UNCERTAINTY=0.25
 REVISION_ENV_hsb_b10_lp := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10_lp.tcl CORE_SETUP_UNCERTAINTY=0.25
-REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp
+REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp hsb_feco
 
 .PHONY: scan-shift reset-x clock-skew combine-latency
 
@@ -103,23 +107,26 @@ combine-latency: $(COMBINE_DIR)/combine_latency.pass
 
 # sign-off of every level, then the project's own checks, which run whatever the command's verdict
 # A verdict of OPEN exits 0, because what fails is on the pending list, so only FAIL or ERROR fails here.
-SIGNOFF_LEVELS ?= hsb hsb_eco hsb_b10 hsb_b10_lp
+SIGNOFF_LEVELS ?= hsb hsb_eco hsb_b10 hsb_b10_lp hsb_feco
 SIGNOFF_DIR ?= build/signoff
 # SIGNOFF_FLAGS=--release holds every level to the release bars; SIGNOFF_SIDE_BY_SIDE=1 runs all the
 # levels at once, each with SIGNOFF_CORES threads, and SIGNOFF_AT_ONCE=N runs them N at a time, in the
 # order of SIGNOFF_LEVELS (three at once can fill 47 GB of memory)
 SIGNOFF_FLAGS ?=
 SIGNOFF_SIDE_BY_SIDE ?=
+# the project's own misses stand in the pending list under the name of their make target
+PENDING := signoff/pending
 SIGNOFF_AT_ONCE ?= $(if $(SIGNOFF_SIDE_BY_SIDE),$(words $(SIGNOFF_LEVELS)),1)
-SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check lp-check-floorplan lp-check-layout \
-                   $(foreach revision,$(REVISIONS),scan-shift-$(revision) reset-x-$(revision) clock-skew-$(revision) \
-                   current-density-$(revision)) combine-latency b10-combine-latency
+SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check feco-check lp-check-floorplan \
+                   lp-check-layout $(foreach revision,$(REVISIONS),scan-shift-$(revision) reset-x-$(revision) \
+                   clock-skew-$(revision) current-density-$(revision)) combine-latency b10-combine-latency \
+                   feco-combine-latency
 
 .PHONY: signoff
 
 SIGNOFF_STATUS := $(foreach item,$(SIGNOFF_LEVELS) $(SIGNOFF_SCRIPTS),$(SIGNOFF_DIR)/$(item).status)
 
-signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds lp-gds handoff port-timing
+signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds lp-gds build/feco/hsb.gds handoff port-timing
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_STATUS)
 	@started=0; \
@@ -149,6 +156,14 @@ signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds lp-gds handoff port-timing
 	    grep -E "^SIGNOFF [A-Z]+" $(SIGNOFF_DIR)/$$level.log | tail -n 1 | grep . \
 	        || { echo "no verdict in $(SIGNOFF_DIR)/$$level.log"; failed="$$failed $$level"; }; \
 	done; \
+	listed=""; unlisted=""; \
+	for item in $$failed; do \
+	    if grep -q "^$$item[[:space:]]" $(PENDING) 2>/dev/null; then listed="$$listed $$item"; \
+	    else unlisted="$$unlisted $$item"; fi; \
+	done; \
+	echo; \
+	echo "failed and listed in $(PENDING):$${listed:- none}"; \
+	echo "failed and not listed:$${unlisted:- none}"; \
 	test -z "$$failed"
 
 # the kit's antenna deck made stricter, outside CI: the diode test is dropped, so that a net counts
@@ -264,9 +279,10 @@ drc-density-%: $(DRC_DENSITY_DIR)/%.toml FORCE
 FEED_PITCH_UM := 200
 
 .PHONY: feed-points
-feed-points: $(PNR_DIR)/final.def build/eco/final.def
+feed-points: $(PNR_DIR)/final.def build/eco/final.def build/feco/final.def
 	python3 scripts/feed_points.py $(PNR_DIR)/final.def signoff/hsb.toml $(FEED_PITCH_UM)
 	python3 scripts/feed_points.py build/eco/final.def signoff/hsb_eco.toml $(FEED_PITCH_UM)
+	python3 scripts/feed_points.py build/feco/final.def signoff/hsb_feco.toml $(FEED_PITCH_UM)
 
 # the derivative's, from its own layout
 .PHONY: b10-feed-points
@@ -280,6 +296,7 @@ IR_DIR_hsb ?= $(SIGNOFF_DIR)/hsb/ir
 IR_DIR_hsb_eco ?= $(SIGNOFF_DIR)/hsb_eco/ir
 IR_DIR_hsb_b10 ?= $(SIGNOFF_DIR)/hsb_b10/ir
 IR_DIR_hsb_b10_lp ?= $(SIGNOFF_DIR)/hsb_b10_lp/ir
+IR_DIR_hsb_feco ?= $(SIGNOFF_DIR)/hsb_feco/ir
 
 define current_density
 $(SCRIPTS_DIR)/$(1)/current_density.pass: scripts/check_current_density.py signoff/$(1).toml \
@@ -332,13 +349,14 @@ $(CORRELATION_DIR)/$(1)/correlation.tsv: scripts/extraction_correlation.tcl $(PN
 	@grep -E "^(setup|hold_slow|hold_fast): " $(CORRELATION_DIR)/$(1)/correlation.log
 endef
 
-$(foreach revision,$(REVISIONS),$(eval $(call extraction_correlation,$(revision))))
+CORRELATION_REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp
+$(foreach revision,$(CORRELATION_REVISIONS),$(eval $(call extraction_correlation,$(revision))))
 
 # Repairs on the proposed extraction keep 0.10 ns of setup and 0.03 ns of hold in hand, and no path may read
 # faster there than at sign-off by more than that. The summary must first reject the flow's own extraction.
-CORRELATION_TABLES := $(foreach revision,$(REVISIONS),$(revision)=$(CORRELATION_DIR)/$(revision)/correlation.tsv)
+CORRELATION_TABLES := $(foreach revision,$(CORRELATION_REVISIONS),$(revision)=$(CORRELATION_DIR)/$(revision)/correlation.tsv)
 
-$(CORRELATION_DIR)/summary.txt: scripts/extraction_summary.py $(foreach revision,$(REVISIONS),$(CORRELATION_DIR)/$(revision)/correlation.tsv)
+$(CORRELATION_DIR)/summary.txt: scripts/extraction_summary.py $(foreach revision,$(CORRELATION_REVISIONS),$(CORRELATION_DIR)/$(revision)/correlation.tsv)
 	python3 scripts/extraction_summary.py --judge flow $(CORRELATION_TABLES) > $(CORRELATION_DIR)/summary_flow.txt; test $$? -eq 1
 	grep -q "^flow: FAIL" $(CORRELATION_DIR)/summary_flow.txt
 	python3 scripts/extraction_summary.py --judge proposed --spef $(CORRELATION_TABLES) > $@.new || { cat $@.new; exit 1; }
