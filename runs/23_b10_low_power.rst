@@ -47,15 +47,16 @@ and 107.25 mW against 107.35 mW on the released layout, every group within
 Synthesis with clock gates (run 51)
 -----------------------------------
 
-Synthesis inferred no clock gate under the functional constraints. Its note
-was "0 clock gates for 0 bits ... no gate for 109 bits in small sets and 1958
-with a late or untimed enable" in each of some 30 builds: minimum group width 0
-and 4, maximum 8, power weights up to 500, critical registers excluded, periods
-of 8.6 and 9.2 ns, propagated clocks, delays on the resets and scan ports, and
-the register port on either clock. Every build in which a clock was missed
-anyway kept its gates, such as all ports at 1 ns on the core clock: "2037 clock
-gates for 11525 bits, of which 0 keep a multiplexer". The cause inside the tool
-was not found. The low-power synthesis therefore reads
+Synthesis inferred no clock gate under the functional constraints, in each of
+some 30 builds: minimum group width 0 and 4, maximum 8, power weights up to
+500, critical registers excluded, periods of 8.6 and 9.2 ns, propagated clocks,
+delays on the resets and scan ports, and the register port on either clock.
+Builds in which every port was timed on the core clock kept their gates, and
+the cause was not found at the time. Run 82 found it: the core registers'
+asynchronous clear depends on ``rst_core_n`` and ``test_mode``, which the
+functional constraints do not time against a clock, and synthesis keeps the
+enable multiplexer of every register behind a clear that is neither timed nor
+a reset (*Clock gates under the functional constraints*). The low-power synthesis therefore reads
 ``constraints/hsb_synth_gating.sdc``, the functional clocks, corners and loads
 with every port on the core clock at 45% of the period in and 50% out, where the
 register side's reset misses. Layout and sign-off read the functional
