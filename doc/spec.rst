@@ -262,27 +262,46 @@ The rules as built are:
    decoder port compares a snapshot of the accept counts, taken at command
    accept, with the granted counts.
 
-The round-robin pointer of a bank moves past every grant, write-backs
-included. Within a priority class the requesters above the last grant go
-first, in index order, and then the others from the lowest index. A read is
-eligible in a cycle in which its tag matches and rules 2 and 3 let it through.
-A read that stays eligible is granted after at most 5 grants of its bank to
-other requesters, except CR1, which can wait without bound.
+Each bank's round-robin pointer marks the requesters above the last grant.
+Within a priority class those go first, in index order, and then the others
+from the lowest index. In the released levels (``hsb``, ``hsb_eco``,
+``hsb_b10`` and ``hsb_b10_lp``) the pointer moves past every grant,
+write-backs included. In ``hsb_feco`` a grant moves the pointer only for the
+requesters of its own class, so a read grant
+leaves the write-backs' position where it was and a write-back grant leaves the
+reads' position. The reads (CR0, CR1, DR0, DR1 and DBG) and the write-backs
+(WB0 and WB1) never share a class. Within its class the pointer takes the same
+next value as in the released levels.
 
-.. table:: Longest wait of a read that stays eligible
+A read is eligible in a cycle in which its tag matches and rules 2 and 3 let it
+through. Its wait is counted in grants of its bank to other requesters while it
+stays eligible. A write-back's wait is counted only in the cycles in which its
+bank's table is full, when it is urgent. With room in the table it waits behind
+reads by rule 3 while its data is forwarded, and no pointer can bound that
+wait.
 
-   ======  ==========================
-   Read    Grants to other requesters
-   ======  ==========================
-   CR0     5
-   CR1     no bound
-   DR0     5
-   DR1     5
-   DBG     5
-   ======  ==========================
+.. table:: Longest wait in grants to other requesters
 
-A write-back grant leaves both combine reads below the pointer, so in the next
-cycle CR0 wins over CR1. When engine 0 reads a new row of a bank in every
+   ==========================  ========================================  ===============  ============
+   Requester                   Grants counted                            Released levels  ``hsb_feco``
+   ==========================  ========================================  ===============  ============
+   CR0                         while it stays eligible                   5                6
+   CR1                         while it stays eligible                   no bound         6
+   DR0                         while it stays eligible                   5                7
+   DR1                         while it stays eligible                   5                7
+   DBG                         while it stays eligible                   5                7
+   CR0, row without an entry   in every cycle with room in the table     4                4
+   CR1, row without an entry   in every cycle with room in the table     no bound         4
+   WB0                         in every cycle with the table full        0                1
+   WB1                         in every cycle with the table full        no bound         1
+   ==========================  ========================================  ===============  ============
+
+For a combine read of a row without an entry the grants are counted from its
+load to its grant, in the cycles in which it is eligible. These bounds hold as
+long as no other read gives its row an entry in the meantime.
+
+In the released levels a write-back grant leaves both combine reads below the
+pointer, so in the next cycle CR0 wins over CR1. When engine 0 reads a new row of a bank in every
 second cycle while the bank's table is full in the cycles between, the grants
 alternate between WB0, which frees an entry, and CR0, which takes it again. CR1
 loses every one of these cycles, even when it takes over an entry that holds
@@ -292,7 +311,25 @@ index. The wait ends when engine 0 stops reading that bank. Such traffic can
 come from short transmissions on layer 0, for example retransmissions of two
 beats whose first words lie in one bank. A combine read that needs a new entry
 is not eligible while the table is full, and its count of grants starts again
-when it becomes eligible.
+when it becomes eligible. The same traffic keeps a CR1 that needs a new entry
+waiting without bound, because it is eligible in the cycles between the
+write-back grants and loses each of them to CR0 or to a decoder read.
+
+The released levels keep this defect until an ECO of their own. ``hsb_feco``
+mends it with its pointer. After a grant to CR0 the reads' position puts CR1
+first, and a write-back grant no longer moves it back, so CR1 is granted in the
+next cycle in which the table has room. Write-backs take turns in the same way,
+so WB1 is granted within one grant to WB0. The price is a longer wait for the
+other reads. With the table full at the start of its wait, a read can lose to a
+write-back, then to each of the four other reads, and to one more write-back
+after each combine read that fills the table again. This gives 7 grants for the
+decoder and debug reads and 6 for a combine read, for which the other engine's
+read is the only one that refills the table while it stays eligible. The
+pointer's CR0 bit is never set, since no requester lies below CR0, so the
+pending table still gives a free entry the row of CR1 exactly when the
+pointer's CR1 bit is set, as the arbiter orders them. The
+grant cycle is unchanged, and so are the latencies of 7 cycles from LLR accept
+to write-back issue and 6 cycles from command accept to the first decoder word.
 
 The banks are alike, so the same traffic into any bank from reset gives the
 same grants, stalls and conflict counts.
@@ -324,16 +361,19 @@ compare, write-backs granted only when the table is full).
 
 .. table:: Model runs
 
-   ==========  ==============================================  ================  ========
-   Model       Size                                            States            Time
-   ==========  ==============================================  ================  ========
-   Messages    one bank, 2 rows, 2 entries, 2-bit tags         1,450,016         35 s
-   Messages    one bank, 3 rows, 2 entries                     8,561,668         267 s
-   Pipeline    two banks of 2 rows, 2 entries                  721,332           222 s
-   Pipeline    as above, with the pointer of the RTL           835,425           295 s
-   Arbiter     one bank, 4 entries, CR0, DR0, DR1 or DBG       81,085 to 86,809  2 to 5 s
-   Arbiter     one bank, 4 entries, cycle search for CR0       118,283           4 s
-   ==========  ==============================================  ================  ========
+   ====================  ===================================================  ====================  ========
+   Model                 Size                                                 States                Time
+   ====================  ===================================================  ====================  ========
+   Messages              one bank, 2 rows, 2 entries, 2-bit tags              1,450,016             35 s
+   Messages              one bank, 3 rows, 2 entries                          8,561,668             267 s
+   Pipeline              two banks of 2 rows, 2 entries                       721,332               88 s
+   Pipeline              as above, with the released pointer                  835,425               97 s
+   Pipeline, ``feco``    as above, with write-back turns in bank 0            1,418,100             183 s
+   Arbiter               one bank, 4 entries, CR0, DR0, DR1 or DBG            81,085 to 86,809      2 to 5 s
+   Arbiter               one bank, 4 entries, cycle search for CR0            118,283               4 s
+   Arbiter, ``feco``     one bank, 4 entries, bound of each requester         27,853 to 175,346     1 to 5 s
+   Arbiter, ``feco``     one bank, 4 entries, cycle search of each requester  236,615 to 2,175,537  5 to 78 s
+   ====================  ===================================================  ====================  ========
 
 The models settle these points, which the RTL follows: a forwarded read uses
 its bank's one grant of the cycle and advances its tag; with a full table a
@@ -344,9 +384,13 @@ compares each layer's granted count with its snapshot for equality, so the
 match is latched per layer while the port waits for the other layer.
 
 The pipeline model was written with a pointer that moves past a granted read
-and not past a write-back. The RTL moves it past every grant, so that a
-write-back grant puts CR0 first. The pipeline model is also run with that
-pointer (``make model-arbiter``) and finds no error.
+and not past a write-back. The released RTL moves it past every grant, so that
+a write-back grant puts CR0 first. The pipeline model is also run with that
+pointer (``make model-arbiter``) and finds no error. The read pointer of the
+model is that of ``hsb_feco``. Run with the write-back turns of ``hsb_feco`` as
+well (``make model-feco``), it finds no ownership, data, order or drain error.
+The turns are given to bank 0 alone, because with turns in both banks the run
+took 348 s (2,788,020 states, no error).
 
 The wait of a read under the arbiter of the RTL is checked by a third model
 (``make model-arbiter``). It holds one bank with the 4 entries of the RTL, in
@@ -362,6 +406,19 @@ granted. The same traffic replayed on the RTL bank keeps CR1 eligible through
 write-back grants lets CR1 through in the first cycle in which it is eligible,
 and the replay must fail on it.
 
+Under the pointer of ``hsb_feco`` (``make model-feco``) the arbiter model
+gives the bounds of section Ordering. Each is the smallest that passes, and
+each run with a bound one lower fails. For each of the seven requesters a
+cycle search finds no cycle of states that keeps an eligible read or an urgent
+write-back from its grant. Under the released pointer the bounds of CR1 and WB1
+fail, and cycle searches find WB1, and CR1 reading a row without an entry,
+never granted while the grants WB0, DR0 and CR0 repeat with the table full in
+every third cycle. The bounds of CR0, DR0, DR1, DBG and WB0 hold under the
+released pointer as well. The replay of CR1's starvation, given a bound of 6
+grants, passes on the bank patched for ``hsb_feco``, which grants CR1's second
+read in the cycle in which it becomes eligible, and fails on the released bank
+after 7 grants.
+
 The message and pipeline models leave out the seven-way round-robin order (the
 message model grants any ready request, and the pipeline model orders only the
 two combine reads), first-transmission reads, the decoder hold, debug (pipeline
@@ -369,10 +426,15 @@ model) and the address stage. The pipeline model joins the SRAM access and the
 capture register into one stage. Row values are kept modulo 2, and starvation
 under continuous traffic is checked only for the arbiter order. The arbiter
 model keeps no rows, data or other banks, and lets the debug requester return
-in the cycle after its grant, which the register port cannot do. A debug write
-to a word under continuous combining (a process of four words or fewer on both
-layers) can wait until the combining stops, because takeovers keep an entry on
-its row.
+in the cycle after its grant, which the register port cannot do. It counts a
+write-back's wait only in the cycles with the table full, and a combine read's
+wait over every cycle with room only for a row without an entry. A read of a
+row that the engines keep taking over is eligible only in the cycle in which
+the entry gets its data, and counted over those cycles it can wait without
+bound under either pointer. The pipeline run of ``hsb_feco`` leaves the
+write-back turns out of bank 1. A debug write to a word under continuous
+combining (a process of four words or fewer on both layers) can wait until the
+combining stops, because takeovers keep an entry on its row.
 
 Clocks, resets and modes
 ========================
@@ -649,6 +711,32 @@ counted.
 A cell that is both resized and moved counts twice. Moves are measured from
 the cell's place in the base, so moves in two rounds add up.
 
+Functional ECO of the 120 MHz revision
+--------------------------------------
+
+``hsb_feco`` is the 120 MHz revision with the arbiter's round-robin rule
+changed so that combine read CR1 can no longer be kept waiting (section
+Ordering). The change is ``eco/feco_arbiter.patch`` to ``hsb_arbiter`` alone.
+``make feco-src`` applies it to copies of the RTL and benches in
+``build/feco/src``, and the released levels build from the unpatched sources.
+The reference netlist is the patched RTL synthesized with the base's script
+and settings at 8.695 ns.
+
+The patch on the 120 MHz revision's routed database keeps the grant logic as
+routed. In each bank one new gate makes a select from the existing grant nets
+of WB0 and WB1, and a new 2-input multiplexer in front of each of the seven
+pointer registers chooses between the register's old next state and its own
+output. A read bit keeps its value in a cycle that grants a write-back, and a
+write-back bit in a cycle that grants a read. The registers keep their names,
+places and scan positions, and no flop is added or removed. The grant nets
+carry no names in the routed netlist, so ``scripts/feco_grant_nets.py`` finds
+them by their function in a simulation of the netlist on random register
+values, and the equivalence proof of the patched database against the patched
+RTL shows that they are the grants.
+
+The limits are those of the 120 MHz revision, and its 109 changed instances
+count against the same budget of 2,486, which leaves 2,377 for this ECO.
+
 Ten-bank derivative
 ===================
 
@@ -788,7 +876,10 @@ centre of the flops that it drives.
 Outline, pins and pin order, SRAM placement, power grid and feed points are
 those of the derivative as released in 1.1. The layout reads the pins from the
 released DEF and places none of its own. Utilization at the floorplan is
-therefore not 56% but what the smaller netlist leaves, 51.4% with scan.
+therefore what the smaller netlist leaves, 51.4% with scan, against the 56%
+that the floorplan check holds every level to. The miss is listed in
+``signoff/pending``, and a low-power level at 56% would need an outline and
+pins of its own.
 
 .. table:: Netlists of the derivative and of its low-power revision
 

@@ -1,7 +1,9 @@
 -- One bank's arbiter, cycle by cycle, with the priority classes and the
 -- round-robin pointer of the RTL. Reads go ahead of write-backs unless the
 -- table is full, then the requesters above the last grant, then the lower
--- index, and the pointer moves past every grant, write-backs included. The
+-- index. The released pointer moves past every grant, write-backs included.
+-- With CLASS_POINTER set a grant moves the pointer of its own class only, so
+-- the reads keep their turn across write-back grants, as in hsb_feco. The
 -- pending table has the 4 entries of the RTL, and an entry holds its data 5
 -- cycles after the grant that reserved it.
 --
@@ -17,8 +19,21 @@
 -- stop being eligible, which ends its wait as a later load would, so it is
 -- left without a hit.
 --
+-- A watched read counts the grants lost while it stays eligible. With
+-- WHOLE_WAIT set it is a read of a row that gets no entry before its grant,
+-- and it counts the grants lost in every cycle from its load to its grant in
+-- which it is eligible, which for a combine read are the cycles in which the
+-- table has room. A read with a hit is left out then, because a row that the
+-- engines keep taking over can hold it off under any pointer.
+--
+-- A watched write-back is the request of its engine while any of the engine's
+-- entries holds data. Its wait counts the grants lost while the table is full.
+-- With room in the table the reads go first and its data is forwarded, so
+-- those cycles are not counted.
+--
 -- With LOOP set the bound is not checked. The model then looks for a cycle of
--- states through which the watched read stays eligible and is never granted.
+-- states through which the watched requester waits, loses a counted grant and
+-- is never granted.
 
 const
   ENTRIES: 4;
@@ -26,6 +41,8 @@ const
   WATCHED: 0;
   BOUND: 5;
   LOOP: false;
+  CLASS_POINTER: false;
+  WHOLE_WAIT: false;
 
 type
   requester_t: 0..6;
@@ -53,6 +70,7 @@ type
     watched: read_t;
     table: array[entry_t] of slot_t;
     last: requester_t;
+    last_write_back: requester_t;
   end;
 
 var
@@ -117,7 +135,28 @@ end;
 
 function watched_eligible(var s: bank_t): boolean;
 begin
+  if is_write_back(WATCHED) then
+    return write_back_entry(s, WATCHED - 2) != ENTRIES;
+  endif;
   return s.watched.valid & eligible(s, WATCHED, s.watched.hit);
+end;
+
+-- the wait goes on
+function watched_waiting(var s: bank_t): boolean;
+begin
+  if !is_write_back(WATCHED) & WHOLE_WAIT then
+    return s.watched.valid;
+  endif;
+  return watched_eligible(s);
+end;
+
+-- a grant lost in this cycle counts
+function watched_counted(var s: bank_t): boolean;
+begin
+  if is_write_back(WATCHED) then
+    return full(s);
+  endif;
+  return watched_eligible(s);
 end;
 
 -- arbiter
@@ -127,13 +166,21 @@ begin
   return is_write_back(q) = full(s);
 end;
 
+function above(var s: bank_t; q: requester_t): boolean;
+begin
+  if CLASS_POINTER & is_write_back(q) then
+    return q > s.last_write_back;
+  endif;
+  return q > s.last;
+end;
+
 function beats(var s: bank_t; i: requester_t; j: requester_t): boolean;
 begin
   if preferred(s, j) != preferred(s, i) then
     return preferred(s, j);
   endif;
-  if (j > s.last) != (i > s.last) then
-    return j > s.last;
+  if above(s, j) != above(s, i) then
+    return above(s, j);
   endif;
   return j < i;
 end;
@@ -197,13 +244,15 @@ var
 begin
   g := winner(s, other);
 
-  -- wait of the watched read
-  if watched_eligible(s) & g != WATCHED then
-    if waited <= BOUND then
-      waited := waited + 1;
-    endif;
-    if marked then
-      cycled := true;
+  -- wait of the watched requester
+  if watched_waiting(s) & g != WATCHED then
+    if watched_counted(s) then
+      if waited <= BOUND then
+        waited := waited + 1;
+      endif;
+      if marked then
+        cycled := true;
+      endif;
     endif;
   else
     waited := 0;
@@ -254,12 +303,16 @@ begin
     s.watched.valid := false;
     undefine s.watched.hit;
   endif;
-  s.last := g;
+  if CLASS_POINTER & is_write_back(g) then
+    s.last_write_back := g;
+  else
+    s.last := g;
+  endif;
 end;
 
 function same_bank(var s: bank_t; var t: bank_t): boolean;
 begin
-  if s.last != t.last | s.watched.valid != t.watched.valid then
+  if s.last != t.last | s.last_write_back != t.last_write_back | s.watched.valid != t.watched.valid then
     return false;
   endif;
   if s.watched.valid & s.watched.hit != t.watched.hit then
@@ -291,6 +344,7 @@ begin
 
   -- the pointer resets to nothing above the last grant, as after DBG
   b.last := 6;
+  b.last_write_back := 6;
   waited := 0;
   marked := false;
   cycled := false;
@@ -308,7 +362,8 @@ endruleset;
 
 ruleset hit: entry_find_t do
   rule "watched read"
-    !b.watched.valid & (hit = ENTRIES | b.table[hit].state != FREE)
+    !is_write_back(WATCHED) & !b.watched.valid &
+    (hit = ENTRIES | !WHOLE_WAIT & b.table[hit].state != FREE)
   ==>
   begin
     b.watched.valid := true;
@@ -329,7 +384,13 @@ end;
 -- properties
 
 invariant "an eligible read waits at most BOUND grants"
-  LOOP | waited <= BOUND;
+  LOOP | is_write_back(WATCHED) | waited <= BOUND;
+
+invariant "an urgent write-back waits at most BOUND grants"
+  LOOP | !is_write_back(WATCHED) | waited <= BOUND;
 
 invariant "a read that stays eligible is granted"
-  !(marked & cycled & same_bank(b, mark));
+  is_write_back(WATCHED) | !(marked & cycled & same_bank(b, mark));
+
+invariant "an urgent write-back is granted"
+  !is_write_back(WATCHED) | !(marked & cycled & same_bank(b, mark));

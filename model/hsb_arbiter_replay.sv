@@ -102,6 +102,8 @@ module hsb_arbiter_replay;
   end
 
   // wait of the second read of engine 1
+  // With REPLAY_BOUND defined the replay checks the arbiter of hsb_feco, which must grant that read
+  // within the bound, instead of showing the starvation.
   int cycle = 0;
   int engine1_grants = 0;
   int waited = 0;
@@ -112,7 +114,12 @@ module hsb_arbiter_replay;
       if (grant[1]) begin
         engine1_grants <= engine1_grants + 1;
         if (engine1_grants == 1) begin
+`ifdef REPLAY_BOUND
+          $display("REPLAY PASS CR1 granted after %0d lost grants in cycle %0d, bound %0d", waited, cycle,
+                   `REPLAY_BOUND);
+`else
           $error("REPLAY FAIL CR1 granted after %0d lost grants in cycle %0d", waited, cycle);
+`endif
           $finish;
         end
       end
@@ -121,10 +128,18 @@ module hsb_arbiter_replay;
       end else begin
         waited <= 0;
       end
+`ifdef REPLAY_BOUND
+      if (waited > `REPLAY_BOUND) begin
+        $error("REPLAY FAIL CR1 eligible and not granted for %0d grants in cycle %0d, bound %0d", waited, cycle,
+               `REPLAY_BOUND);
+        $finish;
+      end
+`else
       if (waited == ROUNDS) begin
         $display("REPLAY PASS CR1 eligible and not granted for %0d grants up to cycle %0d", waited, cycle);
         $finish;
       end
+`endif
       if (cycle == CYCLES) begin
         $error("REPLAY FAIL CR1 waited only %0d grants in %0d cycles", waited, cycle);
         $finish;

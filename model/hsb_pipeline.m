@@ -20,6 +20,11 @@
 -- Rumur's liveness pass had not finished after ten minutes here, so deadlock
 -- is checked as an invariant instead: from every reachable state, with no new
 -- requests, the pipeline must drain within DRAIN cycles.
+--
+-- A write-back grant leaves the read pointer where it is. In the first
+-- TURN_BANKS banks the two engines' write-backs take turns, each offering its
+-- lowest entry with data, as the write-back bits of the RTL's pointer do in
+-- hsb_feco. The other banks write the lowest entry that holds data first.
 
 const
   BANKS: 2;
@@ -28,6 +33,7 @@ const
   TAGS: 4;
   VALUES: 2;
   DRAIN: 24;
+  TURN_BANKS: 0;
 
 type
   bank_t: 0..BANKS - 1;
@@ -66,6 +72,7 @@ type
     issue_tag: array[engine_t] of tag_t;
     table: array[bank_t] of array[entry_t] of slot_t;
     pointer: array[bank_t] of engine_t;
+    write_back_pointer: array[bank_t] of engine_t;
     memory: array[bank_t] of array[row_t] of value_t;
     capture: array[bank_t] of stage_t;
     returned: array[engine_t] of stage_t;
@@ -93,6 +100,24 @@ begin
     if s.table[b][i].state = state then
       return i;
     endif;
+  endfor;
+  return ENTRIES;
+end;
+
+function write_back_choice(var s: pipeline_t; b: bank_t): entry_find_t;
+var
+  e: engine_t;
+begin
+  if b >= TURN_BANKS then
+    return first_entry(s, b, HOLDING);
+  endif;
+  for k: 0..1 do
+    e := (s.write_back_pointer[b] + k) % 2;
+    for i: entry_t do
+      if s.table[b][i].state = HOLDING & s.table[b][i].owner = e then
+        return i;
+      endif;
+    endfor;
   endfor;
   return ENTRIES;
 end;
@@ -175,7 +200,7 @@ begin
     winner[b0] := 2;
     write_back[b0] := ENTRIES;
     if first_entry(s, b0, FREE) = ENTRIES & first_entry(s, b0, HOLDING) != ENTRIES then
-      write_back[b0] := first_entry(s, b0, HOLDING);
+      write_back[b0] := write_back_choice(s, b0);
     else
       for k: 0..1 do
         e := (s.pointer[b0] + k) % 2;
@@ -184,7 +209,7 @@ begin
         endif;
       endfor;
       if winner[b0] = 2 then
-        write_back[b0] := first_entry(s, b0, HOLDING);
+        write_back[b0] := write_back_choice(s, b0);
       endif;
     endif;
     if winner[b0] != 2 then
@@ -262,6 +287,9 @@ begin
       i := write_back[b0];
       assert s.table[b0][i].value = 0 "write-back is not the newest value of its row";
       s.memory[b0][s.table[b0][i].row] := s.table[b0][i].value;
+      if b0 < TURN_BANKS then
+        s.write_back_pointer[b0] := (s.table[b0][i].owner + 1) % 2;
+      endif;
       s.table[b0][i].state := FREE;
       undefine s.table[b0][i].row;
       undefine s.table[b0][i].owner;
@@ -294,25 +322,32 @@ begin
   endfor;
 end;
 
--- run on a copy with no new requests; the row argument is unused then
-function drains(s: pipeline_t): boolean;
+-- a cycle with no new requests; the row argument is unused then
+procedure idle_clock(var s: pipeline_t);
 var
-  t: pipeline_t;
-  cycles: 0..DRAIN;
   done: boolean;
 begin
-  t := s;
-  cycles := 0;
   done := false;
   for x: row_t do
     if !done then
       done := true;
-      while !drained(t) & cycles < DRAIN do
-        clock(t, BANKS, x, BANKS, x);
-        cycles := cycles + 1;
-      endwhile;
+      clock(s, BANKS, x, BANKS, x);
     endif;
   endfor;
+end;
+
+-- run on a copy
+function drains(s: pipeline_t): boolean;
+var
+  t: pipeline_t;
+  cycles: 0..DRAIN;
+begin
+  t := s;
+  cycles := 0;
+  while !drained(t) & cycles < DRAIN do
+    idle_clock(t);
+    cycles := cycles + 1;
+  endwhile;
   return drained(t);
 end;
 
@@ -331,6 +366,7 @@ begin
       undefine p.table[b][i].value;
     endfor;
     p.pointer[b] := 0;
+    p.write_back_pointer[b] := 0;
     for x: row_t do
       p.memory[b][x] := 0;
     endfor;
@@ -343,15 +379,40 @@ begin
   endfor;
 end;
 
-ruleset bank0: choice_t; row0: row_t; bank1: choice_t; row1: row_t do
-  rule "clock"
-    (bank0 = BANKS | !p.request[bank0][0].valid) &
-    (bank1 = BANKS | !p.request[bank1][1].valid)
+-- Each distinct cycle fires once, with no row for an engine that issues
+-- nothing, because the invariants and the drain check run on every successor,
+-- seen or not.
+ruleset bank0: bank_t; row0: row_t; bank1: bank_t; row1: row_t do
+  rule "both engines issue"
+    !p.request[bank0][0].valid & !p.request[bank1][1].valid
   ==>
   begin
     clock(p, bank0, row0, bank1, row1);
   end;
 endruleset;
+
+ruleset bank0: bank_t; row0: row_t do
+  rule "engine 0 issues"
+    !p.request[bank0][0].valid
+  ==>
+  begin
+    clock(p, bank0, row0, BANKS, row0);
+  end;
+endruleset;
+
+ruleset bank1: bank_t; row1: row_t do
+  rule "engine 1 issues"
+    !p.request[bank1][1].valid
+  ==>
+  begin
+    clock(p, BANKS, row1, bank1, row1);
+  end;
+endruleset;
+
+rule "no new request"
+begin
+  idle_clock(p);
+end;
 
 -- properties
 

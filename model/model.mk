@@ -54,11 +54,13 @@ ARBITER_FAILS := $(ARBITER_READERS:%=hsb_arbiter_%_short) hsb_arbiter_cr1_loop
 model-arbiter: $(ARBITER_PASSES:%=$(MODEL_BUILD)/%.log) $(ARBITER_FAILS:%=$(MODEL_BUILD)/%.fail) \
                $(MODEL_BUILD)/arbiter_replay.pass
 
-# $(1) run, $(2) watched requester, $(3) bound, $(4) loop search
+# $(1) run, $(2) watched requester, $(3) bound, $(4) loop search, $(5) pointer of hsb_feco, $(6) whole wait
 define arbiter_run
 $(MODEL_BUILD)/$(1).m: model/hsb_arbiter.m | $(MODEL_BUILD)
-	sed -e 's/^  WATCHED: .*;/  WATCHED: $(2);/' -e 's/^  BOUND: .*;/  BOUND: $(3);/' -e 's/^  LOOP: .*;/  LOOP: $(4);/' $$< > $$@
+	sed -e 's/^  WATCHED: .*;/  WATCHED: $(2);/' -e 's/^  BOUND: .*;/  BOUND: $(3);/' -e 's/^  LOOP: .*;/  LOOP: $(4);/' \
+	    -e 's/^  CLASS_POINTER: .*;/  CLASS_POINTER: $(or $(5),false);/' -e 's/^  WHOLE_WAIT: .*;/  WHOLE_WAIT: $(or $(6),false);/' $$< > $$@
 	grep -q '^  WATCHED: $(2);' $$@ && grep -q '^  BOUND: $(3);' $$@ && grep -q '^  LOOP: $(4);' $$@
+	grep -q '^  CLASS_POINTER: $(or $(5),false);' $$@ && grep -q '^  WHOLE_WAIT: $(or $(6),false);' $$@
 endef
 
 $(foreach reader,$(ARBITER_READERS),$(eval $(call arbiter_run,hsb_arbiter_$(reader),$(ARBITER_INDEX_$(reader)),$(ARBITER_BOUND),false)))
@@ -98,4 +100,80 @@ $(MODEL_BUILD)/arbiter_replay.pass: model/hsb_arbiter_replay.sv rtl/hsb_arbiter.
 	$(SIM_RUN) rtl hsb_arbiter_replay $(@D)/arbiter_replay.log $(ARBITER_REPLAY_FILES) rtl/hsb_arbiter.sv \
 	    model/hsb_arbiter_replay.sv || { grep REPLAY $(@D)/arbiter_replay.log; exit 1; }
 	grep "^REPLAY PASS" $(@D)/arbiter_replay.log
+	@touch $@
+
+# waits under the pointer of hsb_feco
+# Each bound is the smallest that passes, and every run must fail one below it. Under the released pointer
+# CR1 and WB1 must fail at their bound and the cycle search must find their starvation, while WB0 never
+# loses a grant with the table full. The released waits of the other reads are those of model-arbiter.
+ARBITER_INDEX_wb0 := 2
+ARBITER_INDEX_wb1 := 3
+FECO_BOUND_cr0 := 6
+FECO_BOUND_cr1 := 6
+FECO_BOUND_dr0 := 7
+FECO_BOUND_dr1 := 7
+FECO_BOUND_dbg := 7
+FECO_BOUND_wb0 := 1
+FECO_BOUND_wb1 := 1
+FECO_READERS := cr0 cr1 dr0 dr1 dbg
+FECO_REQUESTERS := $(FECO_READERS) wb0 wb1
+
+# a combine read of a row without an entry, counted over every cycle in which the table has room
+FECO_WHOLE_BOUND := 4
+FECO_WHOLE := cr0 cr1
+
+FECO_PASSES := $(FECO_REQUESTERS:%=hsb_arbiter_feco_%) $(FECO_WHOLE:%=hsb_arbiter_feco_%_whole) \
+               $(FECO_REQUESTERS:%=hsb_arbiter_feco_%_loop) hsb_pipeline_feco \
+               hsb_arbiter_released_wb0 hsb_arbiter_released_cr0_whole
+FECO_FAILS := $(FECO_REQUESTERS:%=hsb_arbiter_feco_%_short) $(FECO_WHOLE:%=hsb_arbiter_feco_%_whole_short) \
+              hsb_arbiter_released_cr1 hsb_arbiter_released_wb1 hsb_arbiter_released_cr1_whole \
+              hsb_arbiter_released_cr0_whole_short hsb_arbiter_released_wb1_loop hsb_arbiter_released_cr1_whole_loop
+
+.PHONY: model-feco
+
+model-feco: $(FECO_PASSES:%=$(MODEL_BUILD)/%.log) $(FECO_FAILS:%=$(MODEL_BUILD)/%.fail) $(MODEL_BUILD)/feco_replay.pass
+
+$(foreach q,$(FECO_REQUESTERS),$(eval $(call arbiter_run,hsb_arbiter_feco_$(q),$(ARBITER_INDEX_$(q)),$(FECO_BOUND_$(q)),false,true)))
+$(foreach q,$(FECO_REQUESTERS),$(eval $(call arbiter_run,hsb_arbiter_feco_$(q)_short,$(ARBITER_INDEX_$(q)),$(shell echo $$(($(FECO_BOUND_$(q)) - 1))),false,true)))
+$(foreach q,$(FECO_REQUESTERS),$(eval $(call arbiter_run,hsb_arbiter_feco_$(q)_loop,$(ARBITER_INDEX_$(q)),0,true,true)))
+$(foreach q,cr1 wb1,$(eval $(call arbiter_run,hsb_arbiter_released_$(q),$(ARBITER_INDEX_$(q)),$(FECO_BOUND_$(q)),false,false)))
+$(eval $(call arbiter_run,hsb_arbiter_released_wb0,$(ARBITER_INDEX_wb0),0,false,false))
+$(foreach q,$(FECO_WHOLE),$(eval $(call arbiter_run,hsb_arbiter_feco_$(q)_whole,$(ARBITER_INDEX_$(q)),$(FECO_WHOLE_BOUND),false,true,true)))
+$(foreach q,$(FECO_WHOLE),$(eval $(call arbiter_run,hsb_arbiter_feco_$(q)_whole_short,$(ARBITER_INDEX_$(q)),$(shell echo $$(($(FECO_WHOLE_BOUND) - 1))),false,true,true)))
+$(foreach q,$(FECO_WHOLE),$(eval $(call arbiter_run,hsb_arbiter_released_$(q)_whole,$(ARBITER_INDEX_$(q)),$(FECO_WHOLE_BOUND),false,false,true)))
+$(eval $(call arbiter_run,hsb_arbiter_released_cr0_whole_short,$(ARBITER_INDEX_cr0),$(shell echo $$(($(FECO_WHOLE_BOUND) - 1))),false,false,true))
+$(eval $(call arbiter_run,hsb_arbiter_released_wb1_loop,$(ARBITER_INDEX_wb1),0,true,false))
+$(eval $(call arbiter_run,hsb_arbiter_released_cr1_whole_loop,$(ARBITER_INDEX_cr1),0,true,false,true))
+
+$(FECO_READERS:%=$(MODEL_BUILD)/hsb_arbiter_feco_%_short.fail) $(FECO_WHOLE:%=$(MODEL_BUILD)/hsb_arbiter_feco_%_whole_short.fail) \
+$(MODEL_BUILD)/hsb_arbiter_released_cr1.fail $(MODEL_BUILD)/hsb_arbiter_released_cr1_whole.fail \
+$(MODEL_BUILD)/hsb_arbiter_released_cr0_whole_short.fail: \
+    ARBITER_EXPECTED = an eligible read waits at most BOUND grants
+$(MODEL_BUILD)/hsb_arbiter_feco_wb0_short.fail $(MODEL_BUILD)/hsb_arbiter_feco_wb1_short.fail $(MODEL_BUILD)/hsb_arbiter_released_wb1.fail: \
+    ARBITER_EXPECTED = an urgent write-back waits at most BOUND grants
+$(MODEL_BUILD)/hsb_arbiter_released_wb1_loop.fail: ARBITER_EXPECTED = an urgent write-back is granted
+$(MODEL_BUILD)/hsb_arbiter_released_cr1_whole_loop.fail: ARBITER_EXPECTED = a read that stays eligible is granted
+
+# Write-back turns in both banks took 348 s, so the second bank keeps the lowest entry first.
+$(MODEL_BUILD)/hsb_pipeline_feco.m: model/hsb_pipeline.m | $(MODEL_BUILD)
+	sed 's/^  TURN_BANKS: .*;/  TURN_BANKS: 1;/' $< > $@
+	grep -q '^  TURN_BANKS: 1;' $@
+
+# CR1's starvation replayed on the patched bank, which must grant it within its bound
+FECO_REPLAY_RTL := $(addprefix $(MODEL_BUILD)/feco/,$(ARBITER_REPLAY_RTL) rtl/hsb_arbiter.sv)
+
+$(MODEL_BUILD)/feco_replay.pass: model/hsb_arbiter_replay.sv eco/feco_arbiter.patch rtl/hsb_arbiter.sv $(ARBITER_REPLAY_RTL) \
+                                 tools/sim.sh | $(MODEL_BUILD)
+	@rm -f $@
+	rm -rf $(@D)/feco
+	mkdir -p $(@D)/feco
+	cp -r rtl $(@D)/feco/
+	patch -p1 -d $(@D)/feco < eco/feco_arbiter.patch
+	RTL_DEFINES=REPLAY_BOUND=$(FECO_BOUND_cr1) $(SIM_RUN) rtl hsb_arbiter_replay $(@D)/feco_replay_released.log \
+	    $(ARBITER_REPLAY_FILES) rtl/hsb_arbiter.sv model/hsb_arbiter_replay.sv; test $$? -ne 0
+	grep "REPLAY FAIL CR1 eligible and not granted" $(@D)/feco_replay_released.log
+	RTL_DEFINES=REPLAY_BOUND=$(FECO_BOUND_cr1) $(SIM_RUN) rtl hsb_arbiter_replay $(@D)/feco_replay.log \
+	    $(FECO_REPLAY_RTL) $(filter %bm_bist.v,$(KIT_MODELS)) model/hsb_arbiter_replay.sv \
+	    || { grep REPLAY $(@D)/feco_replay.log; exit 1; }
+	grep "^REPLAY PASS" $(@D)/feco_replay.log
 	@touch $@
