@@ -20,6 +20,8 @@ Revisions
    ECO           120 MHz     Two timing ECO rounds on the routed base, equivalent to the  ``signoff/hsb_eco.toml``
                              frozen netlist
    Ten banks     120 MHz     The same RTL at ten banks, its own outline and layout        ``signoff/hsb_b10.toml``
+   Functional    120 MHz     The ECO revision with the arbiter's round-robin rule         ``signoff/hsb_feco.toml``
+   ECO                       changed, 64 cells added on its routed database
    ============  ==========  ===========================================================  ==================
 
 The ten-bank derivative ``hsb_b10`` is a block of its own for the next
@@ -330,8 +332,8 @@ Hand-off views
 ==============
 
 Each revision is handed off from its own routed database into a folder of its
-own, by ``make handoff`` (all four), ``make handoff-base``, ``make handoff-eco``,
-``make handoff-b10`` or ``make handoff-b10_lp``.
+own, by ``make handoff`` (all five), ``make handoff-base``, ``make handoff-eco``,
+``make handoff-b10``, ``make handoff-b10_lp`` or ``make handoff-feco``.
 
 .. table:: Revisions and their views
 
@@ -343,6 +345,7 @@ own, by ``make handoff`` (all four), ``make handoff-base``, ``make handoff-eco``
    Ten banks         ``build/handoff/hsb_b10/``      ``build/b10/pnr/``
    Ten banks, low    ``build/handoff/hsb_b10_lp/``   ``build/b10_lp/pnr/``
    power
+   Functional ECO    ``build/handoff/hsb_feco/``     ``build/feco/``
    ================  ==============================  ======================
 
 .. table:: Views in each folder (CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C)
@@ -467,3 +470,32 @@ views include.
 Every budget is also met at the typical and fast corners. The power on the
 workload at 120 MHz and the typical corner is 107.7 mW (run 71) against 133.3 mW,
 so the supply current drawn by the block falls in proportion.
+
+Functional ECO of the 120 MHz revision
+======================================
+
+``hsb_feco`` is the 120 MHz revision for the stepping that needs combine
+read CR1 served within a bound (*Alanyra-HSB specification*, section
+Ordering). Its boundary is that of the 120 MHz revision: the same outline,
+pins, pin order, SRAM placement, power grid, feed points and clock tree, and
+its LEF view is byte for byte that of ``hsb_eco``. A chip floorplan made for
+the 120 MHz revision takes it unchanged, and the clocks, constraints, port
+budgets and scan chains are the same.
+
+What changes is the arbiter's rule. Under the released rule a write-back grant
+sends the reads' round-robin position back to CR0, so that layer 1 could stall
+(``llr1_ready`` low) for as long as layer 0 sent short transmissions into one
+bank. In ``hsb_feco`` each grant moves the position of its own class alone,
+reads or write-backs. The order of words at every port, the latencies of 7 and
+6 cycles and the sustained rate are unchanged. Only the interleaving of
+requests that meet in one bank can differ, within the rules of the
+specification.
+
+The timing views must be those of ``build/handoff/hsb_feco/``, not those of
+the 120 MHz revision, because 64 cells and 192 nets changed and the layout was
+extracted again with the technology LEF's via resistance, as sign-off
+extracts. Its port arcs lie within 0.06 ns of the 120 MHz revision's (slow
+corner, ``ports.txt``). Its timing reports read +0.100 ns of setup at the
+slow corner against +0.260 ns in the 120 MHz revision's, whose extraction
+leaves out the via resistance. Sign-off reads +0.235 ns and +0.233 ns, so the
+reports of both are estimates (note 1).

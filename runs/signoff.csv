@@ -60,3 +60,19 @@ hsb_eco,setup_slack_ns,0.233005
 hsb_eco,synth_cells,68607
 hsb_eco,timed_endpoints,56210
 hsb_eco,wire_length_um,6.12727e+06
+hsb_feco,bench_read_latency_cycles,6
+hsb_feco,bench_sustained_rate_permille,998
+hsb_feco,cell_area_um2,1.40237e+06
+hsb_feco,core_area_um2,3.51029e+06
+hsb_feco,die_area_um2,3.59362e+06
+hsb_feco,eco_instances_changed,64
+hsb_feco,excepted_endpoints,9296
+hsb_feco,exceptions,13
+hsb_feco,hold_slack_ns,0.135544
+hsb_feco,max_delays_ns,73.333
+hsb_feco,period_ns,8.333
+hsb_feco,power_mw,115.244
+hsb_feco,setup_slack_ns,0.235167
+hsb_feco,synth_cells,68624
+hsb_feco,timed_endpoints,56210
+hsb_feco,wire_length_um,6.13129e+06
