@@ -57,7 +57,7 @@
       "+test=workload +seed=1",
       "+test=latency +seed=2",
       "+test=random +seed=3",
-      "+test=r1_order +seed=4",
+      "+test=r1_order,cr1_wait +seed=4",
       "+test=r2_first_lap +seed=5",
       "+test=r3_rounding +seed=6",
       "+test=r4_short_process +seed=7",

@@ -329,6 +329,18 @@ module hsb_tb;
   int latency_count;
   longint core_reset_reg_edges;
 
+  // The longest run of cycles in which llr1_ready stays low under a valid beat, and the grants that
+  // the watched bank gives its other requesters meanwhile, counted from the port traffic: each layer-0
+  // word of the bank is a combine read and a write-back, each decoder-0 word of it a decoder read.
+  int watch_bank;
+  int watch_grants;
+  longint stall_run;
+  longint stall_run_grants;
+  longint stall_longest;
+  longint stall_longest_grants;
+  bit hold_watch;
+  int hold_latency;
+
   // one word followed through a test: the beats combined into it and the values read back
   int trace_address;
   logic [95:0] trace_beats[$];
@@ -410,6 +422,8 @@ module hsb_tb;
       address = model.accept_beat(k, llr_now[k].sop, llr_now[k].process, llr_now[k].rv, llr_now[k].first, llr_now[k].data, cycle);
       if (address >= 0 && address == trace_address)
         trace_beats.push_back(llr_now[k].data);
+      if (k == 0 && address >= 0 && model.bank_of(address) == watch_bank)
+        watch_grants += 2;
     end
     llr_accepted[k]++;
     llr_busy[k] = 0;
@@ -438,6 +452,8 @@ module hsb_tb;
           if (latency > latency_max)
             latency_max = latency;
         end
+        if (hold_watch && k == 1 && latency > hold_latency)
+          hold_latency = latency;
       end
     end
 
@@ -455,6 +471,8 @@ module hsb_tb;
           captured[word.address] = out_data[k];
         if (word.address >= 0 && word.address == trace_address)
           trace_words.push_back(out_data[k]);
+        if (k == 0 && word.address >= 0 && model.bank_of(word.address) == watch_bank)
+          watch_grants++;
         if (out_last[k] !== word.last)
           fail($sformatf("dec%0d_out_last on word %0d (address %0d): expected %b, got %b",
                          k, word.index, word.address, word.last, out_last[k]));
@@ -463,6 +481,21 @@ module hsb_tb;
 
     out_stalled[k] = (out_valid[k] === 1'b1 && out_ready[k] !== 1'b1);
     out_held[k] = {out_last[k], out_data[k]};
+  endfunction
+
+  function automatic void stall_sample();
+    if (llr_valid[1] === 1'b1 && llr_ready[1] !== 1'b1 && rst_core_n === 1'b1) begin
+      stall_run++;
+      stall_run_grants += watch_grants;
+      if (stall_run > stall_longest) begin
+        stall_longest = stall_run;
+        stall_longest_grants = stall_run_grants;
+      end
+    end else begin
+      stall_run = 0;
+      stall_run_grants = 0;
+    end
+    watch_grants = 0;
   endfunction
 
   function automatic void llr_next(int k);
@@ -529,6 +562,7 @@ module hsb_tb;
       command_sample(k);
     for (int k = 0; k < 2; k++)
       output_sample(k);
+    stall_sample();
     if (flush_request) begin
       for (int k = 0; k < 2; k++) begin
         source.llr_queue[k].delete();
@@ -914,18 +948,17 @@ module hsb_tb;
     reg_read_checked(DEBUG_RDATA_HI, word[63:32]);
   endtask
 
-  // A debug read waits behind the other requesters of its bank. Under the round robin every other
-  // read is granted at most once ahead of it (4 grants), and write-backs go ahead only while the
-  // table is full, at most once for the full table and once after each combine read that refills it
-  // (3 grants). The read therefore stands at most 7 cycles longer than on an idle bank. Its
-  // acknowledge may move by one more core cycle as the request crosses and by one register cycle
-  // as done crosses back.
+  // A debug read waits behind the other requesters of its bank. The pointer moves past every grant,
+  // write-backs included, and a read that stays eligible is granted after at most 5 grants to other
+  // requesters, so the read stands at most 5 cycles longer than on an idle bank. Its acknowledge may
+  // move by one more core cycle as the request crosses and by one register cycle as done crosses back.
   task automatic fairness_case(input int bank);
     int idle_edges;
     int edges;
     int worst;
     int allowed;
     int target;
+    int grants;
 
     // one-word processes on rows 40 to 45 of the bank, the debug read on row 46
     for (int p = 0; p < 6; p++)
@@ -951,7 +984,8 @@ module hsb_tb;
         worst = edges;
     end
     wait_quiet();
-    allowed = idle_edges + $ceil((7 + 1) * period_ns / REG_PERIOD_NS) + 1;
+    grants = 5;
+    allowed = idle_edges + $ceil((grants + 1) * period_ns / REG_PERIOD_NS) + 1;
     note($sformatf("bank %0d: debug read acknowledged after %0d register cycles on an idle bank, at most %0d under load (%0d allowed)",
                    bank, idle_edges, worst, allowed));
     if (worst > allowed)
@@ -1097,6 +1131,74 @@ module hsb_tb;
     // the round robin bounds the wait of a debug read behind both engines and both decoder ports
     for (int b = 0; b < model.banks; b++)
       fairness_case(b);
+  endtask
+
+  // Short retransmissions on layer 0, each with one word in bank 3, while decoder port 0 reads a
+  // process of three words from bank 3 over and over and layer 1 streams. Every third cycle bank 3
+  // grants a combine read of engine 0, then the write-back of an older one while the table is full,
+  // then the decoder read. The pointer of the released arbiter moves past every grant, so the
+  // decoder read after a write-back and the combine read after a decoder read each win over CR1,
+  // which loses every cycle until layer 0 or the decoder stops. An engine reaches one bank at most
+  // once in three cycles, so layer 0 alone does not hold CR1 up.
+  //
+  // The wait of CR1 is also timed through decoder port 1. A command issues no read before the
+  // combine reads of every beat accepted ahead of it are granted, so one-word commands in an idle
+  // bank, offered every 37 cycles while layer 1 streams, come out later by the time those reads
+  // wait. Their latency is taken once under layer 1 alone and once under the full traffic.
+  task automatic hold_probes(input int process, input int cycles);
+    for (int i = 0; i < cycles / 37; i++)
+      source.command(1, process, 0, 1, 37);
+  endtask
+
+  task automatic test_cr1_wait();
+    int transmissions;
+    int bank;
+    int stream;
+    int alone;
+
+    transmissions = 800;
+    bank = 3;
+    for (int p = 0; p < 8; p++)
+      program_process(p, (20 + 4 * p) * model.banks + bank, 3);
+    program_process(8, 60 * model.banks + bank, 3);
+    program_process(9, 100 * model.banks, 400);
+    program_process(10, 200 * model.banks + (bank + 4) % model.banks, 1);
+    for (int p = 0; p < 11; p++)
+      source.send(p % 2, p, 0, 1, model.proc_size[p]);
+    wait_quiet();
+
+    // layer 1 alone
+    stream = 400;
+    hold_latency = 0;
+    hold_watch = 1;
+    source.send(1, 9, 2, 0, stream);
+    hold_probes(10, stream);
+    wait_quiet();
+    alone = hold_latency;
+
+    // short transmissions on layer 0 and decoder reads into bank 3
+    watch_bank = bank;
+    stall_longest = 0;
+    stall_longest_grants = 0;
+    hold_latency = 0;
+    stream = 2000;
+    source.command(0, 8, 0, 3 * transmissions);
+    for (int i = 0; i < transmissions; i++)
+      source.send(0, i % 8, i % 4, 0, 3);
+    source.send(1, 9, 1, 0, stream, 0, LLR_RANDOM, 20);
+    hold_probes(10, 3 * transmissions);
+    wait_quiet(60000);
+    watch_bank = -1;
+    hold_watch = 0;
+
+    note($sformatf("layer 1 under short layer-0 transmissions into bank %0d: llr1_ready low for at most %0d cycles in a row, with %0d grants of bank %0d to other requesters in them",
+                   bank, stall_longest, stall_longest_grants, bank));
+    note($sformatf("decoder 1 behind layer 1: first word after at most %0d cycles alone, %0d under the short transmissions, so the combine reads waited up to %0d cycles more",
+                   alone, hold_latency, hold_latency - alone));
+    if (stall_longest < 3 * transmissions / 2)
+      fail($sformatf("llr1_ready low for at most %0d cycles in a row, at least %0d expected while combine read 1 loses every round of bank %0d",
+                     stall_longest, 3 * transmissions / 2, bank));
+    read_all(0, 10);
   endtask
 
   // first transmission longer than the process
@@ -1780,8 +1882,9 @@ module hsb_tb;
   endtask
 
   // A debug read of a word that a stream keeps combining is not held for the stream. Three other
-  // words of the bank are combined first, one beat each on alternate layers, so that the stream's
-  // word takes the last free entry of the pending table and keeps it by takeover.
+  // words of the bank are combined first, one beat each on alternate layers, and the stream's word
+  // keeps the entry that it takes by takeover. The stream starts 0 to 5 cycles after them, so that
+  // its entry is the last free one in some rounds and the first in others, under either pointer rule.
   task automatic debug_read_under_stream(input int bank);
     int target;
     logic [63:0] word;
@@ -1793,15 +1896,17 @@ module hsb_tb;
     wait_quiet();
     target = 60 * model.banks + bank;
 
-    source.send(0, 11, 0, 0, 1);
-    source.send(1, 12, 0, 0, 1);
-    source.send(0, 13, 0, 0, 1);
-    source.send(1, 10, 0, 0, 150);
-    wait_cycles(60);
-    debug_read(target, word);
-    if (llr_backlog(1) == 0)
-      fail($sformatf("debug read of word %0d held until the stream into it had ended", target));
-    wait_quiet();
+    for (int lead = 0; lead <= 5; lead++) begin
+      source.send(0, 11, 0, 0, 1);
+      source.send(1, 12, 0, 0, 1);
+      source.send(0, 13, 0, 0, 1);
+      source.send(1, 10, 0, 0, 150, 0, LLR_RANDOM, lead);
+      wait_cycles(60);
+      debug_read(target, word);
+      if (llr_backlog(1) == 0)
+        fail($sformatf("debug read of word %0d held until the stream into it had ended (stream %0d cycles late)", target, lead));
+      wait_quiet();
+    end
   endtask
 
   task automatic test_r7_debug();
@@ -2319,6 +2424,7 @@ module hsb_tb;
       "backpressure": test_backpressure();
       "review2": test_review2();
       "addressing": test_addressing();
+      "cr1_wait": test_cr1_wait();
       "short_first": test_short_first();
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -2344,6 +2450,14 @@ module hsb_tb;
     latency_count = 0;
     core_reset_reg_edges = 0;
     trace_address = -1;
+    watch_bank = -1;
+    watch_grants = 0;
+    stall_run = 0;
+    stall_run_grants = 0;
+    stall_longest = 0;
+    stall_longest_grants = 0;
+    hold_watch = 0;
+    hold_latency = 0;
     block_quiet = 0;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
