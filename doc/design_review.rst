@@ -429,6 +429,17 @@ requirements, the plan and a build of the 1.1 layout, and gave the L rows.
        unchanged.
      - ``make release-compare`` after each flow change (runs 50, 58, 64
        and 72)
+   * - L6
+     - The plan asked for the derivative's outline and for every check of
+       ``hsb_b10``, 56% utilization among them. Gating took about 17,000
+       cells out, so the revision reads 51.4% at its floorplan.
+     - medium
+     - The outline stays, so that a chip floorplan made from 1.1 takes the
+       revision unchanged. The floorplan check keeps 56% and fails with the
+       figure, and the miss is listed under ``lp-check-floorplan`` in
+       ``signoff/pending`` and in the README. ``make signoff`` ends by naming
+       the failures that the list holds and those it does not.
+     - ``make lp-check-floorplan`` failing at 51.4% (runs 72, 76 and 87)
 
 The finding that the README showed the layout of run 8 changed no design or
 check, and the README now shows the signed-off layouts.
@@ -449,3 +460,120 @@ and the completion of the access cut off by the reset was acknowledged as the
 new one, which is the hazard of R5. The synchronizer now leaves reset showing
 busy, and the run passes. Neither Murphi model found a counterexample to the
 ordering rules as built.
+
+A reading of release 1.2 and its records gave the W rows. None of their
+fixes changes a released layout.
+
+.. list-table:: Findings on release 1.2
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The low-power revision's utilization miss stood in the README alone,
+       and ``make signoff`` did not say which failures were listed.
+     - medium
+     - Row L6.
+     - Row L6
+   * - W2
+     - The bench, locked during the low-power work, described the old
+       round-robin rule in the fairness case, and left mutants 6 and 14 at
+       ten banks, the extra capture after a debug write at eight banks and
+       mutant 107 (counter saturation) without a test of the design's
+       bench.
+     - medium
+     - The fairness comment gives the released rule and its allowance of 5
+       grants, and ``tb/pending`` is gone. ``debug_read_under_stream``
+       starts its stream 0 to 5 cycles late, which catches a new survivor of
+       ``hsb_feco`` (the debug lookup's hit-with-data bit of entry 3). The
+       SRAM read enable left on in a write, decoder port 1's gate enable
+       stuck at 1 and the extra capture after a debug write change no port,
+       and the equivalence checker proved none of them: the first differs at
+       the SRAM's pins, which it compares, and the other two ended without
+       an answer. They stay listed as survivors. The counter saturation needs
+       2\ :sup:`32` conflict cycles, which no test reaches and no register
+       preloads. Sign-off has no way to list a single mutant as proved.
+     - mutants on all five levels (run 85): 30 of 30 and 18 or 19 of 20 with
+       both benches, 28 of 30 by the design's bench alone; the proofs of
+       ``tools/mutant_equiv.sh`` (run 85)
+   * - W3
+     - The low-power revision's synthesis kept its inferred gates only under
+       constraints that time the register port and resets on the core clock,
+       for a cause that was not found.
+     - medium
+     - The cause is found: synthesis keeps the enable multiplexer behind a
+       clear that is neither timed nor a reset, and the core clear depends on
+       ``rst_core_n`` and ``test_mode``, which the functional constraints do
+       not time against a clock. Two lines after the functional constraints
+       give the released gate groups. The released netlist keeps its
+       constraints, which only synthesis reads.
+     - run 82 (*Clock gates under the functional constraints*)
+
+The plan of the functional ECO ``hsb_feco`` was reviewed with the
+requirements, the plan and the project as released in 1.2, and gave the F
+rows.
+
+.. list-table:: Findings on the functional ECO
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Copying the pointer registers' fan-in cones from a new synthesis
+       copies the whole grant decision, about 3,200 cells against the 2,377
+       left in the budget, and gives each bank two grant decisions.
+     - high
+     - The patch is cut at the existing grant nets: one select gate and
+       seven multiplexers a bank in front of the pointer registers, 64
+       cells, and the grant logic stays as routed. The grant nets are found
+       by function, and the patched database is proved equal to the patched
+       RTL.
+     - ``make feco-patch`` and ``make feco-check``: 64 instances added, no
+       move, pointer slack +0.914 ns or more after the patch (run 80);
+       sign-off of ``hsb_feco`` (runs 81, 86 and 87)
+   * - F2
+     - A bound on every eligible write-back cannot hold while reads win over
+       write-backs with room in the table.
+     - medium
+     - Reads are bounded in grants while eligible, and write-backs in grants
+       over the cycles in which their bank's table is full.
+     - ``make model-feco`` (run 83): CR0 6, CR1 6, DR0, DR1 and DBG 7 grants
+       while eligible, WB0 and WB1 1 grant over full-table cycles, each the
+       smallest bound that passes; the bounds of CR1 and WB1 fail on the
+       released rule, and those of CR0, DR0, DR1, DBG and WB0 hold there
+       too, so no failing run exists for them; cycle searches find no
+       starvation under the new rule; the pipeline model's ownership, data,
+       order and drain checks pass under it; the replay grants CR1 within 6
+       grants on the patched bank and fails on the released one
+   * - F3
+     - ``hsb_bank`` loads the row of the combine read that the arbiter would
+       pick into the free entry, from the pointer's CR1 bit. A rule that
+       orders CR0 and CR1 otherwise gives the entry the wrong row.
+     - medium
+     - The new rule orders CR1 ahead of CR0 exactly when the pointer's CR1
+       bit is set, as before, so ``free_row`` is unchanged. Bit 0 of the
+       pointer is never set under either rule.
+     - the bench's entry checks and the reachability case on the patched
+       RTL (run 84), the pipeline model under the new rule (run 83)
+   * - F4
+     - Spare cells break the rule that every cell serves the function, and a
+       directed case that fails to show the starvation proves nothing.
+     - medium
+     - No spare cells. The bench's ``cr1_wait`` case, at the ports only,
+       shows the stall on the released RTL: three-beat retransmissions on
+       layer 0 into one bank, with decoder port 0 reading that bank, hold
+       ``llr1_ready`` low for 2,369 cycles at eight banks and 2,367 at ten,
+       and a decoder-1 command waits 2,371 cycles more behind CR1. The
+       ECO went ahead. Layer 0 alone stalls it for 1 cycle at most, because
+       an engine reaches one bank at most once in three cycles.
+     - ``cr1_wait`` on every level (run 84); with ``eco/feco_bench.patch``
+       it holds both waits within 15 cycles on ``hsb_feco`` (2 and 4
+       cycles) and fails on the released RTL

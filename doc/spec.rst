@@ -307,9 +307,15 @@ alternate between WB0, which frees an entry, and CR0, which takes it again. CR1
 loses every one of these cycles, even when it takes over an entry that holds
 data and is eligible throughout. A write-back of engine 1 loses to WB0 as well,
 because after a grant to CR0 both lie above the pointer and WB0 has the lower
-index. The wait ends when engine 0 stops reading that bank. Such traffic can
-come from short transmissions on layer 0, for example retransmissions of two
-beats whose first words lie in one bank. A combine read that needs a new entry
+index. The wait ends when engine 0 stops reading that bank. At the ports an
+engine or a decoder port reaches one bank at most once in three cycles, since
+its bank-busy bit clears only on the grant, so layer 0 alone cannot give this
+traffic. It is reached when short transmissions on layer 0 (three-beat
+retransmissions whose first words lie in one bank) meet a decoder port
+reading that bank: the bank then grants DR0, CR0 and WB0 in turn with the
+table full, and CR1 loses every cycle. The bench's ``cr1_wait`` case holds
+``llr1_ready`` low for 2,369 cycles in this way on the released levels
+(run 84). A combine read that needs a new entry
 is not eligible while the table is full, and its count of grants starts again
 when it becomes eligible. The same traffic keeps a CR1 that needs a new entry
 waiting without bound, because it is eligible in the cycles between the

@@ -108,6 +108,14 @@ corners, overflow is the global router's, and DRC is the router's own count
    76   release sign-off, low power        +0.130    0         +0.073               0    1.607       25_release_1_2.rst
    77   density rules, four levels                                                                   27_density.rst
    78   rebuild, ten banks and low power                                                             25_release_1_2.rst
+   79   functional ECO patch, first form                                                             28_feco.rst
+   80   functional ECO patch               +0.100    0         +0.120               0    1.402       28_feco.rst
+   81   sign-off, functional ECO           +0.235    0         +0.136               0    1.402       28_feco.rst
+   82   synthesis, low power, constraints                                                            29_gating_cause.rst
+   83   protocol models, new arbiter rule                                                            model/README.rst
+   84   bench, CR1 starvation case                                                                   30_findings_1_2.rst
+   85   coverage and mutants, five levels                                                            30_findings_1_2.rst
+   86   sign-off, functional ECO, record   +0.235    0         +0.136               0    1.402       28_feco.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
