@@ -116,6 +116,12 @@ corners, overflow is the global router's, and DRC is the router's own count
    84   bench, CR1 starvation case                                                                   30_findings_1_2.rst
    85   coverage and mutants, five levels                                                            30_findings_1_2.rst
    86   sign-off, functional ECO, record   +0.235    0         +0.136               0    1.402       28_feco.rst
+   87   release sign-off, base             +0.181    0         +0.137               0    1.400       31_release_1_3.rst
+   87   release sign-off, ECO              +0.233    0         +0.137               0    1.401       31_release_1_3.rst
+   87   release sign-off, ten banks        +0.103    0         +0.046               0    1.708       31_release_1_3.rst
+   87   release sign-off, low power        +0.130    0         +0.073               0    1.607       31_release_1_3.rst
+   87   release sign-off, functional ECO   +0.235    0         +0.136               0    1.402       31_release_1_3.rst
+   88   CI, clean clone                                                                              31_release_1_3.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record

@@ -233,13 +233,14 @@ $(foreach revision,$(REVISIONS),$(eval $(call port_timing,$(revision))))
 .PHONY: port-timing
 port-timing: $(foreach revision,$(REVISIONS),$(HANDOFF_DIR)/$(revision)/ports.txt)
 
-# the released levels against releases 1.0, 1.1 and 1.2, byte for byte (GDS stream dates aside): the
-# B = 8 netlist, both 1.0 layouts, and the netlists and layouts of the derivative and its low-power revision
+# the released levels against releases 1.0 to 1.3, byte for byte (GDS stream dates aside): the B = 8
+# netlist, both 1.0 layouts, the netlists and layouts of the derivative and its low-power revision, and the
+# functional ECO's reference netlist and layout
 # The comparison must first fail on a listing whose netlist digest is changed in one digit.
-RELEASE_LISTINGS := runs/release_1.0.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256
+RELEASE_LISTINGS := runs/release_1.0.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256
 .PHONY: release-compare
 release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds build/b10/synth/hsb.v build/b10/pnr/hsb.gds \
-                 build/b10_lp/synth/hsb.v build/b10_lp/pnr/hsb.gds
+                 build/b10_lp/synth/hsb.v build/b10_lp/pnr/hsb.gds build/feco/synth/hsb.v build/feco/hsb.gds
 	@mkdir -p $(SCRIPTS_DIR)
 	awk '!/^#/ && !done { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); done = 1 } { print }' \
 	    $(lastword $(RELEASE_LISTINGS)) > $(SCRIPTS_DIR)/release_fault.sha256
