@@ -7,11 +7,13 @@ REVISION_DIR_hsb_eco := build/eco
 REVISION_DIR_hsb_b10 := build/b10/pnr
 REVISION_DIR_hsb_b10_lp := build/b10_lp/pnr
 REVISION_DIR_hsb_feco := build/feco
+REVISION_DIR_hsb_b10_s2 := build/b10_s2/pnr
 REVISION_PERIOD_hsb := 8.695
 REVISION_PERIOD_hsb_eco := 8.333
 REVISION_PERIOD_hsb_b10 := 8.333
 REVISION_PERIOD_hsb_b10_lp := 8.333
 REVISION_PERIOD_hsb_feco := 8.333
+REVISION_PERIOD_hsb_b10_s2 := 8.333
 # the scan chains that the ECO revisions keep are the base's
 # the placed stage of each revision, whose missing parasitics the skew script must refuse
 REVISION_PLACED_hsb := $(PNR_DIR)
@@ -19,14 +21,17 @@ REVISION_PLACED_hsb_eco := $(PNR_DIR)
 REVISION_PLACED_hsb_b10 := build/b10/pnr
 REVISION_PLACED_hsb_b10_lp := build/b10_lp/pnr
 REVISION_PLACED_hsb_feco := $(PNR_DIR)
+REVISION_PLACED_hsb_b10_s2 := build/b10_s2/pnr
 REVISION_CHAINS_hsb := $(PNR_DIR)/scan_chains.txt
 REVISION_CHAINS_hsb_eco := $(PNR_DIR)/scan_chains.txt
 REVISION_CHAINS_hsb_b10 := build/b10/pnr/scan_chains.txt
 REVISION_CHAINS_hsb_b10_lp := build/b10_lp/pnr/scan_chains.txt
 REVISION_CHAINS_hsb_feco := $(PNR_DIR)/scan_chains.txt
+REVISION_CHAINS_hsb_b10_s2 := build/b10_s2/pnr/scan_chains.txt
 REVISION_ENV_hsb_b10 := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10.tcl CORE_SETUP_UNCERTAINTY=0.25
 REVISION_ENV_hsb_b10_lp := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10_lp.tcl CORE_SETUP_UNCERTAINTY=0.25
-REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp hsb_feco
+REVISION_ENV_hsb_b10_s2 := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10_s2.tcl CORE_SETUP_UNCERTAINTY=0.25
+REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp hsb_feco hsb_b10_s2
 
 .PHONY: scan-shift reset-x clock-skew combine-latency
 
@@ -107,7 +112,7 @@ combine-latency: $(COMBINE_DIR)/combine_latency.pass
 
 # sign-off of every level, then the project's own checks, which run whatever the command's verdict
 # A verdict of OPEN exits 0, because what fails is on the pending list, so only FAIL or ERROR fails here.
-SIGNOFF_LEVELS ?= hsb hsb_eco hsb_b10 hsb_b10_lp hsb_feco
+SIGNOFF_LEVELS ?= hsb hsb_eco hsb_b10 hsb_b10_lp hsb_feco hsb_b10_s2
 SIGNOFF_DIR ?= build/signoff
 # SIGNOFF_FLAGS=--release holds every level to the release bars; SIGNOFF_SIDE_BY_SIDE=1 runs all the
 # levels at once, each with SIGNOFF_CORES threads, and SIGNOFF_AT_ONCE=N runs them N at a time, in the
@@ -120,13 +125,13 @@ SIGNOFF_AT_ONCE ?= $(if $(SIGNOFF_SIDE_BY_SIDE),$(words $(SIGNOFF_LEVELS)),1)
 SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check feco-check lp-check-floorplan \
                    lp-check-layout $(foreach revision,$(REVISIONS),scan-shift-$(revision) reset-x-$(revision) \
                    clock-skew-$(revision) current-density-$(revision)) combine-latency b10-combine-latency \
-                   feco-combine-latency
+                   feco-combine-latency s2-check-floorplan s2-combine-latency
 
 .PHONY: signoff
 
 SIGNOFF_STATUS := $(foreach item,$(SIGNOFF_LEVELS) $(SIGNOFF_SCRIPTS),$(SIGNOFF_DIR)/$(item).status)
 
-signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds lp-gds build/feco/hsb.gds handoff port-timing
+signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds lp-gds build/feco/hsb.gds s2-gds handoff port-timing
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_STATUS)
 	@started=0; \
@@ -175,8 +180,11 @@ ANTENNA_GDS_hsb := $(PNR_DIR)/hsb.gds
 ANTENNA_GDS_hsb_eco := build/eco/hsb.gds
 ANTENNA_GDS_hsb_b10 := build/b10/pnr/hsb.gds
 ANTENNA_GDS_hsb_b10_lp := build/b10_lp/pnr/hsb.gds
+ANTENNA_GDS_hsb_feco := build/feco/hsb.gds
+ANTENNA_GDS_hsb_b10_s2 := build/b10_s2/pnr/hsb.gds
 
-.PHONY: strict-antenna strict-antenna-base strict-antenna-eco strict-antenna-b10 strict-antenna-b10_lp
+.PHONY: strict-antenna strict-antenna-base strict-antenna-eco strict-antenna-b10 strict-antenna-b10_lp strict-antenna-feco \
+        strict-antenna-b10_s2
 
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
@@ -206,12 +214,16 @@ $(ANTENNA_DIR)/hsb.pass: $(PNR_DIR)/hsb.gds
 $(ANTENNA_DIR)/hsb_eco.pass: build/eco/hsb.gds
 $(ANTENNA_DIR)/hsb_b10.pass: build/b10/pnr/hsb.gds
 $(ANTENNA_DIR)/hsb_b10_lp.pass: build/b10_lp/pnr/hsb.gds
+$(ANTENNA_DIR)/hsb_feco.pass: build/feco/hsb.gds
+$(ANTENNA_DIR)/hsb_b10_s2.pass: build/b10_s2/pnr/hsb.gds
 
 strict-antenna-base: $(ANTENNA_DIR)/hsb.pass
 strict-antenna-eco: $(ANTENNA_DIR)/hsb_eco.pass
 strict-antenna-b10: $(ANTENNA_DIR)/hsb_b10.pass
 strict-antenna-b10_lp: $(ANTENNA_DIR)/hsb_b10_lp.pass
-strict-antenna: strict-antenna-base strict-antenna-eco strict-antenna-b10 strict-antenna-b10_lp
+strict-antenna-feco: $(ANTENNA_DIR)/hsb_feco.pass
+strict-antenna-b10_s2: $(ANTENNA_DIR)/hsb_b10_s2.pass
+strict-antenna: strict-antenna-base strict-antenna-eco strict-antenna-b10 strict-antenna-b10_lp strict-antenna-feco strict-antenna-b10_s2
 
 # port timing of each revision's Liberty views against the port budgets, reported for the integration
 # notes; the script must first fail on the slow view read at a period of 4 ns
@@ -298,6 +310,7 @@ IR_DIR_hsb_eco ?= $(SIGNOFF_DIR)/hsb_eco/ir
 IR_DIR_hsb_b10 ?= $(SIGNOFF_DIR)/hsb_b10/ir
 IR_DIR_hsb_b10_lp ?= $(SIGNOFF_DIR)/hsb_b10_lp/ir
 IR_DIR_hsb_feco ?= $(SIGNOFF_DIR)/hsb_feco/ir
+IR_DIR_hsb_b10_s2 ?= $(SIGNOFF_DIR)/hsb_b10_s2/ir
 
 define current_density
 $(SCRIPTS_DIR)/$(1)/current_density.pass: scripts/check_current_density.py signoff/$(1).toml \
