@@ -45,9 +45,10 @@ endef
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
-# a level whose synthesis reads its own constraints names them in SYNTH_SDC
+# A level whose synthesis reads its own constraints names them in SYNTH_SDC, and its script reads them
+# instead of the functional ones. Every synthesis script sources the base's.
 SYNTH_SDC ?=
-SYNTH_INPUTS := $(RTL) constraints/hsb_func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_SDC)
+SYNTH_INPUTS := $(RTL) $(or $(SYNTH_SDC),constraints/hsb_func.sdc) $(sort $(SYNTH_SCRIPT) tools/synth.tcl) tools/tools.mk
 
 $(SYNTH_DIR)/inputs.sha256: FORCE
 	$(call write_stamp,$(SYNTH_INPUTS),$(PERIOD) $(SYNTH_VERSION) $(RTL_DEFINES))
@@ -64,7 +65,7 @@ synth: $(SYNTH_DIR)/hsb.v
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 
 $(SYNTH_DIR)/equiv_inputs.sha256: $(SYNTH_DIR)/hsb.v FORCE
-	$(call write_stamp,$(SYNTH_DIR)/hsb.v $(EQUIV),$(EQUIV_WALL_S) $(RTL_DEFINES))
+	$(call write_stamp,$(SYNTH_DIR)/hsb.v $(RTL) $(EQUIV),$(EQUIV_WALL_S) $(RTL_DEFINES))
 
 $(SYNTH_DIR)/equiv.pass: $(SYNTH_DIR)/equiv_inputs.sha256
 	@rm -f $@
@@ -108,7 +109,9 @@ function:
 
 # placed design against the constraints, macros and supplies
 # An SDC line that matches nothing is only a warning of the timer, so the log is read for it.
-$(PNR_DIR)/check_place.pass: flow/check_place.tcl $(PNR_COMMON) $(PNR_DIR)/detail_place.odb $(PNR_SDC)
+$(PNR_DIR)/check_place.inputs: $(PNR_DIR)/detail_place.odb $(PNR_SDC_FILES)
+
+$(PNR_DIR)/check_place.pass: $(PNR_DIR)/check_place.inputs
 	@rm -f $@
 	$(PNR_ENV) $(PNR) flow/check_place.tcl > $(PNR_DIR)/check_place.log 2>&1 \
 	    || { grep FAIL $(PNR_DIR)/check_place.log | head -n 30; exit 1; }
@@ -194,7 +197,7 @@ lp-gds: b10-gds
 
 # pins come from the released derivative's layout
 ifeq ($(PNR_DIR),build/b10_lp/pnr)
-build/b10_lp/pnr/global_place.odb: build/b10/pnr/final.def
+build/b10_lp/pnr/global_place.inputs: build/b10/pnr/final.def
 endif
 
 # as for the derivative, a parallel make waits for the revision's layout before reading it
@@ -205,7 +208,11 @@ endif
 
 # SRAM placement, supply grid and die against the released derivative; the check must first reject a
 # copy of the revision in which one SRAM stands 1 um off its place
-build/b10_lp/pnr/check_layout.pass: scripts/check_lp_layout.py build/b10/pnr/final.def build/b10_lp/pnr/final.def
+build/b10_lp/pnr/check_layout_inputs.sha256: scripts/check_lp_layout.py build/b10/pnr/final.def build/b10_lp/pnr/final.def \
+                                             FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+build/b10_lp/pnr/check_layout.pass: build/b10_lp/pnr/check_layout_inputs.sha256
 	@rm -f $@
 	awk '!done && /RM_IHPSG13_1P_512x64_c2_bm_bist \+ FIXED \( [0-9]+ /{ \
 	    match($$0, /FIXED \( [0-9]+/); x = substr($$0, RSTART + 8, RLENGTH - 8); \
@@ -222,7 +229,10 @@ lp-check-layout: build/b10_lp/pnr/check_layout.pass
 
 # every pin of every net joined by resistors in the flow's extraction, where sign-off's parasitics check
 # leaves one net in pieces; the check must first reject a copy whose first resistor is taken out
-build/b10_lp/pnr/check_spef.pass: scripts/check_spef_connected.py build/b10_lp/pnr/final.nominal.spef
+build/b10_lp/pnr/check_spef_inputs.sha256: scripts/check_spef_connected.py build/b10_lp/pnr/final.nominal.spef FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+build/b10_lp/pnr/check_spef.pass: build/b10_lp/pnr/check_spef_inputs.sha256
 	@rm -f $@
 	awk '!done && cut { done = 1; next } /^\*RES/ { cut = 1 } { print }' build/b10_lp/pnr/final.nominal.spef \
 	    > build/b10_lp/pnr/cut.spef

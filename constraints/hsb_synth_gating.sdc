@@ -1,8 +1,8 @@
 # clocks, corners and loads of the functional mode, with every port timed on the core clock
-# Synthesis keeps its inferred clock gates only in a build that misses a clock anyway: under the
-# functional constraints it meets by its estimate and leaves every gate out. Here the register port
-# and both resets are timed on the core clock at the budgets of the core ports, so the register side's
-# reset misses in synthesis and the gates stay. Layout and sign-off read the functional constraints.
+# Synthesis keeps the enable multiplexer of every register behind a clear that is neither timed nor a
+# reset, so it infers no clock gate there. The core clear depends on rst_core_n and test_mode, which the
+# functional constraints leave without clock timing. Every input here has an input delay on the core
+# clock, and that brings the gates back (run 82). Layout and sign-off read the functional constraints.
 if {[info exists ::env(PERIOD)]} {
     set period $::env(PERIOD)
 } else {

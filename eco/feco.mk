@@ -38,7 +38,10 @@ $(FECO_SYNTH_DIR)/hsb.v: $(FECO_SYNTH_DIR)/inputs.sha256
 	    > $(abspath $(@D))/synth.log 2>&1 || { tail -n 30 $(abspath $(@D))/synth.log; exit 1; }
 	@cat $(@D)/counts.rpt
 
-$(FECO_SYNTH_DIR)/equiv.pass: $(FECO_SYNTH_DIR)/hsb.v $(EQUIV)
+$(FECO_SYNTH_DIR)/equiv_inputs.sha256: $(FECO_SYNTH_DIR)/hsb.v FORCE
+	$(call write_stamp,$(FECO_SYNTH_DIR)/hsb.v $(FECO_RTL) $(EQUIV),$(EQUIV_WALL_S))
+
+$(FECO_SYNTH_DIR)/equiv.pass: $(FECO_SYNTH_DIR)/equiv_inputs.sha256
 	@rm -f $@
 	$(FECO_EQUIV_ENV) $(EQUIV) $(FECO_SYNTH_DIR)/hsb.v $(FECO_SYNTH_DIR)/stages $(FECO_SYNTH_DIR)/equiv
 	@touch $@
@@ -46,11 +49,12 @@ $(FECO_SYNTH_DIR)/equiv.pass: $(FECO_SYNTH_DIR)/hsb.v $(EQUIV)
 feco-synth: $(FECO_SYNTH_DIR)/hsb.v
 feco-equiv: $(FECO_SYNTH_DIR)/equiv.pass
 
-# the patch on the 120 MHz revision's routed database
-$(FECO_DIR)/patch.inputs: FORCE
-	$(call write_stamp,eco/feco_patch.tcl eco/feco_grant_nets.tcl $(ECO_COMMON),$(PNR_VERSION))
+# the patch on the 120 MHz revision's routed database, which it extracts again
+$(FECO_DIR)/patch.inputs: $(ECO_DIR)/final.odb FORCE
+	$(call write_stamp,eco/feco_patch.tcl eco/feco_grant_nets.tcl $(ECO_COMMON) $(ECO_DIR)/final.odb \
+	    $(ECO_CONSTRAINTS),$(PNR_VERSION))
 
-$(FECO_DIR)/patch.odb: $(FECO_DIR)/patch.inputs $(ECO_DIR)/final.odb
+$(FECO_DIR)/patch.odb: $(FECO_DIR)/patch.inputs
 	@mkdir -p $(FECO_DIR)
 	$(FECO_ENV) $(PNR) eco/feco_patch.tcl > $(FECO_DIR)/patch.log 2>&1 || { tail -n 30 $(FECO_DIR)/patch.log; exit 1; }
 	@grep "^patch: " $(FECO_DIR)/patch.log
@@ -58,7 +62,11 @@ $(FECO_DIR)/patch.odb: $(FECO_DIR)/patch.inputs $(ECO_DIR)/final.odb
 # The patched database is proved equal to the patched RTL, with the reference synthesis's hints and
 # the scan enable held low. The proof must first fail on a copy with one gate of another function, and
 # on the unpatched 120 MHz netlist.
-$(FECO_DIR)/patch.equiv.pass: $(FECO_DIR)/patch.odb $(FECO_SYNTH_DIR)/equiv.pass $(EQUIV) scripts/netlist_fault.py
+$(FECO_DIR)/patch.equiv_inputs.sha256: $(FECO_DIR)/patch.odb $(FECO_SYNTH_DIR)/equiv.pass FORCE
+	$(call write_stamp,$(FECO_DIR)/patch.v $(ECO_DIR)/final.v $(FECO_SYNTH_DIR)/hsb.v $(FECO_RTL) $(EQUIV) \
+	    scripts/netlist_fault.py,$(EQUIV_WALL_S))
+
+$(FECO_DIR)/patch.equiv.pass: $(FECO_DIR)/patch.equiv_inputs.sha256
 	@rm -f $@
 	python3 scripts/netlist_fault.py swap-cell $(FECO_DIR)/patch.v sg13g2_nand2_1 sg13g2_nor2_1 $(FECO_DIR)/patch.fault.v
 	$(FECO_EQUIV_ENV) $(EQUIV) $(FECO_DIR)/patch.fault.v $(FECO_SYNTH_DIR)/stages $(FECO_DIR)/equiv_patch_fault scan \
@@ -73,17 +81,24 @@ $(FECO_DIR)/patch.equiv.pass: $(FECO_DIR)/patch.odb $(FECO_SYNTH_DIR)/equiv.pass
 
 feco-patch: $(FECO_DIR)/patch.equiv.pass
 
-# the last stage is the revision
+# the last stage is the revision, copied once it is proved
 FECO_LAST := patch
 FECO_FINAL := final.odb final.def final.v final.slow.spef final.fast.spef final.nominal.spef
-$(FECO_DIR)/final.odb: $(FECO_DIR)/$(FECO_LAST).equiv.pass
+
+$(FECO_DIR)/final_inputs.sha256: $(FECO_DIR)/$(FECO_LAST).equiv.pass FORCE
+	$(call write_stamp,$(FECO_FINAL:final.%=$(FECO_DIR)/$(FECO_LAST).%),)
+
+$(FECO_DIR)/final.odb: $(FECO_DIR)/final_inputs.sha256
 	for file in $(FECO_FINAL); do cp $(FECO_DIR)/$(FECO_LAST).$${file#final.} $(FECO_DIR)/$$file.new; done
 	for file in $(FECO_FINAL); do mv $(FECO_DIR)/$$file.new $(FECO_DIR)/$$file; done
 
 $(FECO_DIR)/final.def $(FECO_DIR)/final.v $(FECO_DIR)/final.slow.spef $(FECO_DIR)/final.fast.spef \
 $(FECO_DIR)/final.nominal.spef: $(FECO_DIR)/final.odb
 
-$(FECO_DIR)/hsb.gds: flow/gds.py $(FECO_DIR)/final.odb
+$(FECO_DIR)/gds_inputs.sha256: $(FECO_DIR)/final.odb FORCE
+	$(call write_stamp,flow/gds.py $(FECO_DIR)/final.def,)
+
+$(FECO_DIR)/hsb.gds: $(FECO_DIR)/gds_inputs.sha256
 	klayout -zz -r flow/gds.py -rd def_file=$(FECO_DIR)/final.def -rd gds_out=$@ -rd top_name=hsb \
 	    > $(FECO_DIR)/gds.log 2>&1 || { tail -n 20 $(FECO_DIR)/gds.log; rm -f $@; exit 1; }
 
@@ -92,7 +107,10 @@ feco-gds: $(FECO_DIR)/hsb.gds
 
 # moves, flops, SRAMs, grid and budget against the 115 MHz base, so that the 120 MHz revision's
 # rounds count too; the check must first reject a copy in which one logic cell stands 25 um off its place
-$(FECO_DIR)/check_eco.pass: scripts/check_eco.py $(FECO_DIR)/final.odb $(PNR_DIR)/final.odb
+$(FECO_DIR)/check_eco_inputs.sha256: $(FECO_DIR)/final.odb $(PNR_DIR)/final.odb FORCE
+	$(call write_stamp,scripts/check_eco.py $(FECO_DIR)/final.def $(PNR_DIR)/final.def,)
+
+$(FECO_DIR)/check_eco.pass: $(FECO_DIR)/check_eco_inputs.sha256
 	@rm -f $@
 	awk '!done && /^ *- [^ ]+ sg13g2_(nand|nor|inv|buf)[^ ]* .*PLACED \( [0-9]+ [0-9]+ \)/ { \
 	    match($$0, /PLACED \( [0-9]+/); x = substr($$0, RSTART + 9, RLENGTH - 9); \
@@ -105,15 +123,19 @@ $(FECO_DIR)/check_eco.pass: scripts/check_eco.py $(FECO_DIR)/final.odb $(PNR_DIR
 
 feco-check: $(FECO_DIR)/check_eco.pass
 
-$(FECO_DIR)/final.png: flow/picture.tcl $(FECO_DIR)/final.odb
+$(FECO_DIR)/final_picture_inputs.sha256: $(FECO_DIR)/final.odb FORCE
+	$(call write_stamp,flow/picture.tcl flow/settings.tcl $(FECO_DIR)/final.def,)
+
+$(FECO_DIR)/final.png: $(FECO_DIR)/final_picture_inputs.sha256
 	STAGE=final PICTURE_WIDTH=600 BUILD_DIR=$(FECO_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl \
 	    > $(FECO_DIR)/final_picture.log 2>&1
 
 feco-picture: $(FECO_DIR)/final.png
 
-# combine latency of the patched RTL, in a folder of its own
+# Combine latency of the patched RTL, in a folder of its own. The sub-make keeps the base's build folder,
+# because with BUILD=$(FECO_DIR) the Makefile's synthesis rules would name the reference synthesis's files.
 feco-combine-latency: $(FECO_SRC)/patched
-	$(MAKE) --no-print-directory BUILD=$(FECO_DIR) RTL="$(FECO_RTL)" combine-latency
+	$(MAKE) --no-print-directory COMBINE_DIR=$(FECO_DIR)/scripts RTL="$(FECO_RTL)" combine-latency
 
 # the configuration, compared with the locked limits, and the patched bench
 feco-function: $(FECO_SRC)/patched

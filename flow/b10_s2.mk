@@ -44,7 +44,10 @@ $(S2_SYNTH_DIR)/hsb.v: $(S2_SYNTH_DIR)/inputs.sha256
 	@cat $(@D)/counts.rpt
 
 # each clock gate proved as its registers' enable, with the synthesis's hints
-$(S2_SYNTH_DIR)/equiv.pass: $(S2_SYNTH_DIR)/hsb.v $(EQUIV)
+$(S2_SYNTH_DIR)/equiv_inputs.sha256: $(S2_SYNTH_DIR)/hsb.v FORCE
+	$(call write_stamp,$(S2_SYNTH_DIR)/hsb.v $(S2_RTL) $(EQUIV),$(EQUIV_WALL_S) $(B10_DEFINES))
+
+$(S2_SYNTH_DIR)/equiv.pass: $(S2_SYNTH_DIR)/equiv_inputs.sha256
 	@rm -f $@
 	$(S2_EQUIV_ENV) $(EQUIV) $(S2_SYNTH_DIR)/hsb.v $(S2_SYNTH_DIR)/hints $(S2_SYNTH_DIR)/equiv
 	@touch $@

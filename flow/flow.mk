@@ -7,6 +7,9 @@ FLOW_SETTINGS ?=
 # a level's files beside its settings, such as the settings that these read, hashed into its stages
 PNR_EXTRA_INPUTS ?=
 PNR_COMMON := flow/common.tcl flow/settings.tcl flow/parasitics.tcl $(FLOW_SETTINGS) $(PNR_EXTRA_INPUTS)
+# a level's own layout constraints source the functional ones
+PNR_SDC_FILES := $(PNR_SDC) $(filter-out $(PNR_SDC),constraints/hsb_func.sdc)
+PNR_SHIFT_SDC := constraints/hsb_shift.sdc
 PNR_ENV := BUILD_DIR=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC=$(PNR_SDC) PERIOD=$(PNR_PERIOD) FLOW_SETTINGS=$(FLOW_SETTINGS)
 OPENROAD ?= openroad -no_init -no_splash -exit
 
@@ -21,61 +24,85 @@ stage_script = $(or $(if $(STAGE_DIR),$(wildcard $(STAGE_DIR)/$(1).tcl)),flow/$(
 # files that a level's own stage script reads besides itself, such as the shared script that it runs
 STAGE_INPUTS_detail_route ?=
 
-# each stage reruns when its script, the shared settings or the tool change, or when the stage before it does.
+# Each stage reruns when the content of what it reads changes: its script, the shared settings, the tool,
+# and the prerequisites of its stamp below (the database before it, the netlist and the constraints).
 $(PNR_DIR)/%.inputs: FORCE
-	$(call write_stamp,$(call stage_script,$*) $(STAGE_INPUTS_$*) $(PNR_COMMON),$(PNR_VERSION) $(PNR_NETLIST) $(PNR_PERIOD) $(PLACE_SEED))
+	$(call write_stamp,$(call stage_script,$*) $(STAGE_INPUTS_$*) $(PNR_COMMON) $(filter-out FORCE,$^),$(PNR_VERSION) \
+	    $(PNR_NETLIST) $(PNR_PERIOD) $(PLACE_SEED))
+
+$(PNR_DIR)/floorplan.inputs: $(PNR_NETLIST) $(PNR_SDC_FILES)
+$(PNR_DIR)/pdn.inputs: $(PNR_DIR)/floorplan.odb
+$(PNR_DIR)/scan_swap.inputs: $(PNR_DIR)/pdn.odb
+$(PNR_DIR)/global_place.inputs: $(PNR_DIR)/scan_swap.odb $(PNR_SDC_FILES)
+$(PNR_DIR)/scan_stitch.inputs: $(PNR_DIR)/global_place.odb
+$(PNR_DIR)/detail_place.inputs: $(PNR_DIR)/scan_stitch.odb $(PNR_SDC_FILES)
+$(PNR_DIR)/cts.inputs: $(PNR_DIR)/detail_place.odb $(PNR_SDC_FILES) $(PNR_SHIFT_SDC)
+$(PNR_DIR)/global_route.inputs: $(PNR_DIR)/cts.odb $(PNR_SDC_FILES) $(PNR_SHIFT_SDC)
+$(PNR_DIR)/detail_route.inputs: $(PNR_DIR)/global_route.odb $(PNR_SDC_FILES) $(PNR_SHIFT_SDC)
+$(PNR_DIR)/power_recovery.inputs: $(PNR_DIR)/final.odb $(PNR_SDC_FILES) $(PNR_SHIFT_SDC)
+$(PNR_DIR)/report.inputs: $(PNR_DIR)/detail_place.odb $(PNR_SDC_FILES)
 
 define pnr_stage
 	@mkdir -p $(PNR_DIR)
 	$(PNR_ENV) $(PNR) $(call stage_script,$(1)) > $(PNR_DIR)/$(1).log 2>&1 || { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-$(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.inputs $(PNR_NETLIST) $(PNR_SDC)
+$(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.inputs
 	$(call pnr_stage,floorplan)
 
-$(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.inputs $(PNR_DIR)/floorplan.odb
+$(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.inputs
 	$(call pnr_stage,pdn)
 
-$(PNR_DIR)/scan_swap.odb: $(PNR_DIR)/scan_swap.inputs $(PNR_DIR)/pdn.odb
+$(PNR_DIR)/scan_swap.odb: $(PNR_DIR)/scan_swap.inputs
 	$(call pnr_stage,scan_swap)
 
-$(PNR_DIR)/global_place.odb: $(PNR_DIR)/global_place.inputs $(PNR_DIR)/scan_swap.odb $(PNR_SDC)
+$(PNR_DIR)/global_place.odb: $(PNR_DIR)/global_place.inputs
 	$(call pnr_stage,global_place)
 
-$(PNR_DIR)/scan_stitch.odb: $(PNR_DIR)/scan_stitch.inputs $(PNR_DIR)/global_place.odb
+$(PNR_DIR)/scan_stitch.odb: $(PNR_DIR)/scan_stitch.inputs
 	$(call pnr_stage,scan_stitch)
 
-$(PNR_DIR)/detail_place.odb: $(PNR_DIR)/detail_place.inputs $(PNR_DIR)/scan_stitch.odb $(PNR_SDC)
+$(PNR_DIR)/detail_place.odb: $(PNR_DIR)/detail_place.inputs
 	$(call pnr_stage,detail_place)
 
-$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs $(PNR_DIR)/detail_place.odb $(PNR_SDC)
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs
 	$(call pnr_stage,cts)
 
-$(PNR_DIR)/global_route.odb: $(PNR_DIR)/global_route.inputs $(PNR_DIR)/cts.odb $(PNR_SDC)
+$(PNR_DIR)/global_route.odb: $(PNR_DIR)/global_route.inputs
 	$(call pnr_stage,global_route)
 
-$(PNR_DIR)/final.odb: $(PNR_DIR)/detail_route.inputs $(PNR_DIR)/global_route.odb $(PNR_SDC)
+$(PNR_DIR)/final.odb: $(PNR_DIR)/detail_route.inputs
 	$(call pnr_stage,detail_route)
 
 # power recovery after routing, for a level with a stage script of that name (the low-power
 # revision's); it writes recovered.odb, .def and .v, and the level's layout stays final.odb
-$(PNR_DIR)/recovered.odb: $(PNR_DIR)/power_recovery.inputs $(PNR_DIR)/final.odb $(PNR_SDC)
+$(PNR_DIR)/recovered.odb: $(PNR_DIR)/power_recovery.inputs
 	$(call pnr_stage,power_recovery)
 
-$(PNR_DIR)/detail_place.summary: $(PNR_DIR)/report.inputs $(PNR_DIR)/detail_place.odb $(PNR_SDC)
+$(PNR_DIR)/detail_place.summary: $(PNR_DIR)/report.inputs
 	$(call pnr_stage,report)
 	@cat $@
 
-$(PNR_DIR)/detail_place.png: flow/picture.tcl $(PNR_DIR)/detail_place.odb
+# pictures read the DEF and the base's settings alone
+$(PNR_DIR)/picture_inputs.sha256: $(PNR_DIR)/detail_place.odb FORCE
+	$(call write_stamp,flow/picture.tcl flow/settings.tcl $(PNR_DIR)/detail_place.def,)
+
+$(PNR_DIR)/detail_place.png: $(PNR_DIR)/picture_inputs.sha256
 	PICTURE_WIDTH=800 BUILD_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
 
 # the routed picture for the README is kept small
-$(PNR_DIR)/final.png: flow/picture.tcl $(PNR_DIR)/final.odb
+$(PNR_DIR)/final_picture_inputs.sha256: $(PNR_DIR)/final.odb FORCE
+	$(call write_stamp,flow/picture.tcl flow/settings.tcl $(PNR_DIR)/final.def,)
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final_picture_inputs.sha256
 	STAGE=final PICTURE_WIDTH=600 BUILD_DIR=$(PNR_DIR) QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl \
 	    > $(PNR_DIR)/final_picture.log 2>&1
 
 # GDS of the routed block, with the kit's cell and SRAM layouts
-$(PNR_DIR)/hsb.gds: flow/gds.py $(PNR_DIR)/final.odb
+$(PNR_DIR)/gds_inputs.sha256: $(PNR_DIR)/final.odb FORCE
+	$(call write_stamp,flow/gds.py $(PNR_DIR)/final.def,)
+
+$(PNR_DIR)/hsb.gds: $(PNR_DIR)/gds_inputs.sha256
 	klayout -zz -r flow/gds.py -rd def_file=$(PNR_DIR)/final.def -rd gds_out=$@ -rd top_name=hsb \
 	    > $(PNR_DIR)/gds.log 2>&1 || { tail -n 20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
 
@@ -100,6 +127,9 @@ HANDOFF_VIEWS := hsb.odb hsb.gds hsb.lef hsb.v $(HANDOFF_CORNERS:%=hsb_%.lib) $(
 # corner and mode of a report stem such as slow_1p08V_125C.func
 report_corner = $(basename $(1))
 report_mode = $(subst .,,$(suffix $(1)))
+
+# a derivative's settings file, which its views read besides the shared ones
+handoff_settings = $(patsubst FLOW_SETTINGS=%,%,$(filter FLOW_SETTINGS=%,$(1)))
 
 # $(1) hand-off folder, $(2) folder of the routed database, $(3) clock period, $(4) target suffix,
 # $(5) settings of a derivative
@@ -132,7 +162,7 @@ $(HANDOFF_CORNERS:%=$(1)/hsb_%.spef): $(1)/hsb_%.spef: $(1)/work/spef_%.sha256
 
 # abstract
 $(1)/work/abstract.inputs: $(1)/work/database.sha256 FORCE
-	$$(call write_stamp,flow/abstract.tcl $(HANDOFF_COMMON) $$<,$$(PNR_VERSION))
+	$$(call write_stamp,flow/abstract.tcl $(HANDOFF_COMMON) $(call handoff_settings,$(5)) $$<,$$(PNR_VERSION) $(5))
 
 $(1)/hsb.lef: $(1)/work/abstract.inputs
 	BUILD_DIR=$(2) $(5) OUTPUT=$$@ $$(PNR) flow/abstract.tcl > $(1)/work/abstract.log 2>&1 \
@@ -141,8 +171,8 @@ $(1)/hsb.lef: $(1)/work/abstract.inputs
 # Liberty, one corner a session
 $(HANDOFF_CORNERS:%=$(1)/work/model_%.inputs): $(1)/work/model_%.inputs: \
         $(1)/work/database.sha256 $(1)/work/spef_%.sha256 FORCE
-	$$(call write_stamp,flow/timing_model.tcl $(HANDOFF_COMMON) constraints/hsb_func.sdc \
-	    $$(filter-out FORCE,$$^),$$(PNR_VERSION) $(3))
+	$$(call write_stamp,flow/timing_model.tcl $(HANDOFF_COMMON) $(call handoff_settings,$(5)) constraints/hsb_func.sdc \
+	    $$(filter-out FORCE,$$^),$$(PNR_VERSION) $(3) $(5))
 
 # The model reads constraints without set_driving_cell, which would add the driver of the clock port
 # to every arc.
@@ -155,8 +185,8 @@ $(HANDOFF_CORNERS:%=$(1)/hsb_%.lib): $(1)/hsb_%.lib: $(1)/work/model_%.inputs
 # constraints of each mode as numbers, so that they need nothing of this repository
 $(HANDOFF_MODES:%=$(1)/work/sdc_%.inputs): $(1)/work/sdc_%.inputs: \
         $(1)/work/database.sha256 $(1)/work/spef_slow_1p08V_125C.sha256 FORCE
-	$$(call write_stamp,flow/write_sdc.tcl $(HANDOFF_COMMON) constraints/hsb_$$*.sdc \
-	    $$(filter-out FORCE,$$^),$$(PNR_VERSION) $(3))
+	$$(call write_stamp,flow/write_sdc.tcl $(HANDOFF_COMMON) $(call handoff_settings,$(5)) constraints/hsb_$$*.sdc \
+	    $$(filter-out FORCE,$$^),$$(PNR_VERSION) $(3) $(5))
 
 $(HANDOFF_MODES:%=$(1)/hsb_%.sdc): $(1)/hsb_%.sdc: $(1)/work/sdc_%.inputs
 	BUILD_DIR=$(2) PERIOD=$(3) $(5) SDC=constraints/hsb_$$*.sdc SPEF=$(2)/final.slow.spef OUTPUT=$$@ \
@@ -166,8 +196,8 @@ $(HANDOFF_MODES:%=$(1)/hsb_%.sdc): $(1)/hsb_%.sdc: $(1)/work/sdc_%.inputs
 # timing, one mode and one corner a session
 $(HANDOFF_TIMINGS:%=$(1)/work/timing_%.inputs): $(1)/work/timing_%.inputs: \
         $(1)/work/database.sha256 $(HANDOFF_CORNERS:%=$(1)/work/spef_%.sha256) FORCE
-	$$(call write_stamp,flow/timing_report.tcl $(HANDOFF_COMMON) constraints/hsb_$$(call report_mode,$$*).sdc \
-	    $(1)/work/database.sha256 $(1)/work/spef_$$(call report_corner,$$*).sha256,$$(PNR_VERSION) $(3))
+	$$(call write_stamp,flow/timing_report.tcl $(HANDOFF_COMMON) $(call handoff_settings,$(5)) constraints/hsb_$$(call report_mode,$$*).sdc \
+	    $(1)/work/database.sha256 $(1)/work/spef_$$(call report_corner,$$*).sha256,$$(PNR_VERSION) $(3) $(5))
 
 $(HANDOFF_TIMINGS:%=$(1)/hsb_%.rpt): $(1)/hsb_%.rpt: $(1)/work/timing_%.inputs
 	BUILD_DIR=$(2) PERIOD=$(3) $(5) SDC=constraints/hsb_$$(call report_mode,$$*).sdc MODE=$$(call report_mode,$$*) \
@@ -195,7 +225,10 @@ $(eval $(call handoff_revision,$(HANDOFF_DIR)/hsb_b10_lp,build/b10_lp/pnr,8.333,
 handoff: handoff-base handoff-eco handoff-b10 handoff-b10_lp
 
 # the check must first reject a copy of the layout with one SRAM of row B turned to R0.
-$(PNR_DIR)/check_floorplan.pass: scripts/check_floorplan.tcl $(PNR_COMMON) $(PNR_DIR)/detail_place.odb
+$(PNR_DIR)/check_floorplan_inputs.sha256: $(PNR_DIR)/detail_place.odb FORCE
+	$(call write_stamp,scripts/check_floorplan.tcl $(PNR_COMMON) $(PNR_DIR)/detail_place.def $(PNR_DIR)/floorplan.def,)
+
+$(PNR_DIR)/check_floorplan.pass: $(PNR_DIR)/check_floorplan_inputs.sha256
 	@rm -f $@
 	awk '!done && /RM_IHPSG13_1P_512x64_c2_bm_bist \+ FIXED .* FS /{sub(/ FS /, " N "); done = 1} 1' \
 	    $(PNR_DIR)/detail_place.def > $(PNR_DIR)/turned.def

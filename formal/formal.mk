@@ -12,16 +12,19 @@ bank-code-proof: $(FORMAL_DIR)/bank_code.rpt
 $(FORMAL_DIR)/fault:
 	mkdir -p $@
 
-$(FORMAL_DIR)/fault/hsb_addr_gen.sv: rtl/hsb_addr_gen.sv | $(FORMAL_DIR)/fault
-	sed "s/LAST_BANK = 5'(BANKS - 1);/LAST_BANK = 5'(BANKS);/" $< > $@
+$(FORMAL_DIR)/fault_%_inputs.sha256: rtl/%.sv FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(FORMAL_DIR)/fault/hsb_addr_gen.sv: $(FORMAL_DIR)/fault_hsb_addr_gen_inputs.sha256 | $(FORMAL_DIR)/fault
+	sed "s/LAST_BANK = 5'(BANKS - 1);/LAST_BANK = 5'(BANKS);/" rtl/hsb_addr_gen.sv > $@
 	grep -q "LAST_BANK = 5'(BANKS);" $@
 
-$(FORMAL_DIR)/fault/hsb_dec_port.sv: rtl/hsb_dec_port.sv | $(FORMAL_DIR)/fault
-	sed "s/split_bank_sum > 5'(BANKS - 1);/split_bank_sum > 5'(BANKS);/" $< > $@
+$(FORMAL_DIR)/fault/hsb_dec_port.sv: $(FORMAL_DIR)/fault_hsb_dec_port_inputs.sha256 | $(FORMAL_DIR)/fault
+	sed "s/split_bank_sum > 5'(BANKS - 1);/split_bank_sum > 5'(BANKS);/" rtl/hsb_dec_port.sv > $@
 	grep -q "split_bank_sum > 5'(BANKS);" $@
 
-$(FORMAL_DIR)/fault/hsb_divider.sv: rtl/hsb_divider.sv | $(FORMAL_DIR)/fault
-	sed "s/DIVISOR = (REMAINDER_BITS + 1)'(BANKS);/DIVISOR = (REMAINDER_BITS + 1)'(BANKS + 1);/" $< > $@
+$(FORMAL_DIR)/fault/hsb_divider.sv: $(FORMAL_DIR)/fault_hsb_divider_inputs.sha256 | $(FORMAL_DIR)/fault
+	sed "s/DIVISOR = (REMAINDER_BITS + 1)'(BANKS);/DIVISOR = (REMAINDER_BITS + 1)'(BANKS + 1);/" rtl/hsb_divider.sv > $@
 	grep -q "DIVISOR = (REMAINDER_BITS + 1)'(BANKS + 1);" $@
 
 FORMAL_FAULTS := $(addprefix $(FORMAL_DIR)/fault/,hsb_addr_gen.sv hsb_dec_port.sv hsb_divider.sv)
@@ -30,8 +33,12 @@ FORMAL_FAULTS := $(addprefix $(FORMAL_DIR)/fault/,hsb_addr_gen.sv hsb_dec_port.s
 FORMAL_RUN = BANK_CODE_FAULT_DIR=$(FORMAL_DIR)/fault sby -f -d $(FORMAL_DIR)/$(1) $(FORMAL_JOB) $(1) \
     > $(FORMAL_DIR)/$(1).log 2>&1 || { tail -n 20 $(FORMAL_DIR)/$(1).log; exit 1; }
 
-# each unit's proof must first give a counterexample on its broken copy
-$(FORMAL_DIR)/%.cex: $(FORMAL_INPUTS) $(FORMAL_FAULTS)
+# Each unit's proof must first give a counterexample on its broken copy. Every unit's runs read the same
+# files, and a unit's proof follows its counterexample, which is written only when they change.
+$(FORMAL_DIR)/inputs.sha256: $(FORMAL_INPUTS) $(FORMAL_FAULTS) FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(FORMAL_DIR)/%.cex: $(FORMAL_DIR)/inputs.sha256
 	$(call FORMAL_RUN,$*_fault)
 	grep -q "^FAIL" $(FORMAL_DIR)/$*_fault/status
 	test -s $(FORMAL_DIR)/$*_fault/engine_0/trace.vcd

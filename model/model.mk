@@ -13,11 +13,21 @@ model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
 $(MODEL_BUILD):
 	mkdir -p $@
 
-$(MODEL_BUILD)/%.m: model/%.m | $(MODEL_BUILD)
-	cp $< $@
+# A model's copy is written only when its source changes, and the verifier and run behind it follow the
+# copy. make would otherwise take the copy, the verifier and their stamps for intermediate files.
+.NOTINTERMEDIATE: $(MODEL_BUILD)/%.m.inputs $(MODEL_BUILD)/%.m $(MODEL_BUILD)/%.c $(MODEL_BUILD)/%.verifier
 
-$(MODEL_BUILD)/hsb_messages_rows3.m: model/hsb_messages.m | $(MODEL_BUILD)
-	sed 's/^  ROWS: 2;/  ROWS: 3;/' $< > $@
+$(MODEL_BUILD)/%.m.inputs: model/%.m FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(MODEL_BUILD)/%.m: $(MODEL_BUILD)/%.m.inputs | $(MODEL_BUILD)
+	cp model/$*.m $@
+
+$(MODEL_BUILD)/hsb_messages_rows3.m.inputs: model/hsb_messages.m FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(MODEL_BUILD)/hsb_messages_rows3.m: $(MODEL_BUILD)/hsb_messages_rows3.m.inputs | $(MODEL_BUILD)
+	sed 's/^  ROWS: 2;/  ROWS: 3;/' model/hsb_messages.m > $@
 	grep -q '^  ROWS: 3;' $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
@@ -56,9 +66,13 @@ model-arbiter: $(ARBITER_PASSES:%=$(MODEL_BUILD)/%.log) $(ARBITER_FAILS:%=$(MODE
 
 # $(1) run, $(2) watched requester, $(3) bound, $(4) loop search, $(5) pointer of hsb_feco, $(6) whole wait
 define arbiter_run
-$(MODEL_BUILD)/$(1).m: model/hsb_arbiter.m | $(MODEL_BUILD)
+$(MODEL_BUILD)/$(1).m.inputs: model/hsb_arbiter.m FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^),$(2) $(3) $(4) $(5) $(6))
+
+$(MODEL_BUILD)/$(1).m: $(MODEL_BUILD)/$(1).m.inputs | $(MODEL_BUILD)
 	sed -e 's/^  WATCHED: .*;/  WATCHED: $(2);/' -e 's/^  BOUND: .*;/  BOUND: $(3);/' -e 's/^  LOOP: .*;/  LOOP: $(4);/' \
-	    -e 's/^  CLASS_POINTER: .*;/  CLASS_POINTER: $(or $(5),false);/' -e 's/^  WHOLE_WAIT: .*;/  WHOLE_WAIT: $(or $(6),false);/' $$< > $$@
+	    -e 's/^  CLASS_POINTER: .*;/  CLASS_POINTER: $(or $(5),false);/' -e 's/^  WHOLE_WAIT: .*;/  WHOLE_WAIT: $(or $(6),false);/' \
+	    model/hsb_arbiter.m > $$@
 	grep -q '^  WATCHED: $(2);' $$@ && grep -q '^  BOUND: $(3);' $$@ && grep -q '^  LOOP: $(4);' $$@
 	grep -q '^  CLASS_POINTER: $(or $(5),false);' $$@ && grep -q '^  WHOLE_WAIT: $(or $(6),false);' $$@
 endef
@@ -69,8 +83,11 @@ $(eval $(call arbiter_run,hsb_arbiter_cr0_loop,$(ARBITER_INDEX_cr0),0,true))
 $(eval $(call arbiter_run,hsb_arbiter_cr1_loop,$(ARBITER_INDEX_cr1),0,true))
 
 # the pipeline model with the pointer of the RTL, which returns to CR0 after a write-back grant
-$(MODEL_BUILD)/hsb_pipeline_rtl_pointer.m: model/hsb_pipeline.m | $(MODEL_BUILD)
-	sed 's/^      s.table\[b0\]\[i\].state := FREE;/&\n      s.pointer[b0] := 0;/' $< > $@
+$(MODEL_BUILD)/hsb_pipeline_rtl_pointer.m.inputs: model/hsb_pipeline.m FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(MODEL_BUILD)/hsb_pipeline_rtl_pointer.m: $(MODEL_BUILD)/hsb_pipeline_rtl_pointer.m.inputs | $(MODEL_BUILD)
+	sed 's/^      s.table\[b0\]\[i\].state := FREE;/&\n      s.pointer[b0] := 0;/' model/hsb_pipeline.m > $@
 	grep -q '^      s.pointer\[b0\] := 0;' $@
 
 $(ARBITER_READERS:%=$(MODEL_BUILD)/hsb_arbiter_%_short.fail): ARBITER_EXPECTED = an eligible read waits at most BOUND grants
@@ -89,7 +106,11 @@ $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.verifier
 ARBITER_REPLAY_RTL := rtl/hsb_bank.sv rtl/hsb_pending_table.sv rtl/hsb_sram.sv
 ARBITER_REPLAY_FILES = $(ARBITER_REPLAY_RTL) $(filter %bm_bist.v,$(KIT_MODELS))
 
-$(MODEL_BUILD)/arbiter_replay.pass: model/hsb_arbiter_replay.sv rtl/hsb_arbiter.sv $(ARBITER_REPLAY_RTL) tools/sim.sh | $(MODEL_BUILD)
+$(MODEL_BUILD)/arbiter_replay_inputs.sha256: model/hsb_arbiter_replay.sv rtl/hsb_arbiter.sv $(ARBITER_REPLAY_RTL) tools/sim.sh \
+                                              FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(MODEL_BUILD)/arbiter_replay.pass: $(MODEL_BUILD)/arbiter_replay_inputs.sha256 | $(MODEL_BUILD)
 	@rm -f $@
 	sed 's/above_last <= above_grant;/above_last <= (grant[2] || grant[3]) ? above_last : above_grant;/' \
 	    rtl/hsb_arbiter.sv > $(@D)/hsb_arbiter_hold.sv
@@ -155,15 +176,21 @@ $(MODEL_BUILD)/hsb_arbiter_released_wb1_loop.fail: ARBITER_EXPECTED = an urgent 
 $(MODEL_BUILD)/hsb_arbiter_released_cr1_whole_loop.fail: ARBITER_EXPECTED = a read that stays eligible is granted
 
 # Write-back turns in both banks took 348 s, so the second bank keeps the lowest entry first.
-$(MODEL_BUILD)/hsb_pipeline_feco.m: model/hsb_pipeline.m | $(MODEL_BUILD)
-	sed 's/^  TURN_BANKS: .*;/  TURN_BANKS: 1;/' $< > $@
+$(MODEL_BUILD)/hsb_pipeline_feco.m.inputs: model/hsb_pipeline.m FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(MODEL_BUILD)/hsb_pipeline_feco.m: $(MODEL_BUILD)/hsb_pipeline_feco.m.inputs | $(MODEL_BUILD)
+	sed 's/^  TURN_BANKS: .*;/  TURN_BANKS: 1;/' model/hsb_pipeline.m > $@
 	grep -q '^  TURN_BANKS: 1;' $@
 
 # CR1's starvation replayed on the patched bank, which must grant it within its bound
 FECO_REPLAY_RTL := $(addprefix $(MODEL_BUILD)/feco/,$(ARBITER_REPLAY_RTL) rtl/hsb_arbiter.sv)
 
-$(MODEL_BUILD)/feco_replay.pass: model/hsb_arbiter_replay.sv eco/feco_arbiter.patch rtl/hsb_arbiter.sv $(ARBITER_REPLAY_RTL) \
-                                 tools/sim.sh | $(MODEL_BUILD)
+$(MODEL_BUILD)/feco_replay_inputs.sha256: model/hsb_arbiter_replay.sv eco/feco_arbiter.patch rtl/hsb_arbiter.sv \
+                                           $(ARBITER_REPLAY_RTL) tools/sim.sh FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),$(FECO_BOUND_cr1))
+
+$(MODEL_BUILD)/feco_replay.pass: $(MODEL_BUILD)/feco_replay_inputs.sha256 | $(MODEL_BUILD)
 	@rm -f $@
 	rm -rf $(@D)/feco
 	mkdir -p $(@D)/feco

@@ -31,6 +31,10 @@ REVISION_CHAINS_hsb_b10_s2 := build/b10_s2/pnr/scan_chains.txt
 REVISION_ENV_hsb_b10 := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10.tcl CORE_SETUP_UNCERTAINTY=0.25
 REVISION_ENV_hsb_b10_lp := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10_lp.tcl CORE_SETUP_UNCERTAINTY=0.25
 REVISION_ENV_hsb_b10_s2 := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10_s2.tcl CORE_SETUP_UNCERTAINTY=0.25
+# the settings that a derivative's checks read besides the base's
+REVISION_SETTINGS_hsb_b10 := flow/settings_b10.tcl
+REVISION_SETTINGS_hsb_b10_lp := flow/settings_b10.tcl flow/settings_b10_lp.tcl
+REVISION_SETTINGS_hsb_b10_s2 := flow/settings_b10.tcl flow/settings_b10_lp.tcl flow/settings_b10_s2.tcl
 REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp hsb_feco hsb_b10_s2
 
 .PHONY: scan-shift reset-x clock-skew combine-latency
@@ -39,8 +43,11 @@ REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp hsb_feco hsb_b10_s2
 define netlist_checks
 # scan shift through every chain of the routed netlist
 # The check must first reject a copy in which the flop at position 200 of chain 5 has its scan input tied low.
-$(SCRIPTS_DIR)/$(1)/scan_shift.pass: tests/scan_shift_tb.sv scripts/check_scan_shift.py scripts/netlist_fault.py \
-                                     tools/sim.sh $(REVISION_DIR_$(1))/final.odb
+$(SCRIPTS_DIR)/$(1)/scan_shift_inputs.sha256: $(REVISION_DIR_$(1))/final.odb FORCE
+	$$(call write_stamp,tests/scan_shift_tb.sv scripts/check_scan_shift.py scripts/netlist_fault.py tools/sim.sh \
+	    $(REVISION_DIR_$(1))/final.v $(REVISION_CHAINS_$(1)),$(REVISION_ENV_$(1)))
+
+$(SCRIPTS_DIR)/$(1)/scan_shift.pass: $(SCRIPTS_DIR)/$(1)/scan_shift_inputs.sha256
 	@rm -f $$@
 	@mkdir -p $$(@D)
 	python3 scripts/netlist_fault.py cut-chain $(REVISION_DIR_$(1))/final.v $(REVISION_CHAINS_$(1)) 5 200 $$(@D)/scan_cut.v
@@ -57,7 +64,10 @@ $(SCRIPTS_DIR)/$(1)/scan_shift.pass: tests/scan_shift_tb.sv scripts/check_scan_s
 
 # control outputs known after reset, on the routed netlist in four states
 # The check must first reject a copy in which reg_ack is driven from X.
-$(SCRIPTS_DIR)/$(1)/reset_x.pass: tests/reset_x_tb.sv scripts/netlist_fault.py tools/sim.sh $(REVISION_DIR_$(1))/final.odb
+$(SCRIPTS_DIR)/$(1)/reset_x_inputs.sha256: $(REVISION_DIR_$(1))/final.odb FORCE
+	$$(call write_stamp,tests/reset_x_tb.sv scripts/netlist_fault.py tools/sim.sh $(REVISION_DIR_$(1))/final.v,$(REVISION_ENV_$(1)))
+
+$(SCRIPTS_DIR)/$(1)/reset_x.pass: $(SCRIPTS_DIR)/$(1)/reset_x_inputs.sha256
 	@rm -f $$@
 	@mkdir -p $$(@D)
 	python3 scripts/netlist_fault.py x-output $(REVISION_DIR_$(1))/final.v reg_ack $$(@D)/reset_x_fault.v
@@ -70,7 +80,12 @@ $(SCRIPTS_DIR)/$(1)/reset_x.pass: tests/reset_x_tb.sv scripts/netlist_fault.py t
 
 # clock skew and insertion delay on the routed database at the revision's period, reported only
 # The script must first refuse the base's detailed placement, which has no parasitics.
-$(SCRIPTS_DIR)/$(1)/clock_skew.rpt: scripts/clock_skew.tcl $(PNR_COMMON) $(PNR_SDC) $(REVISION_DIR_$(1))/final.odb
+$(SCRIPTS_DIR)/$(1)/clock_skew_inputs.sha256: $(REVISION_DIR_$(1))/final.odb FORCE
+	$$(call write_stamp,scripts/clock_skew.tcl $(PNR_COMMON) $(REVISION_SETTINGS_$(1)) $(PNR_SDC_FILES) \
+	    $(REVISION_PLACED_$(1))/detail_place.odb $(REVISION_DIR_$(1))/final.odb $(REVISION_DIR_$(1))/final.slow.spef \
+	    $(REVISION_DIR_$(1))/final.fast.spef,$(REVISION_PERIOD_$(1)) $(REVISION_ENV_$(1)))
+
+$(SCRIPTS_DIR)/$(1)/clock_skew.rpt: $(SCRIPTS_DIR)/$(1)/clock_skew_inputs.sha256
 	@mkdir -p $$(@D)
 	STAGE=detail_place SKEW_REPORT=$$(@D)/clock_skew_placed.rpt $$(PNR_ENV) BUILD_DIR=$(REVISION_PLACED_$(1)) $(REVISION_ENV_$(1)) $$(PNR) scripts/clock_skew.tcl \
 	    > $$(@D)/clock_skew_placed.log 2>&1; test $$$$? -ne 0
@@ -96,7 +111,10 @@ clock-skew: $(addprefix clock-skew-,$(REVISIONS))
 # The figure lies in the build folder of its configuration, so make b10-combine-latency keeps its own.
 COMBINE_DIR := $(BUILD)/scripts
 
-$(COMBINE_DIR)/combine_latency.pass: tb/hsb_combine_tb.sv tools/sim.sh $(RTL)
+$(COMBINE_DIR)/combine_latency_inputs.sha256: tb/hsb_combine_tb.sv tools/sim.sh $(RTL) FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),$(RTL_DEFINES) $(COMBINE_LATENCY_LIMIT))
+
+$(COMBINE_DIR)/combine_latency.pass: $(COMBINE_DIR)/combine_latency_inputs.sha256
 	@rm -f $@
 	@mkdir -p $(@D)
 	RTL_DEFINES="$(RTL_DEFINES)" $(SIM_RUN) rtl hsb_combine_tb $(@D)/combine_latency.log $(RTL) tb/hsb_combine_tb.sv \
@@ -192,7 +210,10 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@
 	test $$(grep -c 'area(d) > 0.16 ? 0 : ' $@) -ge 1
 
-$(ANTENNA_DIR)/probe.pass: $(ANTENNA_DIR)/strict.drc scripts/antenna_probe.py scripts/check_antenna.py
+$(ANTENNA_DIR)/probe_inputs.sha256: $(ANTENNA_DIR)/strict.drc scripts/antenna_probe.py scripts/check_antenna.py FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(ANTENNA_DIR)/probe.pass: $(ANTENNA_DIR)/probe_inputs.sha256
 	@rm -f $@
 	klayout -zz -r scripts/antenna_probe.py -rd gds_out=$(ANTENNA_DIR)/probe.gds
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(CURDIR)/$(ANTENNA_DIR)/probe.gds -rd topcell=antenna_probe \
@@ -202,7 +223,10 @@ $(ANTENNA_DIR)/probe.pass: $(ANTENNA_DIR)/strict.drc scripts/antenna_probe.py sc
 	@touch $@
 
 # about 35 minutes on one core for the whole block
-$(ANTENNA_DIR)/%.pass: $(ANTENNA_DIR)/probe.pass scripts/check_antenna.py
+$(ANTENNA_DIR)/%_inputs.sha256: $(ANTENNA_DIR)/probe.pass scripts/check_antenna.py FORCE
+	$(call write_stamp,$(ANTENNA_DIR)/strict.drc scripts/check_antenna.py $(ANTENNA_GDS_$*),)
+
+$(ANTENNA_DIR)/%.pass: $(ANTENNA_DIR)/%_inputs.sha256
 	@rm -f $@
 	test -f $(ANTENNA_GDS_$*)
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(CURDIR)/$(ANTENNA_GDS_$*) -rd topcell=hsb \
@@ -210,12 +234,12 @@ $(ANTENNA_DIR)/%.pass: $(ANTENNA_DIR)/probe.pass scripts/check_antenna.py
 	python3 scripts/check_antenna.py $(ANTENNA_DIR)/$*.lyrdb | tee $(ANTENNA_DIR)/$*.check
 	@touch $@
 
-$(ANTENNA_DIR)/hsb.pass: $(PNR_DIR)/hsb.gds
-$(ANTENNA_DIR)/hsb_eco.pass: build/eco/hsb.gds
-$(ANTENNA_DIR)/hsb_b10.pass: build/b10/pnr/hsb.gds
-$(ANTENNA_DIR)/hsb_b10_lp.pass: build/b10_lp/pnr/hsb.gds
-$(ANTENNA_DIR)/hsb_feco.pass: build/feco/hsb.gds
-$(ANTENNA_DIR)/hsb_b10_s2.pass: build/b10_s2/pnr/hsb.gds
+$(ANTENNA_DIR)/hsb_inputs.sha256: $(PNR_DIR)/hsb.gds
+$(ANTENNA_DIR)/hsb_eco_inputs.sha256: build/eco/hsb.gds
+$(ANTENNA_DIR)/hsb_b10_inputs.sha256: build/b10/pnr/hsb.gds
+$(ANTENNA_DIR)/hsb_b10_lp_inputs.sha256: build/b10_lp/pnr/hsb.gds
+$(ANTENNA_DIR)/hsb_feco_inputs.sha256: build/feco/hsb.gds
+$(ANTENNA_DIR)/hsb_b10_s2_inputs.sha256: build/b10_s2/pnr/hsb.gds
 
 strict-antenna-base: $(ANTENNA_DIR)/hsb.pass
 strict-antenna-eco: $(ANTENNA_DIR)/hsb_eco.pass
@@ -230,7 +254,11 @@ strict-antenna: strict-antenna-base strict-antenna-eco strict-antenna-b10 strict
 PORT_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 define port_timing
-$(HANDOFF_DIR)/$(1)/ports.txt: scripts/liberty_ports.py $(foreach corner,$(PORT_CORNERS),$(HANDOFF_DIR)/$(1)/hsb_$(corner).lib)
+$(HANDOFF_DIR)/$(1)/work/ports_inputs.sha256: scripts/liberty_ports.py \
+                                              $(foreach corner,$(PORT_CORNERS),$(HANDOFF_DIR)/$(1)/hsb_$(corner).lib) FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^),$(REVISION_PERIOD_$(1)))
+
+$(HANDOFF_DIR)/$(1)/ports.txt: $(HANDOFF_DIR)/$(1)/work/ports_inputs.sha256
 	python3 scripts/liberty_ports.py $(HANDOFF_DIR)/$(1)/hsb_slow_1p08V_125C.lib 4.0 > $$@.fault; test $$$$? -ne 0
 	grep -q "dec.d_out_ *clk-to-q" $$@.fault
 	for corner in $(PORT_CORNERS); do echo "$$$$corner at $(REVISION_PERIOD_$(1)) ns"; \
@@ -267,9 +295,12 @@ release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds build/b
 # the extra rules on, run for drc alone (over an hour on one core for each revision)
 DRC_EXTRA_DIR := build/drc_extra
 
-$(DRC_EXTRA_DIR)/%.toml: signoff/%.toml
+$(DRC_EXTRA_DIR)/%_inputs.sha256: signoff/%.toml FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(DRC_EXTRA_DIR)/%.toml: $(DRC_EXTRA_DIR)/%_inputs.sha256
 	@mkdir -p $(@D)
-	sed 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $@
 	grep -q "^extra_rules = true$$" $@
 
 # a pattern rule, so not declared phony; FORCE runs it every time
@@ -280,13 +311,20 @@ drc-extra-%: $(DRC_EXTRA_DIR)/%.toml FORCE
 # this shows which density rules the chip's fill has to meet over the block
 DRC_DENSITY_DIR := build/drc_density
 
-$(DRC_DENSITY_DIR)/%.toml: signoff/%.toml
+$(DRC_DENSITY_DIR)/%_inputs.sha256: signoff/%.toml FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(DRC_DENSITY_DIR)/%.toml: $(DRC_DENSITY_DIR)/%_inputs.sha256
 	@mkdir -p $(@D)
-	sed 's/^\[decks\]$$/[decks]\ndensity = true/' $< > $@
+	sed 's/^\[decks\]$$/[decks]\ndensity = true/' signoff/$*.toml > $@
 	grep -q "^density = true$$" $@
 
 drc-density-%: $(DRC_DENSITY_DIR)/%.toml FORCE
 	signoff run $< -j $(SIGNOFF_CORES) --only drc --out $(DRC_DENSITY_DIR)/$*
+
+# copies and stamps made by a pattern are kept, or make would delete them as intermediate files
+.NOTINTERMEDIATE: $(DRC_EXTRA_DIR)/%.toml $(DRC_EXTRA_DIR)/%_inputs.sha256 $(DRC_DENSITY_DIR)/%.toml \
+                  $(DRC_DENSITY_DIR)/%_inputs.sha256 %.maps_inputs.sha256
 
 # the chip's feed points in each sign-off configuration, from the revision's routed layout
 FEED_PITCH_UM := 200
@@ -313,8 +351,11 @@ IR_DIR_hsb_feco ?= $(SIGNOFF_DIR)/hsb_feco/ir
 IR_DIR_hsb_b10_s2 ?= $(SIGNOFF_DIR)/hsb_b10_s2/ir
 
 define current_density
-$(SCRIPTS_DIR)/$(1)/current_density.pass: scripts/check_current_density.py signoff/$(1).toml \
-                                          $(REVISION_DIR_$(1))/final.def $$(IR_DIR_$(1))/VDD.current.csv
+$(SCRIPTS_DIR)/$(1)/current_density_inputs.sha256: $(REVISION_DIR_$(1))/final.odb $$(IR_DIR_$(1))/VDD.current.csv FORCE
+	$$(call write_stamp,scripts/check_current_density.py signoff/$(1).toml $(REVISION_DIR_$(1))/final.def \
+	    $$(wildcard $$(IR_DIR_$(1))/*.current.csv),)
+
+$(SCRIPTS_DIR)/$(1)/current_density.pass: $(SCRIPTS_DIR)/$(1)/current_density_inputs.sha256
 	@rm -f $$@
 	@mkdir -p $$(@D)
 	sed '/^LAYER Metal5/,/^END Metal5/s/DCCURRENTDENSITY AVERAGE 2 ;/DCCURRENTDENSITY AVERAGE 0.002 ;/' \
@@ -347,14 +388,24 @@ CORRELATION_SOURCE_hsb := $(RELEASE_BUILD)/pnr
 CORRELATION_SOURCE_hsb_eco := $(RELEASE_BUILD)/eco
 
 define extraction_correlation
-$(CORRELATION_DIR)/$(1)/routed.nominal.spef: scripts/extract_routed.tcl flow/parasitics.tcl $(PNR_COMMON) \
-                                              $(CORRELATION_SOURCE_$(1))/final.odb
+$(CORRELATION_DIR)/$(1)/extract_inputs.sha256: scripts/extract_routed.tcl flow/parasitics.tcl $(PNR_COMMON) \
+                                               $(CORRELATION_SOURCE_$(1))/final.odb FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^),$$(PNR_VERSION))
+
+$(CORRELATION_DIR)/$(1)/routed.nominal.spef: $(CORRELATION_DIR)/$(1)/extract_inputs.sha256
 	@mkdir -p $$(@D)
 	ODB=$(CORRELATION_SOURCE_$(1))/final.odb SPEF_STEM=$(CORRELATION_DIR)/$(1)/routed $$(PNR) scripts/extract_routed.tcl \
 	    > $(CORRELATION_DIR)/$(1)/extract.log 2>&1 || { tail -n 20 $(CORRELATION_DIR)/$(1)/extract.log; exit 1; }
 
-$(CORRELATION_DIR)/$(1)/correlation.tsv: scripts/extraction_correlation.tcl $(PNR_COMMON) $(PNR_SDC) \
-                                         $(CORRELATION_DIR)/$(1)/routed.nominal.spef
+$(CORRELATION_DIR)/$(1)/correlation_inputs.sha256: $(CORRELATION_SOURCE_$(1))/final.odb \
+                                                   $(CORRELATION_DIR)/$(1)/routed.nominal.spef FORCE
+	$$(call write_stamp,scripts/extraction_correlation.tcl $(PNR_COMMON) $(PNR_SDC_FILES) \
+	    $(CORRELATION_SOURCE_$(1))/final.odb $(CORRELATION_SOURCE_$(1))/final.slow.spef \
+	    $(CORRELATION_SOURCE_$(1))/final.fast.spef $(CORRELATION_DIR)/$(1)/routed.slow.spef \
+	    $(CORRELATION_DIR)/$(1)/routed.fast.spef $$(wildcard $(RELEASE_BUILD)/signoff/$(1)/parasitics/*.spef), \
+	    $$(PNR_VERSION) $(REVISION_PERIOD_$(1)) $(CORRELATION_PATHS))
+
+$(CORRELATION_DIR)/$(1)/correlation.tsv: $(CORRELATION_DIR)/$(1)/correlation_inputs.sha256
 	ODB=$(CORRELATION_SOURCE_$(1))/final.odb FLOW_SPEF_STEM=$(CORRELATION_SOURCE_$(1))/final \
 	    PROPOSED_SPEF_STEM=$(CORRELATION_DIR)/$(1)/routed SIGNOFF_PARASITICS=$(RELEASE_BUILD)/signoff/$(1)/parasitics \
 	    CORRELATION_OUT=$$@ PATH_COUNT=$(CORRELATION_PATHS) SDC=$(PNR_SDC) PERIOD=$(REVISION_PERIOD_$(1)) \
@@ -370,7 +421,11 @@ $(foreach revision,$(CORRELATION_REVISIONS),$(eval $(call extraction_correlation
 # faster there than at sign-off by more than that. The summary must first reject the flow's own extraction.
 CORRELATION_TABLES := $(foreach revision,$(CORRELATION_REVISIONS),$(revision)=$(CORRELATION_DIR)/$(revision)/correlation.tsv)
 
-$(CORRELATION_DIR)/summary.txt: scripts/extraction_summary.py $(foreach revision,$(CORRELATION_REVISIONS),$(CORRELATION_DIR)/$(revision)/correlation.tsv)
+$(CORRELATION_DIR)/summary_inputs.sha256: scripts/extraction_summary.py \
+                                          $(foreach revision,$(CORRELATION_REVISIONS),$(CORRELATION_DIR)/$(revision)/correlation.tsv) FORCE
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(CORRELATION_DIR)/summary.txt: $(CORRELATION_DIR)/summary_inputs.sha256
 	python3 scripts/extraction_summary.py --judge flow $(CORRELATION_TABLES) > $(CORRELATION_DIR)/summary_flow.txt; test $$? -eq 1
 	grep -q "^flow: FAIL" $(CORRELATION_DIR)/summary_flow.txt
 	python3 scripts/extraction_summary.py --judge proposed --spef $(CORRELATION_TABLES) > $@.new || { cat $@.new; exit 1; }
@@ -382,7 +437,10 @@ extraction-correlation: $(CORRELATION_DIR)/summary.txt
 
 # cell density and global-route overflow of a layout side by side, for the floorplan records:
 # make build/b10/pnr/global_route.maps.png
-%.maps.png: %.def %.congestion.rpt scripts/density_bins.tcl scripts/layout_maps.py
+%.maps_inputs.sha256: %.def %.congestion.rpt scripts/density_bins.tcl scripts/layout_maps.py FORCE
+	$(call write_stamp,$(filter-out FORCE,$^) flow/settings.tcl $(if $(findstring /b10/,$*),flow/settings_b10.tcl),)
+
+%.maps.png: %.maps_inputs.sha256
 	DEF=$*.def OUTPUT=$*.bins FLOW_SETTINGS=$(if $(findstring /b10/,$*),flow/settings_b10.tcl) \
 	    $(OPENROAD) scripts/density_bins.tcl > $*.bins.log 2>&1 || { tail -n 5 $*.bins.log; exit 1; }
 	python3 scripts/layout_maps.py $*.bins $*.congestion.rpt $@
