@@ -44,6 +44,21 @@ hsb_b10_lp,setup_slack_ns,0.130439
 hsb_b10_lp,synth_cells,65962
 hsb_b10_lp,timed_endpoints,70554
 hsb_b10_lp,wire_length_um,8.34555e+06
+hsb_b10_s2,bench_read_latency_cycles,7
+hsb_b10_s2,bench_sustained_rate_permille,999
+hsb_b10_s2,cell_area_um2,1.60432e+06
+hsb_b10_s2,core_area_um2,4.05001e+06
+hsb_b10_s2,die_area_um2,4.13969e+06
+hsb_b10_s2,excepted_endpoints,11870
+hsb_b10_s2,exceptions,13
+hsb_b10_s2,hold_slack_ns,0.043762
+hsb_b10_s2,max_delays_ns,73.333
+hsb_b10_s2,period_ns,8.333
+hsb_b10_s2,power_mw,105.814
+hsb_b10_s2,setup_slack_ns,0.130802
+hsb_b10_s2,synth_cells,67055
+hsb_b10_s2,timed_endpoints,70556
+hsb_b10_s2,wire_length_um,8.36377e+06
 hsb_eco,bench_read_latency_cycles,6
 hsb_eco,bench_sustained_rate_permille,996
 hsb_eco,cell_area_um2,1.40127e+06
