@@ -577,3 +577,103 @@ rows.
      - ``cr1_wait`` on every level (run 84); with ``eco/feco_bench.patch``
        it holds both waits within 15 cycles on ``hsb_feco`` (2 and 4
        cycles) and fails on the released RTL
+
+A reading of release 1.3 and its records gave the X rows. None of their fixes
+changes a released layout.
+
+.. list-table:: Findings on release 1.3
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The layout of ``hsb_feco`` had not been through the kit's extra DRC
+       rules, the stricter antenna deck or the density rules.
+     - medium
+     - Each ran once on its GDS, as on the other levels, and the stricter
+       antenna deck has a target for it (``make strict-antenna-feco``).
+     - extra DRC rules: 862 rules, no marker (run 92); stricter antenna
+       deck: no marker (run 93); density rules: the minima unmet as on the
+       other levels without fill, no maximum exceeded (run 94)
+   * - X2
+     - Layout stage rules named the constraints and netlist files
+       directly, so a fresh checkout redid every layout although no content
+       had changed.
+     - medium
+     - Every stage, check and hand-off view depends on one stamp of what it
+       reads, the database of the stage before it included, so a stage that
+       writes the same bytes stops the chain. Inputs that no rule named are
+       hashed too.
+     - a full build from empty matched the 1.0 to 1.3 listings (run 89);
+       touching every committed file redid nothing, and one changed byte in
+       ``constraints/hsb_b10_lp_flow.sdc`` redid exactly the low-power
+       revision's layout stages and the two patched source copies (run 90)
+   * - X3
+     - The mutant rows of ``hsb_eco``, ``hsb_b10`` and ``hsb_b10_lp`` came
+       from runs before the last change to ``debug_read_under_stream``.
+     - low
+     - The mutants ran again on every level with the bench as locked.
+     - coverage and mutants on all five released levels (run 95), and on
+       the second stepping (run 103): every figure equals run 85's, 30 of 30
+       and 18 or 19 of 20 with both benches, no new survivor
+   * - X4
+     - The header comment of ``constraints/hsb_synth_gating.sdc`` gave the
+       reason that run 82 disproved.
+     - low
+     - The comment gives run 82's cause. Only comment lines changed.
+     - the low-power synthesis ran again from the changed file and its
+       netlist equals the 1.2 listing (run 91)
+   * - X5
+     - In the sub-make that measured ``hsb_feco``'s combine latency, the
+       Makefile's synthesis rules named the reference synthesis's files, so
+       make warned that ``eco/feco.mk`` overrode three recipes.
+     - low
+     - The sub-make keeps the base's build folder and writes its figure to
+       the functional ECO's folder. No make of the project warns of an
+       overridden recipe.
+     - ``make -n`` of the sign-off, hand-off and CI targets, and the logs of
+       run 89
+
+The plan of the second stepping ``hsb_b10_s2`` was reviewed with the
+requirements, the whole plan, the locked limits and the project as released
+in 1.3. Two faults were shown, and the plan and the limits were corrected for
+each.
+
+.. list-table:: Findings on the second stepping
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - At 3:2 alone the core is about 2,465 um wide, and the south edge beside
+       row D then has about 108 tracks for its 144 pins.
+     - high
+     - The core is 2,485.92 um wide, set by row D and the south pins, with a
+       west end of 70.1 um, and 1,629.18 um high for 56%. The pins are
+       placed anew in the order of release 1.1 along each stretch of edge.
+     - the floorplan stage's count: 112 pins in 115 tracks west of row D and
+       32 in 36 east of it (run 98); the floorplan check's pin sides and
+       56.0% (run 104); the trial global routes of runs 97 and 98 with
+       their congestion map
+   * - N2
+     - The first die goal passed an outline that reads 54.9% at the
+       floorplan.
+     - low
+     - The goal is the die at 55% for the gated netlist's cell area, at most
+       4,182,000 um2.
+     - sign-off's goal on ``die_area_um2`` (4,139,674 um2) beside the
+       floorplan check's 56.0% (run 104)
+
+The second stepping's locked power measurement also fixes the workload's
+length to that of the released arbiter rule (32,373 to 32,374 ns). Under the
+mended rule the same bench ends the workload one core cycle later
+(32,381.8 ns), so that goal fails and stands in ``signoff/pending`` with its
+reason. Power over the whole workload is 105.81 mW against the goal of 120 mW.

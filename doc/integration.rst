@@ -22,6 +22,8 @@ Revisions
    Ten banks     120 MHz     The same RTL at ten banks, its own outline and layout        ``signoff/hsb_b10.toml``
    Functional    120 MHz     The ECO revision with the arbiter's round-robin rule         ``signoff/hsb_feco.toml``
    ECO                       changed, 64 cells added on its routed database
+   Second        120 MHz     The ten-bank RTL with the functional ECO's arbiter rule      ``signoff/hsb_b10_s2.toml``
+   stepping                  and register clock gates, on an outline of its own
    ============  ==========  ===========================================================  ==================
 
 The ten-bank derivative ``hsb_b10`` is a block of its own for the next
@@ -499,3 +501,75 @@ corner, ``ports.txt``). Its timing reports read +0.100 ns of setup at the
 slow corner against +0.260 ns in the 120 MHz revision's, whose extraction
 leaves out the via resistance. Sign-off reads +0.235 ns and +0.233 ns, so the
 reports of both are estimates (note 1).
+
+Second stepping of the ten-bank derivative
+==========================================
+
+``hsb_b10_s2`` is the ten-bank block for the chip's next stepping. It is a new
+boundary, not a drop-in for ``hsb_b10`` or ``hsb_b10_lp``: outline, pin
+positions, SRAM placement, power grid and feed points all differ from 1.1 and
+1.2, so the chip's floorplan must be made again from its LEF view
+(``build/handoff/hsb_b10_s2/``). Ports, widths, clocks, modes, resets, port
+budgets, scan chains and the register map are those of the derivative.
+
+.. table:: What the chip sees against 1.1 and 1.2
+
+   ===========================  =============================  ============================
+   Item                         ``hsb_b10``, ``hsb_b10_lp``    ``hsb_b10_s2``
+   ===========================  =============================  ============================
+   Die                          2,549.76 x 1,712.34 um         2,506.08 x 1,651.86 um
+   Row D, from the west         SRAMs at x = 106.68 um         SRAMs at x = 80.28 um
+   ``clk_core`` pin             x = 900.96 um                  x = 874.56 um
+   TopMetal2 feed straps        VDD y = 6.17 + 200k um         VDD y = 75.93 + 200k um
+                                VSS y = 106.17 + 200k um       VSS y = 175.93 + 200k um
+   Arbiter rule                 pointer past every grant       pointer of the granted class
+   Power, workload at 120 MHz   133.3 mW, 107.7 mW             105.8 mW
+   ===========================  =============================  ============================
+
+The SRAM rows keep 1.1's arrangement of three, two, two and three around two
+streets, scaled to the smaller outline. Every pin stands on the same edge as
+in 1.1 and in the same order along its stretch of edge, so the chip's bus
+order to the demapper, the decoder and the register interface holds; only the
+positions along the edges change. The south pins are denser: 112 on 115 tracks
+west of row D and 32 on 36 east of it, one on each Metal2 track. The grid
+keeps the pitch and the layers of 1.1 on the new outline, and the chip's
+TopMetal2 straps must cross every TopMetal1 pin of a net at least every 200
+um, as in section Feed points. IR drop from those feed points is 0.10% on VDD
+and 0.12% on VSS, and current density is at most 0.77 of the LEF's limit
+(run 104).
+
+The arbiter's rule is that of ``hsb_feco``: a grant moves the round-robin
+position of its own class alone, so layer 1 no longer stalls behind short
+layer-0 transmissions into one bank (``cr1_wait``: ``llr1_ready`` low for 1
+cycle against 2,367 in ``hsb_b10``, run 100). Every read is granted within 6
+or 7 grants while eligible, and every write-back within one grant over the
+cycles with its bank's table full (*Alanyra-HSB specification*, section
+Ordering). The order of words at every port and the latencies are unchanged;
+the workload runs one cycle longer, at 999 per mille.
+
+The clock network is gated as in ``hsb_b10_lp``. Insertion delay of
+``clk_core`` at the slow corner is 2.28 to 2.88 ns (mean 2.61 ns), between
+that of ``hsb_b10`` (2.28 ns) and ``hsb_b10_lp`` (2.84 ns), and the SRAMs are
+clocked earliest, which the timing views include. The timing views must be
+those of ``build/handoff/hsb_b10_s2/``.
+
+.. table:: Port timing of the second stepping at the slow corner and 8.333 ns (``build/handoff/hsb_b10_s2/ports.txt``, run 104's layout)
+
+   =====================  ==========  ==========  ===========
+   Ports                  Arc         Worst (ns)  Budget (ns)
+   =====================  ==========  ==========  ===========
+   ``llr*`` inputs        setup       1.459       5.000
+   ``llr*_ready``         clock-out   3.423       5.000
+   ``dec*_cmd_*`` inputs  setup       -0.097      4.583
+   ``dec*_cmd_ready``     clock-out   3.249       4.583
+   ``dec*_out_ready``     setup       -0.248      4.167
+   ``dec*_out_*``         clock-out   3.699       4.167
+   ``reg_*`` inputs       setup       -1.099      15.000
+   ``reg_ack``, rdata     clock-out   2.779       15.000
+   =====================  ==========  ==========  ===========
+
+Every budget is also met at the typical and fast corners. The power on the
+workload at 120 MHz and the typical corner is 105.8 mW (run 104): 46.3 mW
+sequential, 22.7 mW clock network, 20.5 mW combinational and 16.3 mW in the
+SRAMs.
+

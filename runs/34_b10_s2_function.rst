@@ -19,14 +19,12 @@ the lockup latch. It has no ``[frozen]`` table, because the level is a new
 boundary and not an ECO. The workload, mode and corner of the power run are
 those of the locked limits.
 
-The feed points come from ``build/b10_s2/pnr/pdn.def``, because the floorplan
-DEF has no supply pins yet. At 200 um the script found 203 points on 28
+The feed points were first generated from ``build/b10_s2/pnr/pdn.def``,
+because the floorplan DEF has no supply pins yet, and then again from the
+routed DEF, which gave the same points: at 200 um, 203 points on 28
 TopMetal1 shapes of VDD and 201 on 26 of VSS, with straps at y = 75.93 to
-1,575.93 um. They must be generated again from the routed DEF:
-
-.. code-block:: text
-
-   python3 scripts/feed_points.py build/b10_s2/pnr/final.def signoff/hsb_b10_s2.toml 200
+1,575.93 um (``python3 scripts/feed_points.py build/b10_s2/pnr/final.def
+signoff/hsb_b10_s2.toml 200``).
 
 Bench at ten banks (run 100)
 ----------------------------
