@@ -130,6 +130,8 @@ combine-latency: $(COMBINE_DIR)/combine_latency.pass
 
 # sign-off of every level, then the project's own checks, which run whatever the command's verdict
 # A verdict of OPEN exits 0, because what fails is on the pending list, so only FAIL or ERROR fails here.
+# At the release bars a listed item fails too; a level counts as listed when every item that failed in
+# its log carries the pending list's reason.
 SIGNOFF_LEVELS ?= hsb hsb_eco hsb_b10 hsb_b10_lp hsb_feco hsb_b10_s2
 SIGNOFF_DIR ?= build/signoff
 # SIGNOFF_FLAGS=--release holds every level to the release bars; SIGNOFF_SIDE_BY_SIDE=1 runs all the
@@ -182,6 +184,9 @@ signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds lp-gds build/feco/hsb.gds 
 	listed=""; unlisted=""; \
 	for item in $$failed; do \
 	    if grep -q "^$$item[[:space:]]" $(PENDING) 2>/dev/null; then listed="$$listed $$item"; \
+	    elif grep -q "^$$item:" $(PENDING) 2>/dev/null && grep -qE "^ +(fail|error) " $(SIGNOFF_DIR)/$$item.log \
+	         && ! grep -E "^ +(fail|error) " $(SIGNOFF_DIR)/$$item.log | grep -qv "\[open: "; then \
+	        listed="$$listed $$item"; \
 	    else unlisted="$$unlisted $$item"; fi; \
 	done; \
 	echo; \
@@ -273,14 +278,16 @@ $(foreach revision,$(REVISIONS),$(eval $(call port_timing,$(revision))))
 .PHONY: port-timing
 port-timing: $(foreach revision,$(REVISIONS),$(HANDOFF_DIR)/$(revision)/ports.txt)
 
-# the released levels against releases 1.0 to 1.3, byte for byte (GDS stream dates aside): the B = 8
-# netlist, both 1.0 layouts, the netlists and layouts of the derivative and its low-power revision, and the
-# functional ECO's reference netlist and layout
+# the released levels against releases 1.0 to 1.4, byte for byte (GDS stream dates aside): the B = 8
+# netlist, both 1.0 layouts, the netlists and layouts of the derivative and its low-power revision, the
+# functional ECO's reference netlist and layout, and the second stepping's netlist and layout
 # The comparison must first fail on a listing whose netlist digest is changed in one digit.
-RELEASE_LISTINGS := runs/release_1.0.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256
+RELEASE_LISTINGS := runs/release_1.0.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 \
+                    runs/release_1.4.sha256
 .PHONY: release-compare
 release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds build/b10/synth/hsb.v build/b10/pnr/hsb.gds \
-                 build/b10_lp/synth/hsb.v build/b10_lp/pnr/hsb.gds build/feco/synth/hsb.v build/feco/hsb.gds
+                 build/b10_lp/synth/hsb.v build/b10_lp/pnr/hsb.gds build/feco/synth/hsb.v build/feco/hsb.gds \
+                 build/b10_s2/synth/hsb.v build/b10_s2/pnr/hsb.gds
 	@mkdir -p $(SCRIPTS_DIR)
 	awk '!/^#/ && !done { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); done = 1 } { print }' \
 	    $(lastword $(RELEASE_LISTINGS)) > $(SCRIPTS_DIR)/release_fault.sha256
