@@ -122,6 +122,28 @@ corners, overflow is the global router's, and DRC is the router's own count
    87   release sign-off, low power        +0.130    0         +0.073               0    1.607       31_release_1_3.rst
    87   release sign-off, functional ECO   +0.235    0         +0.136               0    1.402       31_release_1_3.rst
    88   CI, clean clone                                                                              31_release_1_3.rst
+   89   full build from empty, listings                                                              32_content_stamps.rst
+   90   fresh dates, one changed byte                                                                32_content_stamps.rst
+   91   gating comment, synthesis again                                                              32_content_stamps.rst
+   92   extra DRC rules, functional ECO                                             0                33_feco_drc_mutants.rst
+   93   stricter antenna, functional ECO                                            0                33_feco_drc_mutants.rst
+   94   density rules, functional ECO                                                                33_feco_drc_mutants.rst
+   95   coverage and mutants, five levels                                                            33_feco_drc_mutants.rst
+   96   synthesis, second stepping         -0.033    -0.033                              1.220       35_b10_s2_layout.rst
+   97   trial global route, s2             +0.231    0         +0.047     198            1.601       35_b10_s2_layout.rst
+   98   global route, mouths of 60 um      -0.138              +0.001     180                        35_b10_s2_layout.rst
+   98   detailed route, second stepping    +0.103    0         +0.057               0    1.604       35_b10_s2_layout.rst
+   99   sign-off, second stepping          +0.131    0         +0.044               0    1.604       35_b10_s2_layout.rst
+   100  bench, second stepping                                                                       34_b10_s2_function.rst
+   101  patched bench, released RTL                                                                  34_b10_s2_function.rst
+   102  early check, second stepping                                                                 34_b10_s2_function.rst
+   103  coverage and mutants, s2                                                                     34_b10_s2_function.rst
+   104  sign-off with record, s2           +0.131    0         +0.044               0    1.604       35_b10_s2_layout.rst
+   105  extra DRC rules, second stepping                                            0                35_b10_s2_layout.rst
+   106  stricter antenna, second stepping                                                            35_b10_s2_layout.rst
+   107  density rules, second stepping                                                               35_b10_s2_layout.rst
+   108  CI, clean clone                                                                              36_release_1_4.rst
+   109  release sign-off, six levels                                                                 36_release_1_4.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
