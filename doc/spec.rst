@@ -266,7 +266,8 @@ Each bank's round-robin pointer marks the requesters above the last grant.
 Within a priority class those go first, in index order, and then the others
 from the lowest index. In the released levels (``hsb``, ``hsb_eco``,
 ``hsb_b10`` and ``hsb_b10_lp``) the pointer moves past every grant,
-write-backs included. In ``hsb_feco`` a grant moves the pointer only for the
+write-backs included. In ``hsb_feco`` and ``hsb_b10_s2`` a grant moves the
+pointer only for the
 requesters of its own class, so a read grant
 leaves the write-backs' position where it was and a write-back grant leaves the
 reads' position. The reads (CR0, CR1, DR0, DR1 and DBG) and the write-backs
@@ -321,8 +322,9 @@ when it becomes eligible. The same traffic keeps a CR1 that needs a new entry
 waiting without bound, because it is eligible in the cycles between the
 write-back grants and loses each of them to CR0 or to a decoder read.
 
-The released levels keep this defect until an ECO of their own. ``hsb_feco``
-mends it with its pointer. After a grant to CR0 the reads' position puts CR1
+The levels ``hsb``, ``hsb_eco``, ``hsb_b10`` and ``hsb_b10_lp`` keep this
+defect until an ECO of their own. ``hsb_feco`` and ``hsb_b10_s2`` mend it with
+their pointer. After a grant to CR0 the reads' position puts CR1
 first, and a write-back grant no longer moves it back, so CR1 is granted in the
 next cycle in which the table has room. Write-backs take turns in the same way,
 so WB1 is granted within one grant to WB0. The price is a longer wait for the
@@ -896,6 +898,26 @@ pins of its own.
    Clock gates, RTL and inferred   6 and 0      6 and 1,378
    Register bits behind a gate     RTL gates    7,960 more
    ==============================  ===========  ===========
+
+Second stepping
+---------------
+
+The second stepping ``hsb_b10_s2`` is the derivative's RTL at ten banks with
+the arbiter patch of ``hsb_feco`` (section Ordering) and the low-power
+revision's register clock gates, at 120 MHz, within 120 mW on the workload at
+the typical corner. ``make s2-src`` applies ``eco/feco_arbiter.patch`` and
+``eco/feco_bench.patch`` to copies of the RTL and benches in
+``build/b10_s2/src``. Synthesis reads the functional constraints and two lines
+that time the core clear's ports on the core clock
+(``constraints/hsb_b10_s2_synth.sdc``), which layout and sign-off do not read.
+
+The level has an outline and pins of its own at 56% utilization at the
+floorplan: core 2,485.92 x 1,629.18 um, die 2,506.08 x 1,651.86 um. The
+arrangement of the derivative is kept, rows of three, two, two and three SRAMs
+around two streets. The core's width is set by row D (2,383.44 um with its
+gaps) and the south pins, which stand one a Metal2 track beside its ends, 112
+west of it and 32 east. Every pin lies on the same edge as in release 1.1 and
+in the same order along it.
 
 Verification figures
 ====================
