@@ -70,7 +70,9 @@ from the start (run 89's change), so it also showed that the stamped flow
 rebuilds every released file.
 
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of the same commit
-in 14.4 minutes, run 108, beside the layout builds of run 109.
+in 14.4 minutes, run 108, beside the layout builds of run 109, and on a clean
+clone of commit 75fee88, with the release listing and the README, in 15.5
+minutes (run 110).
 
 Commits after 0baf311 change records, documents, the release comparison's
 list and the make's summary of listed failures, no input of a build stage.

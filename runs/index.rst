@@ -144,6 +144,7 @@ corners, overflow is the global router's, and DRC is the router's own count
    107  density rules, second stepping                                                               35_b10_s2_layout.rst
    108  CI, clean clone                                                                              36_release_1_4.rst
    109  release sign-off, six levels                                                                 36_release_1_4.rst
+   110  CI, clean clone                                                                              36_release_1_4.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
