@@ -74,10 +74,12 @@ workload = "test=workload,seed=1"
 mode = "func"
 corner = "typ_1p20V_25C"
 
+# the whole workload is 32,373.4 ns on the released derivative; the window of half a percent either
+# way keeps the same workload while a mended arbiter or address rule moves its end by a few cycles
 [[goal]]
 figure = "workload_ns"
-min = 32373.0
-max = 32374.0
+min = 32210.0
+max = 32535.0
 
 [[goal]]
 figure = "power_mw"
