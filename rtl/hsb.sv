@@ -88,8 +88,6 @@ module hsb #(
   logic [1:0]               llr_sop;
   logic [1:0]               beat_valid;
   logic [1:0][95:0]         beat_data;
-  logic [1:0][3:0]          beat_process;
-  logic [1:0][1:0]          beat_rv;
   logic [1:0]               beat_first;
   logic [1:0]               beat_sop;
   logic [1:0]               beat_take;
@@ -99,6 +97,8 @@ module hsb #(
   logic [1:0][12:0]         layer_start;
   logic [1:0][12:0]         layer_base_position;
   logic [1:0][12:0]         layer_start_position;
+  logic [1:0][64:0]         llr_entry;
+  logic [1:0][64:0]         beat_entry;
   logic [1:0][3:0]          layer_bank;
   logic [1:0][8:0]          layer_row;
   logic [1:0]               layer_first;
@@ -115,7 +115,6 @@ module hsb #(
   logic [1:0]               dec_out_ready;
   logic [1:0][63:0]         dec_out_data;
   logic [1:0]               dec_out_last;
-  logic [1:0][3:0]          dec_process;
   logic [1:0][12:0]         dec_base;
   logic [1:0][12:0]         dec_size;
   logic [1:0][12:0]         dec_base_position;
@@ -202,6 +201,8 @@ module hsb #(
 
   // combine path, one per layer
   for (genvar k = 0; k < 2; k++) begin : g_layer
+    assign llr_entry[k] = {layer_start_position[k], layer_base_position[k], layer_start[k], layer_size[k], layer_base[k]};
+
     hsb_clock_gate u_ingress_gate (
       .clk         (clk_core),
       .enable      (ingress_enable[k]),
@@ -216,16 +217,14 @@ module hsb #(
       .llr_valid    (llr_valid[k]),
       .llr_ready    (llr_ready[k]),
       .llr_data     (llr_data[k]),
-      .llr_process  (llr_process[k]),
-      .llr_rv       (llr_rv[k]),
       .llr_first    (llr_first[k]),
       .llr_sop      (llr_sop[k]),
+      .llr_entry    (llr_entry[k]),
       .beat_valid   (beat_valid[k]),
       .beat_data    (beat_data[k]),
-      .beat_process (beat_process[k]),
-      .beat_rv      (beat_rv[k]),
       .beat_first   (beat_first[k]),
       .beat_sop     (beat_sop[k]),
+      .beat_entry   (beat_entry[k]),
       .beat_take    (beat_take[k]),
       .accept_count (accept_count[k])
     );
@@ -244,11 +243,11 @@ module hsb #(
       .rst_n          (core_rst_n),
       .advance        (beat_take[k]),
       .load           (beat_sop[k]),
-      .base           (layer_base[k]),
-      .base_position  (layer_base_position[k]),
-      .start_position (layer_start_position[k]),
-      .size           (layer_size[k]),
-      .start          (layer_start[k]),
+      .base           (beat_entry[k][12:0]),
+      .base_position  (beat_entry[k][51:39]),
+      .start_position (beat_entry[k][64:52]),
+      .size           (beat_entry[k][25:13]),
+      .start          (beat_entry[k][38:26]),
       .first          (beat_first[k]),
       .bank           (layer_bank[k]),
       .row            (layer_row[k]),
@@ -299,14 +298,12 @@ module hsb #(
       .clock_enable        (dec_enable[k]),
       .cmd_valid           (dec_cmd_valid[k]),
       .cmd_ready           (dec_cmd_ready[k]),
-      .cmd_process         (dec_cmd_process[k]),
       .cmd_start           (dec_cmd_start[k]),
       .cmd_length          (dec_cmd_length[k]),
       .out_valid           (dec_out_valid[k]),
       .out_ready           (dec_out_ready[k]),
       .out_data            (dec_out_data[k]),
       .out_last            (dec_out_last[k]),
-      .table_process       (dec_process[k]),
       .table_base          (dec_base[k]),
       .table_size          (dec_size[k]),
       .table_base_position (dec_base_position[k]),
@@ -382,12 +379,12 @@ module hsb #(
     .access_busy          (access_busy),
     .access_done          (access_done),
     .access_rdata         (access_rdata),
-    .layer_process        (beat_process),
-    .layer_rv             (beat_rv),
+    .layer_process        (llr_process),
+    .layer_rv             (llr_rv),
     .layer_base           (layer_base),
     .layer_size           (layer_size),
     .layer_start          (layer_start),
-    .dec_process          (dec_process),
+    .dec_process          (dec_cmd_process),
     .dec_base             (dec_base),
     .dec_size             (dec_size),
     .layer_base_position  (layer_base_position),
@@ -407,8 +404,10 @@ module hsb #(
   hsb_reg_port u_reg_port (
     .clk_reg      (clk_reg),
     .rst_reg_n    (reg_rst_n),
-    .clk_core     (clk_core),
-    .rst_core_n   (core_rst_n),
+    .clk_core         (clk_core),
+    .rst_core_n       (core_rst_n),
+    .core_reset_pin_n (rst_core_n),
+    .test_mode        (test_mode),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),

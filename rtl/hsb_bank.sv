@@ -48,6 +48,12 @@ module hsb_bank #(
   logic [3:0][8:0]  req_row;
   logic [3:0][4:0]  req_tag;
   logic [1:0]       req_first;
+  logic [3:0]       queue_valid;
+  logic [3:0][8:0]  queue_row;
+  logic [3:0][4:0]  queue_tag;
+  logic [1:0]       queue_first;
+  logic [3:0]       arrive;
+  logic [3:0]       req_free;
 
   logic             dbg_pending;
   logic             dbg_seen;
@@ -107,23 +113,54 @@ module hsb_bank #(
   logic             capture_forward;
 
   // read request registers
+  // Each requester may have a second read behind the first, in tag order, so that it can meet the
+  // bank in successive cycles. Only the first takes part in the arbitration.
+  always_comb begin
+    for (int r = 0; r < 4; r++) begin
+      arrive[r] = rd_valid[r] && (rd_bank[r] == INDEX);
+      req_free[r] = !req_valid[r] || read_grant[r];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       req_valid <= '0;
       req_row <= '0;
       req_tag <= '0;
       req_first <= '0;
+      queue_valid <= '0;
     end else begin
       for (int r = 0; r < 4; r++) begin
-        if (rd_valid[r] && (rd_bank[r] == INDEX)) begin
-          req_valid[r] <= 1'b1;
+        if (req_free[r]) begin
+          req_valid[r] <= queue_valid[r] || arrive[r];
+          queue_valid[r] <= queue_valid[r] && arrive[r];
+        end else begin
+          queue_valid[r] <= queue_valid[r] || arrive[r];
+        end
+        if (req_free[r] && queue_valid[r]) begin
+          req_row[r] <= queue_row[r];
+          req_tag[r] <= queue_tag[r];
+          if (r < 2) begin
+            req_first[r] <= queue_first[r];
+          end
+        end else if (req_free[r] && arrive[r]) begin
           req_row[r] <= rd_row[r];
           req_tag[r] <= rd_tag[r];
           if (r < 2) begin
             req_first[r] <= rd_first[r];
           end
-        end else if (read_grant[r]) begin
-          req_valid[r] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 4; r++) begin
+      if (arrive[r] && (queue_valid[r] || !req_free[r])) begin
+        queue_row[r] <= rd_row[r];
+        queue_tag[r] <= rd_tag[r];
+        if (r < 2) begin
+          queue_first[r] <= rd_first[r];
         end
       end
     end
@@ -388,10 +425,10 @@ module hsb_bank #(
   // The reset is unknown in simulation until it is first asserted, so the checks wait for it.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      // a requester never has two requests in one bank
+      // a requester never has more than two requests in one bank
       for (int r = 0; r < 4; r++) begin
         assert (!rd_valid[r] || (rd_bank[r] < 4'(BANKS)));
-        assert (!(rd_valid[r] && (rd_bank[r] == INDEX)) || !req_valid[r] || read_grant[r]);
+        assert (!arrive[r] || req_free[r] || !queue_valid[r]);
       end
 
       // A forwarded word is taken from the table in the access cycle, so its entry must not be

@@ -43,7 +43,9 @@ module hsb_combine #(
   logic [4:0]       pop_tag;
   logic [4:0]       occupancy;
   logic             staged;
-  logic [BANKS-1:0] bank_busy;
+  logic [BANKS-1:0][1:0] bank_reads;
+  logic             bank_full;
+  logic             granted_here;
   logic             issue;
   logic             grant_seen;
   logic [3:0]       granted_bank;
@@ -71,7 +73,10 @@ module hsb_combine #(
   // The staged address stands in the generator's own flops, and the bank check follows them,
   // so the division at sop stays off this path.
   assign occupancy = push_tag - pop_tag;
-  assign issue = staged && !bank_busy[addr_bank[BANK_BITS-1:0]];
+  // A bank holds two reads of each requester, so a third waits here until the oldest is granted.
+  assign bank_full = bank_reads[addr_bank[BANK_BITS-1:0]] == 2'd2;
+  assign granted_here = grant_seen && (granted_bank == addr_bank);
+  assign issue = staged && (!bank_full || granted_here);
   assign beat_take = beat_valid && !occupancy[3] && (!staged || issue);
 
   assign rd_valid = issue;
@@ -92,7 +97,7 @@ module hsb_combine #(
       grant_tag <= '0;
       pop_tag <= '0;
       staged <= 1'b0;
-      bank_busy <= '0;
+      bank_reads <= '0;
     end else begin
       if (beat_take) begin
         push_tag <= push_tag + 5'd1;
@@ -112,10 +117,10 @@ module hsb_combine #(
         pop_tag <= pop_tag + 5'd1;
       end
       for (int b = 0; b < BANKS; b++) begin
-        if (issue && (addr_bank == 4'(b))) begin
-          bank_busy[b] <= 1'b1;
-        end else if (grant_seen && (granted_bank == 4'(b))) begin
-          bank_busy[b] <= 1'b0;
+        if ((issue && (addr_bank == 4'(b))) && !(grant_seen && (granted_bank == 4'(b)))) begin
+          bank_reads[b] <= bank_reads[b] + 2'd1;
+        end else if (!(issue && (addr_bank == 4'(b))) && (grant_seen && (granted_bank == 4'(b)))) begin
+          bank_reads[b] <= bank_reads[b] - 2'd1;
         end
       end
     end

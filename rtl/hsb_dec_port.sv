@@ -8,7 +8,6 @@ module hsb_dec_port #(
 
   input  logic            cmd_valid,
   output logic            cmd_ready,
-  input  logic [3:0]      cmd_process,
   input  logic [ADDR_BITS-1:0] cmd_start,
   input  logic [12:0]     cmd_length,
 
@@ -17,14 +16,11 @@ module hsb_dec_port #(
   output logic [63:0]     out_data,
   output logic            out_last,
 
-  // process table, looked up for the held command
-  output logic [3:0]      table_process,
+  // process table, looked up for the command at the pins
   input  logic [12:0]     table_base,
   input  logic [12:0]     table_size,
-  // split of the base as {row, bank}, read only for a bank count that is not a power of two
-  /* verilator lint_off UNUSEDSIGNAL */
+  // split of the base as {row, bank}, for a bank count that is not a power of two
   input  logic [12:0]     table_base_position,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // accepted beats and granted combine reads per layer
   input  logic [1:0][4:0] accept_count,
@@ -46,9 +42,19 @@ module hsb_dec_port #(
 
   // command register
   logic            held_valid;
-  logic [3:0]      held_process;
   logic [ADDR_BITS-1:0] held_start;
   logic [12:0]     held_length;
+  logic [12:0]     held_base;
+  logic [12:0]     held_size;
+  // read only for a bank count that is not a power of two
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [12:0]     held_base_position;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0][4:0] held_snapshot;
+  logic [1:0][4:0] held_count;
+  logic            held_fresh;
+  logic [1:0]      held_released;
+  logic            command_accept;
   logic            held_valid_next;
   logic            held_may_stay;
   logic            held_leaves;
@@ -96,7 +102,9 @@ module hsb_dec_port #(
   logic [4:0]            grant_tag;
   logic [4:0]            return_tag;
   logic [4:0]            in_flight;
-  logic [BANKS-1:0]      bank_busy;
+  logic [BANKS-1:0][1:0] bank_reads;
+  logic                  bank_full;
+  logic                  granted_here;
   logic                  credit;
   logic                  issue;
   logic                  grant_seen;
@@ -131,20 +139,48 @@ module hsb_dec_port #(
     end
   end
 
+  // The process entry is taken at the edge that accepts the command, so a later register write
+  // can't reach it.
+  assign command_accept = cmd_valid && cmd_ready;
+
   always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
-      held_process <= cmd_process;
+    if (command_accept) begin
       held_start <= cmd_start;
       held_length <= cmd_length;
+      held_base <= table_base;
+      held_size <= table_size;
+      held_base_position <= table_base_position;
     end
   end
 
-  // hold until the combine reads of every beat accepted before the command are granted
-  assign table_process = held_process;
+  // hold until the combine reads of every beat accepted up to the command's accept are granted
+  // In the command's first cycle here the accept counts include the beats of its accepting edge and
+  // no later one, so they are the snapshot, and they are kept from then on.
+  assign held_count = held_fresh ? accept_count : held_snapshot;
+
+  always_ff @(posedge clk) begin
+    if (held_fresh) begin
+      held_snapshot <= accept_count;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_fresh <= 1'b0;
+      held_released <= '0;
+    end else begin
+      held_fresh <= command_accept;
+      if (command_accept) begin
+        held_released <= '0;
+      end else begin
+        held_released <= held_released | held_reached;
+      end
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      held_reached[k] = combine_next_tag[k] == accept_count[k];
+      held_reached[k] = combine_next_tag[k] == held_count[k];
       pending_reached[k] = combine_next_tag[k] == pending_snapshot[k];
       reached[k] = combine_next_tag[k] == snapshot[k];
     end
@@ -197,7 +233,7 @@ module hsb_dec_port #(
 
     always_ff @(posedge clk) begin
       if (pending_load) begin
-        pending_base_position <= table_base_position;
+        pending_base_position <= held_base_position;
         pending_start_position <= {held_row, held_bank};
       end
     end
@@ -218,8 +254,8 @@ module hsb_dec_port #(
   assign pending_load = held_valid && !held_empty_command && !start_from_held && (!pending_valid || start_from_pending);
   assign pending_valid_next = pending_load || (pending_valid && !start_from_pending);
 
-  assign start_base = pending_valid ? pending_base : table_base;
-  assign start_size = pending_valid ? pending_size : table_size;
+  assign start_base = pending_valid ? pending_base : held_base;
+  assign start_size = pending_valid ? pending_size : held_size;
   assign start_offset = pending_valid ? pending_start : 13'(held_start);
   assign start_length = pending_valid ? pending_length : held_length;
 
@@ -232,14 +268,14 @@ module hsb_dec_port #(
     end else begin
       pending_valid <= pending_valid_next;
       if (pending_load) begin
-        pending_released <= held_reached;
+        pending_released <= held_released | held_reached;
       end else begin
         pending_released <= pending_released | pending_reached;
       end
       if (start_from_pending) begin
         released <= pending_released | pending_reached;
       end else if (start_from_held) begin
-        released <= held_reached;
+        released <= held_released | held_reached;
       end else begin
         released <= released | reached;
       end
@@ -253,16 +289,16 @@ module hsb_dec_port #(
 
   always_ff @(posedge clk) begin
     if (pending_load) begin
-      pending_base <= table_base;
-      pending_size <= table_size;
+      pending_base <= held_base;
+      pending_size <= held_size;
       pending_start <= 13'(held_start);
       pending_length <= held_length;
-      pending_snapshot <= accept_count;
+      pending_snapshot <= held_count;
     end
     if (start_from_pending) begin
       snapshot <= pending_snapshot;
     end else if (start_from_held) begin
-      snapshot <= accept_count;
+      snapshot <= held_count;
     end
   end
 
@@ -287,7 +323,10 @@ module hsb_dec_port #(
   // issue, with room in the FIFO for every word in flight
   assign in_flight = issue_tag - return_tag;
   assign credit = ({1'b0, in_flight} + 6'(fifo_count)) < 6'(FIFO_DEPTH);
-  assign issue = active && (&released) && credit && !bank_busy[addr_bank[BANK_BITS-1:0]];
+  // A bank holds two reads of each requester, so a third waits here until the oldest is granted.
+  assign bank_full = bank_reads[addr_bank[BANK_BITS-1:0]] == 2'd2;
+  assign granted_here = grant_seen && (granted_bank == addr_bank);
+  assign issue = active && (&released) && credit && (!bank_full || granted_here);
 
   assign rd_valid = issue;
   assign rd_bank = addr_bank;
@@ -302,7 +341,7 @@ module hsb_dec_port #(
       issue_tag <= '0;
       grant_tag <= '0;
       return_tag <= '0;
-      bank_busy <= '0;
+      bank_reads <= '0;
     end else begin
       if (issue) begin
         issue_tag <= issue_tag + 5'd1;
@@ -314,10 +353,10 @@ module hsb_dec_port #(
         return_tag <= return_tag + 5'd1;
       end
       for (int b = 0; b < BANKS; b++) begin
-        if (issue && (addr_bank == 4'(b))) begin
-          bank_busy[b] <= 1'b1;
-        end else if (grant_seen && (granted_bank == 4'(b))) begin
-          bank_busy[b] <= 1'b0;
+        if ((issue && (addr_bank == 4'(b))) && !(grant_seen && (granted_bank == 4'(b)))) begin
+          bank_reads[b] <= bank_reads[b] + 2'd1;
+        end else if (!(issue && (addr_bank == 4'(b))) && (grant_seen && (granted_bank == 4'(b)))) begin
+          bank_reads[b] <= bank_reads[b] - 2'd1;
         end
       end
     end

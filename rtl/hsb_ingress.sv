@@ -6,33 +6,33 @@ module hsb_ingress (
   input  logic        llr_valid,
   output logic        llr_ready,
   input  logic [95:0] llr_data,
-  input  logic [3:0]  llr_process,
-  input  logic [1:0]  llr_rv,
   input  logic        llr_first,
   input  logic        llr_sop,
+  // process entry of the beat at the pins, read from the register file
+  input  logic [64:0] llr_entry,
 
   output logic        beat_valid,
   output logic [95:0] beat_data,
-  output logic [3:0]  beat_process,
-  output logic [1:0]  beat_rv,
   output logic        beat_first,
   output logic        beat_sop,
+  output logic [64:0] beat_entry,
   input  logic        beat_take,
 
   output logic [4:0]  accept_count
 );
 
-  localparam int BEAT_BITS = 104;
+  localparam int BEAT_BITS = 98;
 
   logic [BEAT_BITS-1:0] pin_beat;
   logic [BEAT_BITS-1:0] main_beat;
   logic [BEAT_BITS-1:0] skid_beat;
+  logic [64:0]          skid_entry;
   logic                 skid_valid;
   logic                 skid_next;
   logic                 accept;
   logic                 main_load;
 
-  assign pin_beat = {llr_sop, llr_first, llr_rv, llr_process, llr_data};
+  assign pin_beat = {llr_sop, llr_first, llr_data};
   assign accept = llr_valid && llr_ready;
   assign main_load = !beat_valid || beat_take;
   assign skid_next = main_load ? 1'b0 : (skid_valid || accept);
@@ -68,10 +68,19 @@ module hsb_ingress (
     end
   end
 
+  // A sop takes its entry at the edge that accepts it, so a later register write can't reach it.
+  // Other beats leave the entry flops alone.
+  always_ff @(posedge clk) begin
+    if (main_load && (skid_valid ? skid_beat[97] : (accept && llr_sop))) begin
+      beat_entry <= skid_valid ? skid_entry : llr_entry;
+    end
+    if (accept && !main_load && llr_sop) begin
+      skid_entry <= llr_entry;
+    end
+  end
+
   assign beat_data = main_beat[95:0];
-  assign beat_process = main_beat[99:96];
-  assign beat_rv = main_beat[101:100];
-  assign beat_first = main_beat[102];
-  assign beat_sop = main_beat[103];
+  assign beat_first = main_beat[96];
+  assign beat_sop = main_beat[97];
 
 endmodule

@@ -3,6 +3,8 @@ module hsb_reg_port (
   input  logic        rst_reg_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        core_reset_pin_n,
+  input  logic        test_mode,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -32,6 +34,20 @@ module hsb_reg_port (
   logic        done_seen;
   logic        start;
   logic        finish;
+  logic        core_reset_n;
+  logic        port_rst_n;
+
+  // The core reset also clears the access on this side, asserted with the pin and released on
+  // clk_reg, so that a completion already in the synchronizer is never acknowledged in or after it.
+  // A request that still stands then starts again against the reset values.
+  hsb_reset_sync u_core_reset (
+    .clk       (clk_reg),
+    .rst_n_in  (core_reset_pin_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_reset_n)
+  );
+
+  assign port_rst_n = rst_reg_n & core_reset_n;
 
   // pin registers
   always_ff @(posedge clk_reg or negedge rst_reg_n) begin
@@ -50,24 +66,24 @@ module hsb_reg_port (
 
   // busy and done from the core
   // Both read as set until the core's real levels have crossed, so that an access cut off by a
-  // register-domain reset can't complete into the first access after it.
+  // reset can't complete into the first access after it.
   hsb_sync #(
     .WIDTH       (2),
     .RESET_VALUE (2'b11)
   ) u_status_sync (
     .clk   (clk_reg),
-    .rst_n (rst_reg_n),
+    .rst_n (port_rst_n),
     .d     ({core_busy, core_done}),
     .q     ({busy_seen, done_seen})
   );
 
   // A new access starts only when the core shows neither busy nor done, so a completion that
-  // was in flight across a register-domain reset is never taken for a later access.
+  // was in flight across a reset is never taken for a later access.
   assign start = armed && pin_req && !request && !busy_seen && !done_seen;
   assign finish = request && done_seen;
 
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
-    if (!rst_reg_n) begin
+  always_ff @(posedge clk_reg or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       request <= 1'b0;
       armed <= 1'b1;
       reg_ack <= 1'b0;
