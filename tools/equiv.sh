@@ -54,7 +54,7 @@ gatesyn ref --top hsb --lib "$cell_lib" --lib "$sram_lib" "${remove[@]}" "${defi
     echo "liberty_files: ['$cell_lib', '$sram_lib']"
     echo "mode: replace"
     # An x of the reference is a value that the RTL leaves open, such as a read past the end of
-    # bank_busy at ten banks, so the netlist may hold any value there.
+    # bank_reads at ten banks, so the netlist may hold any value there.
     echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: ['clk_core', 'clk_reg']"
