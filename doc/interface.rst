@@ -160,7 +160,9 @@ leaves them as they are.
    0x53        ``DEBUG_WDATA_HI``    RW      0            31:0 debug write data, word bits 63:32
    0x54        ``DEBUG_RDATA_LO``    RO      0            31:0 word bits 31:0 of the last debug read
    0x55        ``DEBUG_RDATA_HI``    RO      0            31:0 word bits 63:32 of the last debug read
-   0x56        ``DEBUG_CMD``         WO      0            1: debug read, 2: debug write, other values do nothing
+   0x56        ``DEBUG_CMD``         WO      0            31:0 command, 1 for a debug read and 2 for a debug
+                                                          write. Any other value, upper bits included, does
+                                                          nothing
    0x57        ``STATUS``            RO      0x001B0801   0: core out of reset (1), 11:8 ``BANKS``, 21:16
                                                           ``SCAN_CHAINS``
    ==========  ====================  ======  ===========  ====================================================
@@ -170,7 +172,8 @@ Write-only registers read 0. ``STATUS`` is given for ``BANKS`` = 8 and
 ``PROC_SIZE`` of 0 is illegal, and its outcome is undefined. Every process has
 size 0 after a core reset, so the process table must be written before traffic
 is offered. A beat or command taken before then is accepted, and the words it
-writes or returns are undefined.
+writes or returns are undefined. Such a command returns its length in words,
+with ``deck_out_last`` on the last.
 
 ``CONFLICT[b]`` counts the ``clk_core`` cycles in which at least one request
 stood in bank b and was not granted. A conflict in the cycle of a clear may or
@@ -222,8 +225,10 @@ order.
        beat accepted before that command.
    * - Debug write of a word under combine
      - The write waits until no combine of that word is in flight, and keeps
-       waiting while beats for the word keep arriving. It then stands until
-       the next combine of the word, which combines onto the written value. A
+       waiting while beats for the word keep arriving. A beat accepted before
+       the write whose combine read has not been granted may be combined
+       before or after it, and the order is free. The written value stands
+       until the next combine of the word, which combines onto it. A
        decoder command accepted after the acknowledge returns the written
        value, or its combination with later beats.
    * - Two decoder ports, or a decoder port and a debug read, on one word
@@ -247,10 +252,12 @@ Resets
 
 No port accepts a transfer while the logic behind it is in reset. Both resets
 are asserted asynchronously and released through a synchronizer inside the
-block. A port becomes ready a few cycles after its reset pin rises. A
-transfer offered in the first cycle after a reset ends is held by the source
-and accepted once the port is ready. Nothing offered during a reset is lost,
-because it is not accepted.
+block. ``llrk_ready`` and ``deck_cmd_ready`` rise within four ``clk_core``
+cycles after ``rst_core_n`` rises. A transfer offered in the first cycle after
+a reset ends is held by the source and accepted once the port is ready.
+Nothing offered during a reset is lost, because it is not accepted. After
+power-up the outputs are undefined until ``rst_core_n`` and ``rst_reg_n`` have
+each been low once.
 
 .. list-table:: Reset of one clock domain
    :header-rows: 1
@@ -330,9 +337,9 @@ completes the access. The new process entry takes effect for every beat with
 acknowledge. A ``sop`` beat or command of the same process that is accepted
 between the request and the acknowledge of such a write may use old and new
 values together, and the words it writes or returns are undefined. The host
-must therefore not write the entry of a process while a transmission or
-command of it can start. A ``DEBUG_CMD`` uses the ``DEBUG_ADDR`` of the last
-acknowledged write.
+must therefore not write the entry of a process while a ``sop`` beat or
+command of it can be accepted. A ``DEBUG_CMD`` uses the ``DEBUG_ADDR`` of the
+last acknowledged write.
 
 Without contention the first word of a command is valid at the port 7 or 8
 cycles after the edge that accepted the command, one cycle later than at
