@@ -154,9 +154,10 @@ module hsb_bank #(
     end
   end
 
+  // the second register takes every arrival, so its load stays off the grant
   always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
-      if (arrive[r] && (queue_valid[r] || !req_free[r])) begin
+      if (arrive[r]) begin
         queue_row[r] <= rd_row[r];
         queue_tag[r] <= rd_tag[r];
         if (r < 2) begin

@@ -21,18 +21,19 @@ module hsb_ingress (
   output logic [4:0]  accept_count
 );
 
-  localparam int BEAT_BITS = 98;
+  localparam int BEAT_BITS = 99;
 
   logic [BEAT_BITS-1:0] pin_beat;
   logic [BEAT_BITS-1:0] main_beat;
   logic [BEAT_BITS-1:0] skid_beat;
-  logic [64:0]          skid_entry;
+  logic [1:0][64:0]     entry;
+  logic                 entry_write;
   logic                 skid_valid;
   logic                 skid_next;
   logic                 accept;
   logic                 main_load;
 
-  assign pin_beat = {llr_sop, llr_first, llr_data};
+  assign pin_beat = {entry_write, llr_sop, llr_first, llr_data};
   assign accept = llr_valid && llr_ready;
   assign main_load = !beat_valid || beat_take;
   assign skid_next = main_load ? 1'b0 : (skid_valid || accept);
@@ -69,18 +70,27 @@ module hsb_ingress (
   end
 
   // A sop takes its entry at the edge that accepts it, so a later register write can't reach it.
-  // Other beats leave the entry flops alone.
-  always_ff @(posedge clk) begin
-    if (main_load && (skid_valid ? skid_beat[97] : (accept && llr_sop))) begin
-      beat_entry <= skid_valid ? skid_entry : llr_entry;
+  // The ingress holds at most two sops, so two entry registers taken in turn serve them, and the
+  // entry goes straight from the pins into one of them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_write <= 1'b0;
+    end else if (accept && llr_sop) begin
+      entry_write <= !entry_write;
     end
-    if (accept && !main_load && llr_sop) begin
-      skid_entry <= llr_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (accept && llr_sop && (entry_write == 1'(k))) begin
+        entry[k] <= llr_entry;
+      end
     end
   end
 
   assign beat_data = main_beat[95:0];
   assign beat_first = main_beat[96];
   assign beat_sop = main_beat[97];
+  assign beat_entry = entry[main_beat[98]];
 
 endmodule
