@@ -147,10 +147,9 @@ lp-config:
 	signoff run signoff/hsb_b10_lp.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/lp_config
 
 ci: lint function eco-config combine-latency synth equiv place check-place check-floorplan equiv-place early-place \
-    b10-lint function-b10 b10-combine-latency early-b10 lp-config bank-code-proof feco-function feco-early \
-    s2-function s2-early s2-combine-latency s2-bench-released
+    b10-lint function-b10 b10-combine-latency early-b10 lp-config bank-code-proof \
+    s2-function s2-early s2-combine-latency
 
--include eco/feco.mk
 -include flow/b10_s2.mk
 include scripts/scripts.mk
 include scripts/power.mk

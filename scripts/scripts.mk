@@ -6,13 +6,11 @@ REVISION_DIR_hsb := $(PNR_DIR)
 REVISION_DIR_hsb_eco := build/eco
 REVISION_DIR_hsb_b10 := build/b10/pnr
 REVISION_DIR_hsb_b10_lp := build/b10_lp/pnr
-REVISION_DIR_hsb_feco := build/feco
 REVISION_DIR_hsb_b10_s2 := build/b10_s2/pnr
 REVISION_PERIOD_hsb := 8.695
 REVISION_PERIOD_hsb_eco := 8.333
 REVISION_PERIOD_hsb_b10 := 8.333
 REVISION_PERIOD_hsb_b10_lp := 8.333
-REVISION_PERIOD_hsb_feco := 8.333
 REVISION_PERIOD_hsb_b10_s2 := 8.333
 # the scan chains that the ECO revisions keep are the base's
 # the placed stage of each revision, whose missing parasitics the skew script must refuse
@@ -20,13 +18,11 @@ REVISION_PLACED_hsb := $(PNR_DIR)
 REVISION_PLACED_hsb_eco := $(PNR_DIR)
 REVISION_PLACED_hsb_b10 := build/b10/pnr
 REVISION_PLACED_hsb_b10_lp := build/b10_lp/pnr
-REVISION_PLACED_hsb_feco := $(PNR_DIR)
 REVISION_PLACED_hsb_b10_s2 := build/b10_s2/pnr
 REVISION_CHAINS_hsb := $(PNR_DIR)/scan_chains.txt
 REVISION_CHAINS_hsb_eco := $(PNR_DIR)/scan_chains.txt
 REVISION_CHAINS_hsb_b10 := build/b10/pnr/scan_chains.txt
 REVISION_CHAINS_hsb_b10_lp := build/b10_lp/pnr/scan_chains.txt
-REVISION_CHAINS_hsb_feco := $(PNR_DIR)/scan_chains.txt
 REVISION_CHAINS_hsb_b10_s2 := build/b10_s2/pnr/scan_chains.txt
 REVISION_ENV_hsb_b10 := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10.tcl CORE_SETUP_UNCERTAINTY=0.25
 REVISION_ENV_hsb_b10_lp := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/settings_b10_lp.tcl CORE_SETUP_UNCERTAINTY=0.25
@@ -35,7 +31,7 @@ REVISION_ENV_hsb_b10_s2 := RTL_DEFINES="$(B10_DEFINES)" FLOW_SETTINGS=flow/setti
 REVISION_SETTINGS_hsb_b10 := flow/settings_b10.tcl
 REVISION_SETTINGS_hsb_b10_lp := flow/settings_b10.tcl flow/settings_b10_lp.tcl
 REVISION_SETTINGS_hsb_b10_s2 := flow/settings_b10.tcl flow/settings_b10_lp.tcl flow/settings_b10_s2.tcl
-REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp hsb_feco hsb_b10_s2
+REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp hsb_b10_s2
 
 .PHONY: scan-shift reset-x clock-skew combine-latency
 
@@ -132,7 +128,7 @@ combine-latency: $(COMBINE_DIR)/combine_latency.pass
 # A verdict of OPEN exits 0, because what fails is on the pending list, so only FAIL or ERROR fails here.
 # At the release bars a listed item fails too; a level counts as listed when every item that failed in
 # its log carries the pending list's reason.
-SIGNOFF_LEVELS ?= hsb hsb_eco hsb_b10 hsb_b10_lp hsb_feco hsb_b10_s2
+SIGNOFF_LEVELS ?= hsb hsb_eco hsb_b10 hsb_b10_lp hsb_b10_s2
 SIGNOFF_DIR ?= build/signoff
 # SIGNOFF_FLAGS=--release holds every level to the release bars; SIGNOFF_SIDE_BY_SIDE=1 runs all the
 # levels at once, each with SIGNOFF_CORES threads, and SIGNOFF_AT_ONCE=N runs them N at a time, in the
@@ -142,16 +138,16 @@ SIGNOFF_SIDE_BY_SIDE ?=
 # the project's own misses stand in the pending list under the name of their make target
 PENDING := signoff/pending
 SIGNOFF_AT_ONCE ?= $(if $(SIGNOFF_SIDE_BY_SIDE),$(words $(SIGNOFF_LEVELS)),1)
-SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check feco-check lp-check-floorplan \
+SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check lp-check-floorplan \
                    lp-check-layout $(foreach revision,$(REVISIONS),scan-shift-$(revision) reset-x-$(revision) \
                    clock-skew-$(revision) current-density-$(revision)) combine-latency b10-combine-latency \
-                   feco-combine-latency s2-check-floorplan s2-combine-latency
+                   s2-check-floorplan s2-combine-latency
 
 .PHONY: signoff
 
 SIGNOFF_STATUS := $(foreach item,$(SIGNOFF_LEVELS) $(SIGNOFF_SCRIPTS),$(SIGNOFF_DIR)/$(item).status)
 
-signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds lp-gds build/feco/hsb.gds s2-gds handoff port-timing
+signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds lp-gds s2-gds handoff port-timing
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_STATUS)
 	@started=0; \
@@ -203,11 +199,9 @@ ANTENNA_GDS_hsb := $(PNR_DIR)/hsb.gds
 ANTENNA_GDS_hsb_eco := build/eco/hsb.gds
 ANTENNA_GDS_hsb_b10 := build/b10/pnr/hsb.gds
 ANTENNA_GDS_hsb_b10_lp := build/b10_lp/pnr/hsb.gds
-ANTENNA_GDS_hsb_feco := build/feco/hsb.gds
 ANTENNA_GDS_hsb_b10_s2 := build/b10_s2/pnr/hsb.gds
 
-.PHONY: strict-antenna strict-antenna-base strict-antenna-eco strict-antenna-b10 strict-antenna-b10_lp strict-antenna-feco \
-        strict-antenna-b10_s2
+.PHONY: strict-antenna strict-antenna-base strict-antenna-eco strict-antenna-b10 strict-antenna-b10_lp strict-antenna-b10_s2
 
 $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	@mkdir -p $(@D)
@@ -243,16 +237,14 @@ $(ANTENNA_DIR)/hsb_inputs.sha256: $(PNR_DIR)/hsb.gds
 $(ANTENNA_DIR)/hsb_eco_inputs.sha256: build/eco/hsb.gds
 $(ANTENNA_DIR)/hsb_b10_inputs.sha256: build/b10/pnr/hsb.gds
 $(ANTENNA_DIR)/hsb_b10_lp_inputs.sha256: build/b10_lp/pnr/hsb.gds
-$(ANTENNA_DIR)/hsb_feco_inputs.sha256: build/feco/hsb.gds
 $(ANTENNA_DIR)/hsb_b10_s2_inputs.sha256: build/b10_s2/pnr/hsb.gds
 
 strict-antenna-base: $(ANTENNA_DIR)/hsb.pass
 strict-antenna-eco: $(ANTENNA_DIR)/hsb_eco.pass
 strict-antenna-b10: $(ANTENNA_DIR)/hsb_b10.pass
 strict-antenna-b10_lp: $(ANTENNA_DIR)/hsb_b10_lp.pass
-strict-antenna-feco: $(ANTENNA_DIR)/hsb_feco.pass
 strict-antenna-b10_s2: $(ANTENNA_DIR)/hsb_b10_s2.pass
-strict-antenna: strict-antenna-base strict-antenna-eco strict-antenna-b10 strict-antenna-b10_lp strict-antenna-feco strict-antenna-b10_s2
+strict-antenna: strict-antenna-base strict-antenna-eco strict-antenna-b10 strict-antenna-b10_lp strict-antenna-b10_s2
 
 # port timing of each revision's Liberty views against the port budgets, reported for the integration
 # notes; the script must first fail on the slow view read at a period of 4 ns
@@ -278,16 +270,14 @@ $(foreach revision,$(REVISIONS),$(eval $(call port_timing,$(revision))))
 .PHONY: port-timing
 port-timing: $(foreach revision,$(REVISIONS),$(HANDOFF_DIR)/$(revision)/ports.txt)
 
-# the released levels against releases 1.0 to 1.4, byte for byte (GDS stream dates aside): the B = 8
-# netlist, both 1.0 layouts, the netlists and layouts of the derivative and its low-power revision, the
-# functional ECO's reference netlist and layout, and the second stepping's netlist and layout
+# every level against the listing of the current release, byte for byte (GDS stream dates aside): the
+# netlists and layouts of the base, its 120 MHz revision, the derivative, its low-power revision and the
+# second stepping. The listings of earlier releases hold for the commits that made them.
 # The comparison must first fail on a listing whose netlist digest is changed in one digit.
-RELEASE_LISTINGS := runs/release_1.0.sha256 runs/release_1.1.sha256 runs/release_1.2.sha256 runs/release_1.3.sha256 \
-                    runs/release_1.4.sha256
+RELEASE_LISTINGS := runs/release_1.5.sha256
 .PHONY: release-compare
 release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds build/b10/synth/hsb.v build/b10/pnr/hsb.gds \
-                 build/b10_lp/synth/hsb.v build/b10_lp/pnr/hsb.gds build/feco/synth/hsb.v build/feco/hsb.gds \
-                 build/b10_s2/synth/hsb.v build/b10_s2/pnr/hsb.gds
+                 build/b10_lp/synth/hsb.v build/b10_lp/pnr/hsb.gds build/b10_s2/synth/hsb.v build/b10_s2/pnr/hsb.gds
 	@mkdir -p $(SCRIPTS_DIR)
 	awk '!/^#/ && !done { $$1 = (substr($$1, 1, 1) == "0" ? "1" : "0") substr($$1, 2); done = 1 } { print }' \
 	    $(lastword $(RELEASE_LISTINGS)) > $(SCRIPTS_DIR)/release_fault.sha256
@@ -337,10 +327,9 @@ drc-density-%: $(DRC_DENSITY_DIR)/%.toml FORCE
 FEED_PITCH_UM := 200
 
 .PHONY: feed-points
-feed-points: $(PNR_DIR)/final.def build/eco/final.def build/feco/final.def
+feed-points: $(PNR_DIR)/final.def build/eco/final.def
 	python3 scripts/feed_points.py $(PNR_DIR)/final.def signoff/hsb.toml $(FEED_PITCH_UM)
 	python3 scripts/feed_points.py build/eco/final.def signoff/hsb_eco.toml $(FEED_PITCH_UM)
-	python3 scripts/feed_points.py build/feco/final.def signoff/hsb_feco.toml $(FEED_PITCH_UM)
 
 # the derivative's, from its own layout
 .PHONY: b10-feed-points
@@ -354,7 +343,6 @@ IR_DIR_hsb ?= $(SIGNOFF_DIR)/hsb/ir
 IR_DIR_hsb_eco ?= $(SIGNOFF_DIR)/hsb_eco/ir
 IR_DIR_hsb_b10 ?= $(SIGNOFF_DIR)/hsb_b10/ir
 IR_DIR_hsb_b10_lp ?= $(SIGNOFF_DIR)/hsb_b10_lp/ir
-IR_DIR_hsb_feco ?= $(SIGNOFF_DIR)/hsb_feco/ir
 IR_DIR_hsb_b10_s2 ?= $(SIGNOFF_DIR)/hsb_b10_s2/ir
 
 define current_density
