@@ -5,6 +5,7 @@ module hsb_dec_port_bank_code #(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 cmd_valid,
+  input  logic [3:0]           cmd_process,
   input  logic [ADDR_BITS-1:0] cmd_start,
   input  logic [12:0]          cmd_length,
   input  logic                 out_ready,
@@ -23,6 +24,7 @@ module hsb_dec_port_bank_code #(
   logic        out_valid;
   logic [63:0] out_data;
   logic        out_last;
+  logic [3:0]  table_process;
   logic        rd_valid;
   logic [3:0]  rd_bank;
   logic [8:0]  rd_row;
@@ -36,12 +38,14 @@ module hsb_dec_port_bank_code #(
     .clock_enable        (clock_enable),
     .cmd_valid           (cmd_valid),
     .cmd_ready           (cmd_ready),
+    .cmd_process         (cmd_process),
     .cmd_start           (cmd_start),
     .cmd_length          (cmd_length),
     .out_valid           (out_valid),
     .out_ready           (out_ready),
     .out_data            (out_data),
     .out_last            (out_last),
+    .table_process       (table_process),
     .table_base          (table_base),
     .table_size          (table_size),
     .table_base_position (table_base_position),

@@ -97,7 +97,9 @@ module hsb #(
   logic [1:0][12:0]         layer_start;
   logic [1:0][12:0]         layer_base_position;
   logic [1:0][12:0]         layer_start_position;
-  logic [1:0][64:0]         llr_entry;
+  logic [1:0][3:0]          table_process;
+  logic [1:0][1:0]          table_rv;
+  logic [1:0][64:0]         table_entry;
   logic [1:0][64:0]         beat_entry;
   logic [1:0][3:0]          layer_bank;
   logic [1:0][8:0]          layer_row;
@@ -115,6 +117,7 @@ module hsb #(
   logic [1:0]               dec_out_ready;
   logic [1:0][63:0]         dec_out_data;
   logic [1:0]               dec_out_last;
+  logic [1:0][3:0]          dec_process;
   logic [1:0][12:0]         dec_base;
   logic [1:0][12:0]         dec_size;
   logic [1:0][12:0]         dec_base_position;
@@ -201,7 +204,7 @@ module hsb #(
 
   // combine path, one per layer
   for (genvar k = 0; k < 2; k++) begin : g_layer
-    assign llr_entry[k] = {layer_start_position[k], layer_base_position[k], layer_start[k], layer_size[k], layer_base[k]};
+    assign table_entry[k] = {layer_start_position[k], layer_base_position[k], layer_start[k], layer_size[k], layer_base[k]};
 
     hsb_clock_gate u_ingress_gate (
       .clk         (clk_core),
@@ -211,22 +214,26 @@ module hsb #(
     );
 
     hsb_ingress u_ingress (
-      .clk          (ingress_clk[k]),
-      .rst_n        (core_rst_n),
-      .clock_enable (ingress_enable[k]),
-      .llr_valid    (llr_valid[k]),
-      .llr_ready    (llr_ready[k]),
-      .llr_data     (llr_data[k]),
-      .llr_first    (llr_first[k]),
-      .llr_sop      (llr_sop[k]),
-      .llr_entry    (llr_entry[k]),
-      .beat_valid   (beat_valid[k]),
-      .beat_data    (beat_data[k]),
-      .beat_first   (beat_first[k]),
-      .beat_sop     (beat_sop[k]),
-      .beat_entry   (beat_entry[k]),
-      .beat_take    (beat_take[k]),
-      .accept_count (accept_count[k])
+      .clk           (ingress_clk[k]),
+      .rst_n         (core_rst_n),
+      .clock_enable  (ingress_enable[k]),
+      .llr_valid     (llr_valid[k]),
+      .llr_ready     (llr_ready[k]),
+      .llr_data      (llr_data[k]),
+      .llr_process   (llr_process[k]),
+      .llr_rv        (llr_rv[k]),
+      .llr_first     (llr_first[k]),
+      .llr_sop       (llr_sop[k]),
+      .table_process (table_process[k]),
+      .table_rv      (table_rv[k]),
+      .table_entry   (table_entry[k]),
+      .beat_valid    (beat_valid[k]),
+      .beat_data     (beat_data[k]),
+      .beat_first    (beat_first[k]),
+      .beat_sop      (beat_sop[k]),
+      .beat_entry    (beat_entry[k]),
+      .beat_take     (beat_take[k]),
+      .accept_count  (accept_count[k])
     );
 
     hsb_clock_gate u_engine_gate (
@@ -298,12 +305,14 @@ module hsb #(
       .clock_enable        (dec_enable[k]),
       .cmd_valid           (dec_cmd_valid[k]),
       .cmd_ready           (dec_cmd_ready[k]),
+      .cmd_process         (dec_cmd_process[k]),
       .cmd_start           (dec_cmd_start[k]),
       .cmd_length          (dec_cmd_length[k]),
       .out_valid           (dec_out_valid[k]),
       .out_ready           (dec_out_ready[k]),
       .out_data            (dec_out_data[k]),
       .out_last            (dec_out_last[k]),
+      .table_process       (dec_process[k]),
       .table_base          (dec_base[k]),
       .table_size          (dec_size[k]),
       .table_base_position (dec_base_position[k]),
@@ -379,12 +388,12 @@ module hsb #(
     .access_busy          (access_busy),
     .access_done          (access_done),
     .access_rdata         (access_rdata),
-    .layer_process        (llr_process),
-    .layer_rv             (llr_rv),
+    .layer_process        (table_process),
+    .layer_rv             (table_rv),
     .layer_base           (layer_base),
     .layer_size           (layer_size),
     .layer_start          (layer_start),
-    .dec_process          (dec_cmd_process),
+    .dec_process          (dec_process),
     .dec_base             (dec_base),
     .dec_size             (dec_size),
     .layer_base_position  (layer_base_position),
@@ -402,25 +411,25 @@ module hsb #(
   );
 
   hsb_reg_port u_reg_port (
-    .clk_reg      (clk_reg),
-    .rst_reg_n    (reg_rst_n),
+    .clk_reg          (clk_reg),
+    .rst_reg_n        (reg_rst_n),
     .clk_core         (clk_core),
     .rst_core_n       (core_rst_n),
     .core_reset_pin_n (rst_core_n),
     .test_mode        (test_mode),
-    .reg_req      (reg_req),
-    .reg_write    (reg_write),
-    .reg_addr     (reg_addr),
-    .reg_wdata    (reg_wdata),
-    .reg_ack      (reg_ack),
-    .reg_rdata    (reg_rdata),
-    .core_request (access_request),
-    .core_write   (access_write),
-    .core_addr    (access_addr),
-    .core_wdata   (access_wdata),
-    .core_busy    (access_busy),
-    .core_done    (access_done),
-    .core_rdata   (access_rdata)
+    .reg_req          (reg_req),
+    .reg_write        (reg_write),
+    .reg_addr         (reg_addr),
+    .reg_wdata        (reg_wdata),
+    .reg_ack          (reg_ack),
+    .reg_rdata        (reg_rdata),
+    .core_request     (access_request),
+    .core_write       (access_write),
+    .core_addr        (access_addr),
+    .core_wdata       (access_wdata),
+    .core_busy        (access_busy),
+    .core_done        (access_done),
+    .core_rdata       (access_rdata)
   );
 
 endmodule

@@ -8,6 +8,7 @@ module hsb_dec_port #(
 
   input  logic            cmd_valid,
   output logic            cmd_ready,
+  input  logic [3:0]      cmd_process,
   input  logic [ADDR_BITS-1:0] cmd_start,
   input  logic [12:0]     cmd_length,
 
@@ -16,7 +17,8 @@ module hsb_dec_port #(
   output logic [63:0]     out_data,
   output logic            out_last,
 
-  // process table, looked up for the command at the pins
+  // process table, looked up in the command's first cycle here
+  output logic [3:0]      table_process,
   input  logic [12:0]     table_base,
   input  logic [12:0]     table_size,
   // split of the base as {row, bank}, for a bank count that is not a power of two
@@ -46,9 +48,12 @@ module hsb_dec_port #(
   logic [12:0]     held_length;
   logic [12:0]     held_base;
   logic [12:0]     held_size;
+  logic [12:0]     held_base_kept;
+  logic [12:0]     held_size_kept;
   // read only for a bank count that is not a power of two
   /* verilator lint_off UNUSEDSIGNAL */
   logic [12:0]     held_base_position;
+  logic [12:0]     held_base_position_kept;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0][4:0] held_snapshot;
   logic [1:0][4:0] held_count;
@@ -139,31 +144,35 @@ module hsb_dec_port #(
     end
   end
 
-  // The process entry is taken at the edge that accepts the command, so a later register write
-  // can't reach it.
   assign command_accept = cmd_valid && cmd_ready;
 
   always_ff @(posedge clk) begin
     if (command_accept) begin
+      table_process <= cmd_process;
       held_start <= cmd_start;
       held_length <= cmd_length;
-      held_base <= table_base;
-      held_size <= table_size;
-      held_base_position <= table_base_position;
     end
   end
 
-  // hold until the combine reads of every beat accepted up to the command's accept are granted
-  // In the command's first cycle here the accept counts include the beats of its accepting edge and
-  // no later one, so they are the snapshot, and they are kept from then on.
+  // process entry and accept counts of the command
+  // Both are read in the command's first cycle here and kept from then on. The entry is then the
+  // one that stands after the accepting edge, and the accept counts include the beats of that edge
+  // and no later one.
+  assign held_base = held_fresh ? table_base : held_base_kept;
+  assign held_size = held_fresh ? table_size : held_size_kept;
+  assign held_base_position = held_fresh ? table_base_position : held_base_position_kept;
   assign held_count = held_fresh ? accept_count : held_snapshot;
 
   always_ff @(posedge clk) begin
     if (held_fresh) begin
+      held_base_kept <= table_base;
+      held_size_kept <= table_size;
+      held_base_position_kept <= table_base_position;
       held_snapshot <= accept_count;
     end
   end
 
+  // hold until the combine reads of every beat accepted up to the command's accept are granted
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_fresh <= 1'b0;

@@ -6,10 +6,15 @@ module hsb_ingress (
   input  logic        llr_valid,
   output logic        llr_ready,
   input  logic [95:0] llr_data,
+  input  logic [3:0]  llr_process,
+  input  logic [1:0]  llr_rv,
   input  logic        llr_first,
   input  logic        llr_sop,
-  // process entry of the beat at the pins, read from the register file
-  input  logic [64:0] llr_entry,
+
+  // process table, looked up for the last sop accepted
+  output logic [3:0]  table_process,
+  output logic [1:0]  table_rv,
+  input  logic [64:0] table_entry,
 
   output logic        beat_valid,
   output logic [95:0] beat_data,
@@ -28,6 +33,8 @@ module hsb_ingress (
   logic [BEAT_BITS-1:0] skid_beat;
   logic [1:0][64:0]     entry;
   logic                 entry_write;
+  logic                 lookup;
+  logic                 lookup_index;
   logic                 skid_valid;
   logic                 skid_next;
   logic                 accept;
@@ -69,21 +76,35 @@ module hsb_ingress (
     end
   end
 
-  // A sop takes its entry at the edge that accepts it, so a later register write can't reach it.
-  // The ingress holds at most two sops, so two entry registers taken in turn serve them, and the
-  // entry goes straight from the pins into one of them.
+  // process entry of each sop
+  // A sop reads its entry in the cycle after its accept and keeps it, so a register write that is
+  // requested after the accept can't reach it. The ingress holds at most two sops, so two entry
+  // registers taken in turn serve them. A sop that the engine takes in its first cycle gets the
+  // entry straight from the lookup.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_write <= 1'b0;
-    end else if (accept && llr_sop) begin
-      entry_write <= !entry_write;
+      lookup <= 1'b0;
+    end else begin
+      if (accept && llr_sop) begin
+        entry_write <= !entry_write;
+      end
+      lookup <= accept && llr_sop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept && llr_sop) begin
+      table_process <= llr_process;
+      table_rv <= llr_rv;
+      lookup_index <= entry_write;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
-      if (accept && llr_sop && (entry_write == 1'(k))) begin
-        entry[k] <= llr_entry;
+      if (lookup && (lookup_index == 1'(k))) begin
+        entry[k] <= table_entry;
       end
     end
   end
@@ -91,6 +112,6 @@ module hsb_ingress (
   assign beat_data = main_beat[95:0];
   assign beat_first = main_beat[96];
   assign beat_sop = main_beat[97];
-  assign beat_entry = entry[main_beat[98]];
+  assign beat_entry = (lookup && (lookup_index == main_beat[98])) ? table_entry : entry[main_beat[98]];
 
 endmodule

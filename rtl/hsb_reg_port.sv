@@ -37,9 +37,10 @@ module hsb_reg_port (
   logic        core_reset_n;
   logic        port_rst_n;
 
-  // The core reset also clears the access on this side, asserted with the pin and released on
-  // clk_reg, so that a completion already in the synchronizer is never acknowledged in or after it.
-  // A request that still stands then starts again against the reset values.
+  // The core reset also clears the request and the status on this side, asserted with the pin and
+  // released on clk_reg, so that a completion already in the synchronizer is never acknowledged in or
+  // after it. A request that still stands then starts again against the reset values. An acknowledge
+  // already registered stays, so the host still sees it.
   hsb_reset_sync u_core_reset (
     .clk       (clk_reg),
     .rst_n_in  (core_reset_pin_n),
@@ -85,16 +86,22 @@ module hsb_reg_port (
   always_ff @(posedge clk_reg or negedge port_rst_n) begin
     if (!port_rst_n) begin
       request <= 1'b0;
+    end else if (start) begin
+      request <= 1'b1;
+    end else if (finish) begin
+      request <= 1'b0;
+    end
+  end
+
+  // One access per request. The port disarms on its own acknowledge, so the two can't disagree when
+  // a core reset cuts the completion off at a clock edge.
+  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+    if (!rst_reg_n) begin
       armed <= 1'b1;
       reg_ack <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      if (start) begin
-        request <= 1'b1;
-      end else if (finish) begin
-        request <= 1'b0;
-      end
-      if (finish) begin
+      if (reg_ack) begin
         armed <= 1'b0;
       end else if (!pin_req) begin
         armed <= 1'b1;
