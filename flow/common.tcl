@@ -99,6 +99,31 @@ proc ports_matching {patterns} {
 }
 
 # sides by interface; the south edge is open only beside row D
+# pins at the places of a list from an earlier release; every signal pin must be on it
+proc place_listed_pins {file} {
+    set block [ord::get_db_block]
+    set list [open $file]
+    set placed 0
+    while {[gets $list line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "pin $name of $file is not a port of the netlist"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    close $list
+    foreach bterm [$block getBTerms] {
+        if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            error "port [$bterm getName] has no place in $file"
+        }
+    }
+    puts "pins: $placed placed from $file"
+}
+
 proc constrain_pins {} {
     set banks [sram_instances]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -182,10 +182,14 @@ foreach {row row_banks orient pin_edge street} $macro_rows {
 }
 
 # pins
-place_pin -pin_name $clock_gap_pin -layer $pin_layer_vertical -location [list $gap_x 0] -force_to_die_boundary
-constrain_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance 20 -min_distance $pin_min_distance -min_distance_in_tracks
+if {$pin_list ne ""} {
+    place_listed_pins $pin_list
+} else {
+    place_pin -pin_name $clock_gap_pin -layer $pin_layer_vertical -location [list $gap_x 0] -force_to_die_boundary
+    constrain_pins
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance 20 -min_distance $pin_min_distance -min_distance_in_tracks
+}
 
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $signal_layer_min-$signal_layer_max
 

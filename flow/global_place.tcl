@@ -79,11 +79,13 @@ if {[llength $counter_region] > 0} {
         [expr {double($middle_x) / $dbu}] [expr {double($middle_y) / $dbu}]]
 }
 
-# rough placement, then pins against it
+# rough placement, then pins against it, unless they keep the places of an earlier release
 global_placement -skip_io -density $place_density -random_seed $seed
-constrain_pins
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -corner_avoidance 20 -min_distance $pin_min_distance -min_distance_in_tracks
+if {$pin_list eq ""} {
+    constrain_pins
+    place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+        -corner_avoidance 20 -min_distance $pin_min_distance -min_distance_in_tracks
+}
 
 # the placer prices a wire across rows B and C by its straight length, but no vertical layer crosses
 # them and the route goes round through a zone. Bank slice registers that the rough placement left in

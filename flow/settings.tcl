@@ -84,6 +84,8 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 # in tracks
 set pin_min_distance 2
+# every signal pin keeps its place in release 1.4, so the block stays a drop-in at the chip
+set pin_list [file join $root_dir flow pins hsb.txt]
 set west_pins {llr*}
 set east_pins {dec*}
 set south_west_pins {reg_* clk_reg rst_reg_n rst_core_n test_mode scan_en}

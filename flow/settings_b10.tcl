@@ -23,6 +23,7 @@ set zone_mouth_depth 40.0
 # pins
 # about 110 pins beside the west end of row D, at every track
 set pin_min_distance 1
+set pin_list [file join $root_dir flow pins hsb_b10.txt]
 
 # scan
 set scan_chains 32

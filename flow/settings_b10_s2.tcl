@@ -14,5 +14,6 @@ set west_zone_share 0.684
 set zone_mouth_depth 60.0
 
 # pins, in the order of release 1.1 along each stretch of edge; global placement keeps them
+set pin_list ""
 set pin_order_file [file join $root_dir flow s2 pin_order.txt]
 set reference_def [file normalize [setting REFERENCE_DEF $build_dir/floorplan.def]]
