@@ -58,8 +58,8 @@
       "+test=latency +seed=2",
       "+test=random +seed=3",
       "+test=r1_order,cr1_wait +seed=4",
-      "+test=r2_first_lap +seed=5",
-      "+test=r3_rounding +seed=6",
+      "+test=r2_first_lap,r3_rounding +seed=5",
+      "+test=short_core_reset,core_reset_access,entry_at_accept,full_rate +seed=13",
       "+test=r4_short_process +seed=7",
       "+test=r5_resets +seed=8",
       "+test=r7_debug +seed=9",

@@ -306,6 +306,8 @@ module hsb_tb;
   longint llr_stalled [2];
   bit sop_taken [2];
   longint sop_skidded [2];
+  longint sop_accepted [2];
+  longint sop_cycle [2];
 
   bit cmd_busy [2];
   command_t cmd_now [2];
@@ -318,6 +320,8 @@ module hsb_tb;
   int ready_phase [2];
   bit ready_next [2];
   longint words_out [2];
+  longint first_word_cycle [2];
+  longint last_word_cycle [2];
   bit out_stalled [2];
   logic [64:0] out_held [2];
 
@@ -418,6 +422,10 @@ module hsb_tb;
     if (!(llr_busy[k] && llr_valid[k] === 1'b1 && llr_ready[k] === 1'b1))
       return;
     sop_taken[k] = llr_now[k].sop;
+    if (llr_now[k].sop) begin
+      sop_accepted[k]++;
+      sop_cycle[k] = cycle;
+    end
     if (model != null) begin
       address = model.accept_beat(k, llr_now[k].sop, llr_now[k].process, llr_now[k].rv, llr_now[k].first, llr_now[k].data, cycle);
       if (address >= 0 && address == trace_address)
@@ -459,6 +467,9 @@ module hsb_tb;
 
     if (out_valid[k] === 1'b1 && out_ready[k] === 1'b1) begin
       words_out[k]++;
+      if (first_word_cycle[k] < 0)
+        first_word_cycle[k] = cycle;
+      last_word_cycle[k] = cycle;
       word = (model != null) ? model.take_word(k) : null;
       if (word == null)
         fail($sformatf("dec%0d_out: word %016h last %b with no command outstanding", k, out_data[k], out_last[k]));
@@ -641,9 +652,10 @@ module hsb_tb;
         fail($sformatf("reg_ack with no request standing (reg_addr %02h)", reg_addr));
       if (reg_ack !== 1'b1 && reg_rdata !== '0)
         fail($sformatf("reg_rdata %08h while reg_ack is low, expected 0", reg_rdata));
-      // a completion already on its way through the crossing may still arrive just after the reset edge
-      if (core_reset_reg_edges > 4 && reg_ack === 1'b1)
-        fail("reg_ack while the core is in reset");
+      // an acknowledge registered before rst_core_n fell shows at the first clk_reg edge after the
+      // fall, and none later while it stays low
+      if (core_reset_reg_edges > 1 && reg_ack === 1'b1)
+        fail($sformatf("reg_ack %0d clk_reg edges into a core reset", core_reset_reg_edges));
     end
   end
 
@@ -948,10 +960,12 @@ module hsb_tb;
     reg_read_checked(DEBUG_RDATA_HI, word[63:32]);
   endtask
 
-  // A debug read waits behind the other requesters of its bank. The pointer moves past every grant,
-  // write-backs included, and a read that stays eligible is granted after at most 5 grants to other
-  // requesters, so the read stands at most 5 cycles longer than on an idle bank. Its acknowledge may
-  // move by one more core cycle as the request crosses and by one register cycle as done crosses back.
+  // A debug read waits behind the other requesters of its bank. A grant moves the pointer of its own
+  // class only, so each other read is granted at most once ahead of it (4 grants). Write-backs go
+  // ahead only while the table is full, once for a table that is full when the read arrives and once
+  // after each of the two combine reads that may fill it again (3 grants), so the read stands at most
+  // 7 cycles longer than on an idle bank. Its acknowledge may move by one more core cycle as the
+  // request crosses and by one register cycle as done crosses back.
   task automatic fairness_case(input int bank);
     int idle_edges;
     int edges;
@@ -984,7 +998,7 @@ module hsb_tb;
         worst = edges;
     end
     wait_quiet();
-    grants = 5;
+    grants = 7;
     allowed = idle_edges + $ceil((grants + 1) * period_ns / REG_PERIOD_NS) + 1;
     note($sformatf("bank %0d: debug read acknowledged after %0d register cycles on an idle bank, at most %0d under load (%0d allowed)",
                    bank, idle_edges, worst, allowed));
@@ -1133,18 +1147,27 @@ module hsb_tb;
       fairness_case(b);
   endtask
 
-  // Short retransmissions on layer 0, each with one word in bank 3, while decoder port 0 reads a
-  // process of three words from bank 3 over and over and layer 1 streams. Every third cycle bank 3
-  // grants a combine read of engine 0, then the write-back of an older one while the table is full,
-  // then the decoder read. The pointer of the released arbiter moves past every grant, so the
-  // decoder read after a write-back and the combine read after a decoder read each win over CR1,
-  // which loses every cycle until layer 0 or the decoder stops. An engine reaches one bank at most
-  // once in three cycles, so layer 0 alone does not hold CR1 up.
+  // Three-beat retransmissions on layer 0 into processes whose words lie in banks 3, 4 and 5, while
+  // decoder port 0 reads such a process over and over and layer 1 streams. Engine 0 and decoder port
+  // 0 are granted in tag order and their words pass banks 3, 4 and 5 in turn, so each is granted in
+  // each of these banks at most once in three cycles, even with two of its reads waiting there.
+  // An entry gets its data 5 cycles after the grant that reserved it, so at most three entries of a
+  // bank wait for data at a time (two of engine 0, one of engine 1), and a full table always has a
+  // write-back to grant. The bank therefore grants in every cycle while a combine read waits. A grant
+  // moves the pointer of its own class only, so CR1 loses at most one grant each to DR0 and CR0, in
+  // the order of the reads, and one write-back grant each for a table that is full when CR1 arrives
+  // and for the entry that CR0 then takes: 4 cycles in each of banks 3, 4 and 5. Engine 1 falls
+  // behind by at most 12 cycles on its way through them and runs at one word per cycle through the
+  // other banks, so llr1_ready is low for at most 12 cycles in a row.
   //
   // The wait of CR1 is also timed through decoder port 1. A command issues no read before the
   // combine reads of every beat accepted ahead of it are granted, so one-word commands in an idle
   // bank, offered every 37 cycles while layer 1 streams, come out later by the time those reads
-  // wait. Their latency is taken once under layer 1 alone and once under the full traffic.
+  // wait. Their latency is taken once under layer 1 alone and once under the full traffic. Each layer
+  // holds at most 10 beats that are accepted and not granted (8 in its engine queue, 2 in its skid
+  // buffer), and each of their combine reads waits at most 4 cycles, in banks 3, 4 and 5 only, as CR0
+  // loses to CR1 and DR0 in the same way. The hold therefore ends at most 10 + 4 x 10 cycles after
+  // the accept, and the command's own read in bank 7 loses at most one grant, to CR1.
   task automatic hold_probes(input int process, input int cycles);
     for (int i = 0; i < cycles / 37; i++)
       source.command(1, process, 0, 1, 37);
@@ -1155,6 +1178,7 @@ module hsb_tb;
     int bank;
     int stream;
     int alone;
+    int bound;
 
     transmissions = 800;
     bank = 3;
@@ -1195,9 +1219,14 @@ module hsb_tb;
                    bank, stall_longest, stall_longest_grants, bank));
     note($sformatf("decoder 1 behind layer 1: first word after at most %0d cycles alone, %0d under the short transmissions, so the combine reads waited up to %0d cycles more",
                    alone, hold_latency, hold_latency - alone));
-    if (stall_longest < 3 * transmissions / 2)
-      fail($sformatf("llr1_ready low for at most %0d cycles in a row, at least %0d expected while combine read 1 loses every round of bank %0d",
-                     stall_longest, 3 * transmissions / 2, bank));
+    bound = 3 * 4;
+    if (stall_longest > bound)
+      fail($sformatf("llr1_ready low for %0d cycles in a row, at most %0d allowed by the round robin of each class",
+                     stall_longest, bound));
+    bound = 10 + 4 * 10 + 1;
+    if (hold_latency - alone > bound)
+      fail($sformatf("the combine reads ahead of a decoder 1 command waited %0d cycles more than under layer 1 alone, at most %0d allowed",
+                     hold_latency - alone, bound));
     read_all(0, 10);
   endtask
 
@@ -1811,6 +1840,131 @@ module hsb_tb;
     end
   endtask
 
+  // One register access with rst_core_n falling fall_ns after the request and low for low_ns. An
+  // acknowledge seen by the first clk_reg edge after the fall belongs to the access done before the
+  // reset. Any later one belongs to the access run again after the release, against the reset values.
+  // The request is held high until well after the release, and exactly one acknowledge may come.
+  task automatic access_over_core_reset(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                        input real fall_ns, input real low_ns, output bit before_reset,
+                                        output logic [31:0] rdata);
+    bit fell;
+    bit released;
+    int edges_after_fall;
+    int ack_edge;
+    int acks;
+    int waited;
+
+    fell = 0;
+    released = 0;
+    edges_after_fall = 0;
+    ack_edge = 0;
+    acks = 0;
+    rdata = '0;
+    @(negedge clk_reg);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    fork
+      begin
+        #(fall_ns);
+        rst_core_n = 1'b0;
+        fell = 1;
+        model.core_reset();
+        flush_request = 1;
+        #(low_ns);
+        rst_core_n = 1'b1;
+        released = 1;
+      end
+      begin
+        waited = 0;
+        while (!released || waited < 16 || acks == 0) begin
+          @(posedge clk_reg);
+          waited = released ? waited + 1 : 0;
+          if (fell)
+            edges_after_fall++;
+          if (reg_ack === 1'b1) begin
+            acks++;
+            if (acks == 1) begin
+              rdata = reg_rdata;
+              ack_edge = edges_after_fall;
+            end
+          end
+          if (released && waited > REG_TIMEOUT) begin
+            fail($sformatf("register port hangs on a %s of %02h standing through a core reset",
+                           write ? "write" : "read", address));
+            finish_run();
+          end
+        end
+        @(negedge clk_reg);
+        reg_req = 1'b0;
+        reg_write = source.random32();
+        reg_addr = source.random32();
+        reg_wdata = source.random32();
+      end
+    join
+
+    before_reset = (ack_edge <= 1);
+    if (acks != 1)
+      fail($sformatf("%0d acknowledges for one %s of %02h standing through a core reset %0.1f ns after its request",
+                     acks, write ? "write" : "read", address, fall_ns));
+  endtask
+
+  // A read of a written register and a write of another, each standing through a core reset. The read
+  // returns the written value when acknowledged before the reset and the reset value 0 after it. The
+  // write leaves the reset value when acknowledged before the reset and takes effect after it.
+  task automatic reset_access_pair(input int process, input real fall_ns, input real low_ns, inout int late);
+    bit early;
+    logic [31:0] value;
+    logic [31:0] written;
+    logic [31:0] expected;
+
+    written = 13'h1000 | process;
+    reg_write_checked(PROC_BASE + process, written);
+    access_over_core_reset(1'b0, PROC_BASE + process, '0, fall_ns, low_ns, early, value);
+    expected = early ? written : 0;
+    if (value !== expected)
+      fail($sformatf("read of PROC_BASE[%0d] with the core reset %0.1f ns after the request, acknowledged %s it: %08h, expected %08h",
+                     process, fall_ns, early ? "before" : "after", value, expected));
+    late += !early;
+    wait_cycles(4);
+
+    written = 13'h0800 | (process << 4);
+    access_over_core_reset(1'b1, PROC_SIZE + process, written, fall_ns, low_ns, early, value);
+    model.register_written(PROC_SIZE + process, early ? 0 : written, 0);
+    reg_read_checked(PROC_SIZE + process, value);
+    late += !early;
+  endtask
+
+  // a core reset of 5 ns at many points of a standing access
+  task automatic test_short_core_reset();
+    int late;
+    int trials;
+
+    late = 0;
+    trials = 0;
+    for (real fall_ns = 2.0; fall_ns < 200.0; fall_ns += 6.9) begin
+      reset_access_pair(trials % 16, fall_ns, 5.0, late);
+      trials += 2;
+    end
+    note($sformatf("short core reset: %0d of %0d accesses acknowledged after it", late, trials));
+  endtask
+
+  // the core reset falling 2, 3 and 4 clk_reg cycles after the request, at several core clock phases
+  task automatic test_core_reset_access();
+    int late;
+    int trials;
+
+    late = 0;
+    trials = 0;
+    for (int cycles = 2; cycles <= 4; cycles++)
+      for (int phase = 0; phase < 4; phase++) begin
+        reset_access_pair(trials % 16, cycles * REG_PERIOD_NS + phase * 5.3 + 1.1, 12 * REG_PERIOD_NS, late);
+        trials += 2;
+      end
+    note($sformatf("core reset in an access: %0d of %0d accesses acknowledged after it", late, trials));
+  endtask
+
   // debug access against combining, and two layers on one word
 
   // 1 when every observed value stands in history, in history's order
@@ -2409,6 +2563,208 @@ module hsb_tb;
     wait_quiet();
   endtask
 
+  // process entries taken at the accepting edge
+
+  localparam int ENTRY_REGION = 300;
+
+  // Both layers combine zero LLRs into one word, which leaves it as it is, and hold engine k's queue
+  // full, so the next beats wait in its ingress. A retransmission into process 12 is accepted behind
+  // them, and its entry is rewritten a few cycles after the sop's accept while the sop still waits.
+  // Its words must land where the entry at the accepting edge puts them.
+  task automatic sop_entry_case(input int layer, input int delay, input int variant, inout longint nearest, inout longint farthest);
+    int rv;
+    longint sops;
+    longint offset;
+
+    program_process(12, ENTRY_REGION, 12, 3, 5, 6);
+    case (variant)
+      0: rv = 0;
+      1: rv = 2;
+      2: rv = 1;
+      default: rv = 3;
+    endcase
+    sops = sop_accepted[layer];
+    source.send(layer, 13, 0, 0, 16, 0, LLR_ZERO);
+    source.send(1 - layer, 13, 0, 0, 16, 0, LLR_ZERO);
+    source.send(layer, 12, rv, 0, 15);
+    while (sop_accepted[layer] < sops + 2)
+      @(posedge clk_core);
+    wait_cycles(delay);
+    case (variant)
+      0: reg_write_checked(PROC_BASE + 12, ENTRY_REGION + 14);
+      1: reg_write_checked(PROC_SIZE + 12, 7);
+      2: reg_write_checked(PROC_START1 + 12, 6);
+      default: reg_write_checked(PROC_START23 + 12, (1 << 16) | 2);
+    endcase
+    offset = reg_job_issue - sop_cycle[layer];
+    if (offset < nearest)
+      nearest = offset;
+    if (offset > farthest)
+      farthest = offset;
+    wait_quiet();
+    source.command(layer, 15, 0, 48);
+    wait_idle();
+  endtask
+
+  // Two commands are owed ahead of the command into process 12, with the output stopped. Its entry is
+  // rewritten and acknowledged before the port gets to it, and its words must still come from the
+  // entry at its accept. Both layers stream meanwhile, so the combine reads of the beats accepted up
+  // to the command's accept are all granted, and 20 to 30 more after them, while the command waits.
+  // It must not then wait for the counts to come round again.
+  task automatic command_entry_case(input int port, input int variant);
+    longint accepted;
+    int waited;
+
+    program_process(12, ENTRY_REGION, 12, 3, 5, 6);
+    set_ready(port, READY_RANDOM, 0);
+    accepted = cmd_accepted[port];
+    source.send(0, 14, variant, 0, 30);
+    source.send(1, 14, variant, 0, 30);
+    source.command(port, 15, 0, 40);
+    source.command(port, 15, 7, 40);
+    source.command(port, 12, 5 + variant, 17);
+    waited = 0;
+    while (cmd_accepted[port] < accepted + 3) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("dec%0d took %0d of three commands with its output stopped", port, cmd_accepted[port] - accepted));
+        break;
+      end
+    end
+    reg_write_checked(PROC_BASE + 12, ENTRY_REGION + 14 + variant);
+    reg_write_checked(PROC_SIZE + 12, 7 + variant);
+    set_ready(port, READY_ALWAYS);
+    wait_idle();
+    source.command(port, 15, 0, 48);
+    wait_idle();
+  endtask
+
+  task automatic test_entry_at_accept();
+    longint nearest;
+    longint farthest;
+
+    program_process(15, ENTRY_REGION, 48);
+    program_process(13, ENTRY_REGION + 40, 1);
+    program_process(14, 1000, 64, 10, 20, 30);
+    source.send(0, 15, 0, 1, 48);
+    source.send(1, 14, 0, 1, 64);
+    wait_quiet();
+
+    nearest = 1000;
+    farthest = 0;
+    for (int delay = 0; delay <= 8; delay++)
+      for (int layer = 0; layer < 2; layer++)
+        sop_entry_case(layer, delay, (delay + layer) % 4, nearest, farthest);
+    note($sformatf("entry writes requested %0d to %0d core cycles after the sop's accept", nearest, farthest));
+
+    for (int variant = 0; variant < 4; variant++)
+      command_entry_case(variant % 2, variant);
+  endtask
+
+  // one word per cycle for one requester alone
+
+  function automatic longint conflict_total(longint counts[]);
+    longint total;
+    total = 0;
+    foreach (counts[b])
+      total += counts[b];
+    return total;
+  endfunction
+
+  // Beats of one layer into process 1, offered in every cycle. Returns the cycles in which a beat
+  // waited for llrk_ready after the first four, and the conflicts counted meanwhile.
+  task automatic layer_alone(input int layer, input int size, input int beats, input int transmission,
+                             output longint lost, output longint conflicts);
+    longint counts[];
+    longint stalled;
+
+    program_process(1, 64 * model.banks + 3, size);
+    source.send(layer, 1, 0, 1, size);
+    wait_quiet();
+    reg_write_checked(COUNTER_CLEAR, 1);
+    for (int sent = 0; sent < beats; sent += transmission)
+      source.send(layer, 1, 0, 0, transmission);
+    wait_beats(layer, llr_accepted[layer] + 4);
+    stalled = llr_stalled[layer];
+    wait_quiet();
+    lost = llr_stalled[layer] - stalled;
+    read_conflicts(counts);
+    conflicts = conflict_total(counts);
+  endtask
+
+  // Commands of one decoder port on process 1, offered back to back with the output always ready.
+  // Returns the cycles without a word between the first word and the last.
+  task automatic decoder_alone(input int port, input int size, input int start, input int words, input int command_length,
+                               output longint lost, output longint conflicts);
+    longint counts[];
+
+    program_process(1, 64 * model.banks + 3, size);
+    source.send(port, 1, 0, 1, size);
+    wait_quiet();
+    reg_write_checked(COUNTER_CLEAR, 1);
+    first_word_cycle[port] = -1;
+    for (int sent = 0; sent < words; sent += command_length)
+      source.command(port, 1, start, command_length);
+    wait_quiet();
+    lost = last_word_cycle[port] - first_word_cycle[port] + 1 - words;
+    read_conflicts(counts);
+    conflicts = conflict_total(counts);
+  endtask
+
+  function automatic void full_rate_check(string what, longint lost, longint conflicts);
+    if (lost > conflicts)
+      fail($sformatf("%s: %0d cycles lost, %0d conflicts counted", what, lost, conflicts));
+    else if (lost > 0)
+      note($sformatf("%s: %0d cycles lost, %0d conflicts counted", what, lost, conflicts));
+  endfunction
+
+  // A lap of B + 1 or B + 2 words, or of 2B + 1 or 2B + 2, ends in or next to the bank where it started,
+  // so one requester meets one bank again one or two cycles later. So do back-to-back transmissions
+  // and commands of B + 1 and B + 2 words from one offset.
+  task automatic test_full_rate();
+    int sizes[4];
+    longint lost;
+    longint conflicts;
+    int rate;
+    int smallest;
+    string rates;
+
+    sizes = '{model.banks + 1, model.banks + 2, 2 * model.banks + 1, 2 * model.banks + 2};
+    foreach (sizes[i])
+      for (int k = 0; k < 2; k++) begin
+        layer_alone(k, sizes[i], 20 * sizes[i], 20 * sizes[i], lost, conflicts);
+        full_rate_check($sformatf("llr%0d alone on a process of %0d words", k, sizes[i]), lost, conflicts);
+        decoder_alone(k, sizes[i], sizes[i] - 1, 20 * sizes[i], 20 * sizes[i], lost, conflicts);
+        full_rate_check($sformatf("dec%0d alone on a process of %0d words", k, sizes[i]), lost, conflicts);
+      end
+    for (int extra = 1; extra <= 2; extra++)
+      for (int k = 0; k < 2; k++) begin
+        layer_alone(k, 400, 20 * (model.banks + extra), model.banks + extra, lost, conflicts);
+        full_rate_check($sformatf("llr%0d, transmissions of %0d beats from offset 0", k, model.banks + extra), lost, conflicts);
+        decoder_alone(k, 400, 37, 20 * (model.banks + extra), model.banks + extra, lost, conflicts);
+        full_rate_check($sformatf("dec%0d, commands of %0d words from offset 37", k, model.banks + extra), lost, conflicts);
+      end
+
+    // rate of small processes, for the record
+    for (int port = 0; port < 2; port++) begin
+      smallest = 0;
+      rates = "";
+      for (int size = 10; size >= 1; size--) begin
+        if (port == 0)
+          layer_alone(0, size, 124, 124, lost, conflicts);
+        else
+          decoder_alone(0, size, 0, 120, 120, lost, conflicts);
+        rate = int'(120 * 1000 / (120 + lost));
+        if (rate == 1000 && (size == 10 || smallest == size + 1))
+          smallest = size;
+        rates = $sformatf(" %0d:%0d%s", size, rate, rates);
+      end
+      note($sformatf("%s alone at %0d banks, permille by process size%s, smallest size at one word per cycle %0d",
+                     port ? "dec0" : "llr0", model.banks, rates, smallest));
+    end
+  endtask
+
   task automatic run_test(input string name);
     case (name)
       "workload": test_workload();
@@ -2426,6 +2782,10 @@ module hsb_tb;
       "addressing": test_addressing();
       "cr1_wait": test_cr1_wait();
       "short_first": test_short_first();
+      "short_core_reset": test_short_core_reset();
+      "core_reset_access": test_core_reset_access();
+      "entry_at_accept": test_entry_at_accept();
+      "full_rate": test_full_rate();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -2476,6 +2836,8 @@ module hsb_tb;
       llr_stalled[k] = 0;
       sop_taken[k] = 0;
       sop_skidded[k] = 0;
+      sop_accepted[k] = 0;
+      sop_cycle[k] = 0;
       cmd_busy[k] = 0;
       cmd_wait[k] = 0;
       cmd_wait_loaded[k] = 0;
@@ -2485,6 +2847,8 @@ module hsb_tb;
       ready_phase[k] = 0;
       ready_next[k] = 1'b1;
       words_out[k] = 0;
+      first_word_cycle[k] = -1;
+      last_word_cycle[k] = -1;
       port_quiet[k] = 0;
       out_stalled[k] = 0;
       out_held[k] = '0;
