@@ -52,7 +52,8 @@ Bench runs are named by their ``+test`` argument to the top-level testbench
        words per cycle.
      - medium
      - Reads win over write-backs, which wait and forward. Write-backs go first
-       only when the table is full. 8 words is the smallest full-rate process.
+       only when the table is full. 5 words is the smallest full-rate process
+       of one layer (run 115).
      - ``r4_short_process``
    * - R5
      - A register-domain reset while the core completes a withdrawn debug read
@@ -121,16 +122,24 @@ Bench runs are named by their ``+test`` argument to the top-level testbench
        read is safe.
      - high
      - Ordering rule 6. A decoder command's reads are held until every beat
-       accepted before the command has had its combine read granted.
-     - ``review2``
+       accepted up to the command's accept has had its combine read granted,
+       against a snapshot of the accept counts taken in the command's first
+       cycle in the port.
+     - ``review2``; ``entry_at_accept``, whose commands wait behind two others
+       while 20 to 30 later beats are granted and must not wait for the counts
+       to come round again
    * - S4
      - A core reset during a register access drops busy, which looks like
        completion, so the port gives a false acknowledge or hangs.
      - high
      - A done level beside busy. The register side holds the request until
-       done. A core reset clears both, and the standing request runs again
-       after the reset.
-     - ``r5_resets``
+       done. A core reset clears both in the core and, released on
+       ``clk_reg``, the request and the synchronizer of both on the register
+       side, so a completion already crossing is not acknowledged and the
+       standing request runs again after the reset.
+     - ``r5_resets`` under the bench's rule of no ``reg_ack`` after the first
+       ``clk_reg`` edge of a core reset; ``short_core_reset`` and
+       ``core_reset_access``
    * - S5
      - Stored words were taken as defined after a core reset, although SRAM
        pins driven from request registers can change inside the SRAM's window
@@ -672,8 +681,77 @@ each.
      - sign-off's goal on ``die_area_um2`` (4,139,674 um2) beside the
        floorplan check's 56.0% (run 104)
 
-The second stepping's locked power measurement also fixes the workload's
-length to that of the released arbiter rule (32,373 to 32,374 ns). Under the
-mended rule the same bench ends the workload one core cycle later
-(32,381.8 ns), so that goal fails and stands in ``signoff/pending`` with its
-reason. Power over the whole workload is 105.81 mW against the goal of 120 mW.
+The second stepping's locked power measurement fixes the workload's length
+to within half a percent of 32,373.4 ns, which the mended rules keep.
+
+A reading of release 1.4 at the ports gave the Y rows. Each was run at the
+ports on the RTL as released, and their fixes changed the RTL of every level,
+so every level was laid out again from it in release 1.5.
+
+.. list-table:: Findings on release 1.4
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - A ``sop`` beat or a decoder command looked its process entry up when it
+       left its input register, which can be many cycles after its accept
+       while the engine or the port is backed up. A size written after the
+       accept sent a transmission's beats outside its process, and a third
+       command owed read the new base.
+     - high
+     - A ``sop`` registers its process and version at the accept and reads its
+       entry in the next cycle into one of two entry registers, and a command
+       reads its entry and the rule 6 snapshot in its first cycle in the port.
+     - ``entry_at_accept``: fails on the 1.4 RTL at both bank counts (run 115)
+   * - Y2
+     - A register access that the core completed just before a core reset was
+       acknowledged 2.8 ``clk_reg`` cycles into the reset, and after a 5 ns
+       reset a standing read returned the value from before it, because the
+       register side's status synchronizer saw only its own reset.
+     - high
+     - The core reset also resets the register side's request and status
+       synchronizer, asserted with its pin and released on ``clk_reg``. The
+       port is disarmed by its own acknowledge.
+     - ``short_core_reset``, ``core_reset_access`` and ``r5_resets`` under
+       the restored check (Y5), all failing on the 1.4 RTL (run 115)
+   * - Y3
+     - An engine or decoder port reached one bank at most once in three
+       cycles, and the wait stood in the port, where ``CONFLICT`` did not see
+       it: a process of 9 words ran at 818 per mille with no conflict.
+     - high
+     - A bank keeps a second request register per requester behind the first,
+       and a port issues while fewer than two of its reads wait in a bank.
+     - ``full_rate``: 38 cycles lost on each 1.4 case, 0 after (run 115)
+   * - Y4
+     - ``hsb``, ``hsb_eco``, ``hsb_b10`` and ``hsb_b10_lp`` kept the arbiter
+       rule under which combine read CR1 starves (``cr1_wait``: 2,369 and
+       2,367 cycles).
+     - high
+     - The per-class rule of ``hsb_feco`` is in the RTL of every level.
+     - ``cr1_wait`` with its bound derived for two reads a bank (12 cycles)
+       on every level
+   * - Y5
+     - The bench let ``reg_ack`` through for four ``clk_reg`` edges of a core
+       reset, which hid Y2.
+     - medium
+     - Only the first ``clk_reg`` edge after the fall may show an acknowledge
+       registered before it.
+     - the bench's register monitor, which fails ``r5_resets`` on the 1.4 RTL
+       (run 115)
+   * - Y6
+     - Seven points of the interface were open to a reader: ``DEBUG_CMD``'s
+       upper bits, the ready delay after a core reset, a command on an
+       unwritten table, a debug write against an accepted beat, the ten-bank
+       entry-write window, the smallest full-rate process and the outputs
+       before the first reset.
+     - low
+     - Each is stated in the interface as the RTL does it, the smallest
+       full-rate process as measured (5 words on one layer).
+     - a short simulation of the reset, unwritten-table and ``DEBUG_CMD``
+       points at both bank counts; ``full_rate``'s rate of sizes 1 to 10
+       (run 115)

@@ -20,11 +20,37 @@ Revisions
    ECO           120 MHz     Two timing ECO rounds on the routed base, equivalent to the  ``signoff/hsb_eco.toml``
                              frozen netlist
    Ten banks     120 MHz     The same RTL at ten banks, its own outline and layout        ``signoff/hsb_b10.toml``
-   Functional    120 MHz     The ECO revision with the arbiter's round-robin rule         ``signoff/hsb_feco.toml``
-   ECO                       changed, 64 cells added on its routed database
-   Second        120 MHz     The ten-bank RTL with the functional ECO's arbiter rule      ``signoff/hsb_b10_s2.toml``
-   stepping                  and register clock gates, on an outline of its own
+   Low power     120 MHz     The ten-bank RTL with register clock gates, on the ten-bank  ``signoff/hsb_b10_lp.toml``
+                             outline and pins
+   Second        120 MHz     The ten-bank RTL with register clock gates, on an outline    ``signoff/hsb_b10_s2.toml``
+   stepping                  of its own
    ============  ==========  ===========================================================  ==================
+
+Release 1.5 builds all five levels (``hsb``, ``hsb_eco``, ``hsb_b10``,
+``hsb_b10_lp`` and ``hsb_b10_s2``) from one RTL and lays each of them out again.
+Against release 1.4 a chip sees these differences at every level:
+
+* Outline, pins, SRAM placement, power grid and feed points are unchanged,
+  so each level is a drop-in for its 1.4 view. The layouts of ``hsb`` and
+  ``hsb_b10`` place every signal pin where the 1.4 layouts have it, from the
+  lists in ``flow/pins/``, ``hsb_eco`` and ``hsb_b10_lp`` take the pins of
+  those layouts, and ``hsb_b10_s2`` keeps its own pin order.
+* A ``sop`` beat or decoder command takes its process entry at the edge that
+  accepts it, and a later register write does not reach it.
+* A core reset also cuts off a register access in progress, which is not
+  acknowledged. A request that still stands runs again after the reset and is
+  acknowledged once.
+* One port can read one bank in successive cycles. Each bank's round-robin
+  moves the position of reads and of write-backs on their own grants alone, as
+  it did in ``hsb_feco`` and ``hsb_b10_s2`` of release 1.4, so no read that
+  stays eligible waits without bound and layer 1 no longer stalls behind short
+  layer-0 transmissions into one bank.
+* The timing views and power figures are new. Figures below that carry a run
+  number are those of the layouts of releases 1.0 to 1.4, and the README gives
+  those of release 1.5.
+
+``hsb_feco``, the functional ECO of the 120 MHz revision in releases 1.3 and
+1.4, is no longer delivered. ``hsb_eco`` now carries its arbiter rule.
 
 The ten-bank derivative ``hsb_b10`` is a block of its own for the next
 stepping, with a quarter more soft-bit store. Its outline, pin placement and
@@ -34,12 +60,13 @@ gives what differs.
 The ECO revision is for the stepping in which the turbo decoder, which shares
 the core clock, moves to 120 MHz. Function, outline, pins, SRAM placement,
 power grid and clock tree are the same in both. The two differ in the core
-clock's period in the ``func`` SDC (8.695 and 8.333 ns) and in 109 cells of
-the read-return path, as the table below gives. The Liberty view, netlist,
-SPEF and GDS of one revision must therefore not be mixed with those of the
-other. The LEF views of the two are the same.
+clock's period in the ``func`` SDC (8.695 and 8.333 ns) and in the cells that
+the ECO rounds change, 109 of the read-return path in release 1.0 as the table
+below gives. The Liberty view, netlist, SPEF and GDS of one revision must
+therefore not be mixed with those of the other. The LEF views of the two are
+the same.
 
-.. table:: ECO rounds, from the routed base (runs 18 to 20)
+.. table:: ECO rounds of release 1.0, from its routed base (runs 18 to 20)
 
    ==========  ==============  ======  =======  =======  =====  ==============  ================
    Round       Setup WNS at    Added   Resized  Moved    Total  Largest move    Sign-off setup
@@ -51,12 +78,13 @@ other. The LEF views of the two are the same.
    ==========  ==============  ======  =======  =======  =====  ==============  ================
 
 The second column is the flow's own extraction. The totals count every
-instance changed since the base, against a budget of 2,486 (3% of the base's
-82,875 counted instances, as *Alanyra-HSB specification*, section Revisions,
-derives it), and the largest move is held to 20 um. Each round was proved
-equal to the frozen netlist by the equivalence checker. The ECO changed only
-data cells. Clock tree cells, flops, pins and the grid are untouched, which
-the sign-off command's ``frozen`` check and the project's ECO check confirm.
+instance changed since the base, against a budget of 3% of the base's counted
+instances (2,486 of 82,875 in release 1.0, as *Alanyra-HSB specification*,
+section Revisions, derives it), and the largest move is held to 20 um. Each
+round was proved equal to the frozen netlist by the equivalence checker. The
+ECO changed only data cells. Clock tree cells, flops, pins and the grid are
+untouched, which the sign-off command's ``frozen`` check and the project's ECO
+check confirm.
 
 Clocks
 ======
@@ -92,9 +120,10 @@ Resets
 
 ``rst_core_n`` and ``rst_reg_n`` are active low. They may be asserted at any
 time, asynchronously, and each may be asserted alone. The block synchronizes
-their release itself. While a domain is in reset its ports accept nothing, and
-a port becomes ready a few cycles after the release. The outcome at each port
-is given in *Alanyra-HSB interface*, section Resets.
+their release itself. While a domain is in reset its ports accept nothing.
+``llrk_ready`` and ``deck_cmd_ready`` rise within four ``clk_core`` cycles
+after the release of ``rst_core_n``. The outcome at each port is given in
+*Alanyra-HSB interface*, section Resets.
 
 A core reset makes all stored words undefined until a first transmission
 writes them. After a core reset the chip's software must write the process
@@ -114,9 +143,11 @@ The register port is a request/acknowledge port on ``clk_reg``. The host holds
 takes several ``clk_reg`` cycles and must be awaited. A timeout in the bus
 bridge must allow for a debug access, which waits for its bank grant. A debug
 write to a word that a stream keeps combining (a process of a few words) waits
-until that stream stops, so its acknowledge can take as long as the stream. The
-protocol and the register map are given in *Alanyra-HSB interface*, sections
-Register port and Register map.
+until that stream stops, so its acknowledge can take as long as the stream. An
+access that a core reset cuts off is not acknowledged. If the host still holds
+its request, it runs again after the reset against the reset values and is
+acknowledged once. The protocol and the register map are given in *Alanyra-HSB
+interface*, sections Register port and Register map.
 
 Pins
 ====
@@ -318,24 +349,26 @@ the block.
 Scan and test
 =============
 
-The block has full scan: 27 chains of 448 flops (12,096 flops), with one
+The block has full scan in 27 chains, balanced to within one flop, with one
 ``scan_in`` and one ``scan_out`` bit per chain on the south edge, chains 0 to
-12 on the west part and 13 to 26 on the east part. The chip holds ``scan_en``
-and ``test_mode`` at 0 in functional use and at 1 in scan shift. Shift runs at
-25 MHz, with ``clk_core`` and ``clk_reg`` driven from one tester source. The
-register-clock flops sit at the head of one chain behind a lockup latch, which
-is safe only when both clocks come from that one source. The block's
-constraints cover two modes, ``func`` and ``shift``. The ``shift`` SDCs of the
-two revisions differ only in the reference register of the port delays, the
-one whose clock arrival is nearest the mean in each layout. A shift simulation of the routed netlist passes
-through every chain of both revisions.
+12 on the west part and 13 to 26 on the east part. In release 1.4 each chain
+held 448 flops (12,096 in all), and the README gives the figures of release
+1.5. The chip holds ``scan_en`` and ``test_mode`` at 0 in functional use and at
+1 in scan shift. Shift runs at 25 MHz, with ``clk_core`` and ``clk_reg`` driven
+from one tester source. The register-clock flops sit at the head of one chain
+behind a lockup latch, which is safe only when both clocks come from that one
+source. The block's constraints cover two modes, ``func`` and ``shift``. The
+``shift`` SDCs of the two revisions differ only in the reference register of
+the port delays, the one whose clock arrival is nearest the mean in each
+layout. A shift simulation of the routed netlist passes through every chain of
+both revisions.
 
 Hand-off views
 ==============
 
 Each revision is handed off from its own routed database into a folder of its
 own, by ``make handoff`` (all five), ``make handoff-base``, ``make handoff-eco``,
-``make handoff-b10``, ``make handoff-b10_lp`` or ``make handoff-feco``.
+``make handoff-b10``, ``make handoff-b10_lp`` or ``make handoff-b10_s2``.
 
 .. table:: Revisions and their views
 
@@ -347,7 +380,7 @@ own, by ``make handoff`` (all five), ``make handoff-base``, ``make handoff-eco``
    Ten banks         ``build/handoff/hsb_b10/``      ``build/b10/pnr/``
    Ten banks, low    ``build/handoff/hsb_b10_lp/``   ``build/b10_lp/pnr/``
    power
-   Functional ECO    ``build/handoff/hsb_feco/``     ``build/feco/``
+   Second stepping   ``build/handoff/hsb_b10_s2/``   ``build/b10_s2/pnr/``
    ================  ==============================  ======================
 
 .. table:: Views in each folder (CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C)
@@ -405,15 +438,18 @@ not be mixed with the eight-bank views.
    Die                             2,313.12 x 1,553.58 um          2,549.76 x 1,712.34 um
    SRAM rows from north            2, 2, 2, 2                      3, 2, 2, 3
    ``clk_core`` pin                gap between banks 6 and 7       gap between banks 7 and 8
-   Decoder command to first word   6 cycles                        7 cycles
+   Decoder command to first word   6 or 7 cycles                   7 or 8 cycles
    ``STATUS``                      0x001B0801                      0x00200A01
    ==============================  ==============================  ===============================
 
 The south pins other than ``clk_core`` enter beside the ends of row D, the
 register port, resets, ``test_mode``, ``scan_en`` and chains 0 to 15 at the
 west end and chains 16 to 31 at the east end. A write of a process base or
-start offset is acknowledged about 15 core cycles later than at eight banks,
-as *Alanyra-HSB interface* says.
+start offset, or of ``DEBUG_ADDR``, is acknowledged about 15 core cycles later
+than at eight banks. Software must not write the entry of a process while a
+``sop`` beat or command of it can be accepted, because the beat or command
+could take old and new values together (*Alanyra-HSB interface*, section
+Ten-bank derivative).
 
 .. table:: Port timing of the derivative at the slow corner and 8.333 ns (``build/handoff/hsb_b10/ports.txt``)
 
@@ -440,11 +476,12 @@ Low-power revision of the derivative
 chip that takes the derivative and needs less power. Function, registers,
 ports, clocks, modes and port budgets are those of ``hsb_b10``. Its outline,
 pins and pin order, SRAM placement, power grid and feed points are those of
-release 1.1, so a floorplan made for ``hsb_b10`` holds. The LEF views of the
-two have the same pins and shapes and differ only in the antenna figures of
-the pins. Its views lie in ``build/handoff/hsb_b10_lp/`` and must not be mixed
-with those of ``hsb_b10``. The chip's scan sequence is the same, since every
-inferred gate takes ``scan_en`` and passes the clock in shift.
+``hsb_b10`` of the same release, so a floorplan made for ``hsb_b10`` holds.
+The LEF views of the two have the same pins and shapes and differ only in the
+antenna figures of the pins. Its views lie in ``build/handoff/hsb_b10_lp/``
+and must not be mixed with those of ``hsb_b10``. The chip's scan sequence is
+the same, since every inferred gate takes ``scan_en`` and passes the clock in
+shift.
 
 The clock tree is deeper behind the gates, which moves the arcs of the timing
 views. Insertion delay of ``clk_core`` at the slow corner is 2.59 to 3.01 ns (mean 2.84 ns)
@@ -473,35 +510,6 @@ Every budget is also met at the typical and fast corners. The power on the
 workload at 120 MHz and the typical corner is 107.7 mW (run 71) against 133.3 mW,
 so the supply current drawn by the block falls in proportion.
 
-Functional ECO of the 120 MHz revision
-======================================
-
-``hsb_feco`` is the 120 MHz revision for the stepping that needs combine
-read CR1 served within a bound (*Alanyra-HSB specification*, section
-Ordering). Its boundary is that of the 120 MHz revision: the same outline,
-pins, pin order, SRAM placement, power grid, feed points and clock tree, and
-its LEF view is byte for byte that of ``hsb_eco``. A chip floorplan made for
-the 120 MHz revision takes it unchanged, and the clocks, constraints, port
-budgets and scan chains are the same.
-
-What changes is the arbiter's rule. Under the released rule a write-back grant
-sends the reads' round-robin position back to CR0, so that layer 1 could stall
-(``llr1_ready`` low) for as long as layer 0 sent short transmissions into one
-bank. In ``hsb_feco`` each grant moves the position of its own class alone,
-reads or write-backs. The order of words at every port, the latencies of 7 and
-6 cycles and the sustained rate are unchanged. Only the interleaving of
-requests that meet in one bank can differ, within the rules of the
-specification.
-
-The timing views must be those of ``build/handoff/hsb_feco/``, not those of
-the 120 MHz revision, because 64 cells and 192 nets changed and the layout was
-extracted again with the technology LEF's via resistance, as sign-off
-extracts. Its port arcs lie within 0.06 ns of the 120 MHz revision's (slow
-corner, ``ports.txt``). Its timing reports read +0.100 ns of setup at the
-slow corner against +0.260 ns in the 120 MHz revision's, whose extraction
-leaves out the via resistance. Sign-off reads +0.235 ns and +0.233 ns, so the
-reports of both are estimates (note 1).
-
 Second stepping of the ten-bank derivative
 ==========================================
 
@@ -514,17 +522,16 @@ budgets, scan chains and the register map are those of the derivative.
 
 .. table:: What the chip sees against 1.1 and 1.2
 
-   ===========================  =============================  ============================
-   Item                         ``hsb_b10``, ``hsb_b10_lp``    ``hsb_b10_s2``
-   ===========================  =============================  ============================
-   Die                          2,549.76 x 1,712.34 um         2,506.08 x 1,651.86 um
-   Row D, from the west         SRAMs at x = 106.68 um         SRAMs at x = 80.28 um
-   ``clk_core`` pin             x = 900.96 um                  x = 874.56 um
-   TopMetal2 feed straps        VDD y = 6.17 + 200k um         VDD y = 75.93 + 200k um
-                                VSS y = 106.17 + 200k um       VSS y = 175.93 + 200k um
-   Arbiter rule                 pointer past every grant       pointer of the granted class
-   Power, workload at 120 MHz   133.3 mW, 107.7 mW             105.8 mW
-   ===========================  =============================  ============================
+   ===========================  ===================================  ============================
+   Item                         ``hsb_b10``, ``hsb_b10_lp``          ``hsb_b10_s2``
+   ===========================  ===================================  ============================
+   Die                          2,549.76 x 1,712.34 um               2,506.08 x 1,651.86 um
+   Row D, from the west         SRAMs at x = 106.68 um               SRAMs at x = 80.28 um
+   ``clk_core`` pin             x = 900.96 um                        x = 874.56 um
+   TopMetal2 feed straps        VDD y = 6.17 + 200k um               VDD y = 75.93 + 200k um
+                                VSS y = 106.17 + 200k um             VSS y = 175.93 + 200k um
+   Power, workload at 120 MHz   133.3 and 107.7 mW (runs 40, 71)     105.8 mW (run 104)
+   ===========================  ===================================  ============================
 
 The SRAM rows keep 1.1's arrangement of three, two, two and three around two
 streets, scaled to the smaller outline. Every pin stands on the same edge as
@@ -537,15 +544,6 @@ TopMetal2 straps must cross every TopMetal1 pin of a net at least every 200
 um, as in section Feed points. IR drop from those feed points is 0.10% on VDD
 and 0.12% on VSS, and current density is at most 0.77 of the LEF's limit
 (run 104).
-
-The arbiter's rule is that of ``hsb_feco``: a grant moves the round-robin
-position of its own class alone, so layer 1 no longer stalls behind short
-layer-0 transmissions into one bank (``cr1_wait``: ``llr1_ready`` low for 1
-cycle against 2,367 in ``hsb_b10``, run 100). Every read is granted within 6
-or 7 grants while eligible, and every write-back within one grant over the
-cycles with its bank's table full (*Alanyra-HSB specification*, section
-Ordering). The order of words at every port and the latencies are unchanged;
-the workload runs one cycle longer, at 999 per mille.
 
 The clock network is gated as in ``hsb_b10_lp``. Insertion delay of
 ``clk_core`` at the slow corner is 2.28 to 2.88 ns (mean 2.61 ns), between

@@ -15,9 +15,9 @@ Ports
 
 .. table:: Ports of ``hsb``
 
-   ======================  =====  ===============  ==========  ===================================================
+   ======================  =====  ===============  ==========  ======================================================
    Port                    Dir    Width            Clock       Function
-   ======================  =====  ===============  ==========  ===================================================
+   ======================  =====  ===============  ==========  ======================================================
    ``clk_core``            in     1                            Core clock, 115 MHz (120 MHz in the ECO revision)
    ``clk_reg``             in     1                            Register port clock, 40 MHz, asynchronous to the core
    ``rst_core_n``          in     1                async       Core reset, active low
@@ -25,13 +25,13 @@ Ports
    ``llrk_valid``          in     1                clk_core    Beat valid
    ``llrk_ready``          out    1                clk_core    Beat ready
    ``llrk_data``           in     96               clk_core    16 LLRs, lane i in bits 6i+5:6i
-   ``llrk_process``        in     4                clk_core    HARQ process, read at ``sop``
-   ``llrk_rv``             in     2                clk_core    Redundancy version, read at ``sop``
-   ``llrk_first``          in     1                clk_core    First transmission, read at ``sop``
+   ``llrk_process``        in     4                clk_core    HARQ process, read at the accepting ``sop`` edge
+   ``llrk_rv``             in     2                clk_core    Redundancy version, read at the accepting ``sop`` edge
+   ``llrk_first``          in     1                clk_core    First transmission, read at the accepting ``sop`` edge
    ``llrk_sop``            in     1                clk_core    First beat of a transmission
    ``deck_cmd_valid``      in     1                clk_core    Command valid
    ``deck_cmd_ready``      out    1                clk_core    Command ready
-   ``deck_cmd_process``    in     4                clk_core    HARQ process
+   ``deck_cmd_process``    in     4                clk_core    HARQ process, read at the accepting edge
    ``deck_cmd_start``      in     12               clk_core    First offset within the process
    ``deck_cmd_length``     in     13               clk_core    Words to return, 0 to 8191
    ``deck_out_valid``      out    1                clk_core    Word valid
@@ -48,7 +48,7 @@ Ports
    ``test_mode``           in     1                            Test mode, resets taken from the pins
    ``scan_in``             in     ``SCAN_CHAINS``              Scan chain inputs, one per chain
    ``scan_out``            out    ``SCAN_CHAINS``              Scan chain outputs, one per chain
-   ======================  =====  ===============  ==========  ===================================================
+   ======================  =====  ===============  ==========  ======================================================
 
 LLRs are 6-bit two's complement in [-32, 31]. Stored soft bits are 4-bit two's
 complement in [-7, 7]. ``SCAN_CHAINS`` is 27.
@@ -62,14 +62,16 @@ waiting for ``llrk_ready``, and must hold it and the payload until the
 transfer. ``llrk_ready`` is 0 when the engine's queue and the skid buffer
 cannot take another beat.
 
-A beat with ``llrk_sop`` at 1 starts a transmission. At that beat the port
-takes ``llrk_process``, ``llrk_rv`` and ``llrk_first``, and reads the process's
-base, size and the start offset of the redundancy version from the register
-file. These inputs are ignored on the other beats, and a later change of the
-process registers takes effect at the next ``sop``. The offset of the
-``sop`` beat is the start offset of ``llrk_rv`` (0 for version 0). Each later
-beat takes the next offset, wrapping from size - 1 to 0, and is combined into
-word base + offset.
+A beat with ``llrk_sop`` at 1 starts a transmission. At the edge that accepts
+it the port takes ``llrk_process``, ``llrk_rv`` and ``llrk_first``, and reads
+the process's base, size and the start offset of the redundancy version from
+the register file. These inputs are ignored on the other beats. A write to the
+process registers that is acknowledged before that edge applies to the
+transmission, and one requested after it does not, even while the beat still
+waits in the port. A write in progress at that edge may or may not apply. The
+offset of the ``sop`` beat is the start offset of ``llrk_rv`` (0 for version
+0). Each later beat takes the next offset, wrapping from size - 1 to 0, and is
+combined into word base + offset.
 
 In a first transmission the first size beats after ``sop``, counting the
 ``sop`` beat, overwrite their words with the rounded LLRs. Later beats of the
@@ -87,8 +89,8 @@ Decoder port
 A command is transferred at a rising ``clk_core`` edge at which
 ``deck_cmd_valid`` and ``deck_cmd_ready`` are both 1, with the same rules for
 the source as on the LLR port. The port reads the process's base and size at
-that edge. A later change of the process registers does not affect the
-command.
+that edge, and register writes apply to the command as to a ``sop`` beat (see
+LLR ingress).
 
 Word i of a command (i = 0 to length - 1) is the stored word at address base +
 ((start + i) mod size). A length above the size wraps and returns words again.
@@ -208,8 +210,11 @@ order.
    * - One layer returns to a word whose combine is in flight (a process of a
        few words)
      - The later beat is combined onto the result of the earlier one, in
-       accept order. Processes of fewer than 8 words run below one word per
-       cycle, and the waits are counted in ``CONFLICT``.
+       accept order. One layer alone runs a process of 5 words or more at one
+       word per cycle. A process of 1 to 4 words runs at 202 to 821 words per
+       1,000 cycles, because each read of a word waits in its bank until the
+       write-back of the beat before it on that word has given the pending
+       entry its data.
    * - A new ``sop`` while beats of the previous transmission are in flight
      - The new transmission's beats follow the old ones in accept order. A
        first-transmission beat on a word that an older beat is still combining
@@ -238,9 +243,16 @@ order.
        new entry wait. Only the rate is affected, through ``llrk_ready``, and
        the waits are counted in ``CONFLICT``.
    * - Two requesters contend for one bank
-     - One access per cycle is granted, round-robin, with reads ahead of
-       write-backs. Each requester's words still return in issue order.
-       The waiting cycles are counted in ``CONFLICT``.
+     - One access per cycle is granted, with reads ahead of write-backs while
+       the pending table has room. Reads take turns among themselves and
+       write-backs among themselves, so no read that stays eligible waits
+       without bound (*Alanyra-HSB specification*, section Ordering). Each
+       requester's words still return in issue order. The waiting cycles are
+       counted in ``CONFLICT``.
+   * - One port reads one bank in successive cycles
+     - Without contention the port reads one word per cycle. A read that waits
+       stands in the bank, and its waiting cycles are counted in
+       ``CONFLICT``.
    * - A decoder output FIFO is full
      - The port stops issuing reads, ``deck_out_valid`` and the word stay as
        they are, and nothing is lost. Other requesters are not held.
@@ -270,7 +282,8 @@ each been low once.
        registers, process table, counters, pending tables, queues and FIFOs are
        cleared. Beats and words in flight are lost, and a command in progress
        ends without ``deck_out_last``. The register port gives no acknowledge,
-       and a standing request waits.
+       except that one registered before the fall may show at the first
+       ``clk_reg`` edge after it, and a standing request waits.
    * - ``rst_core_n`` released
      - All stored words are undefined until a new first transmission writes
        them. A standing register request is executed against the reset values
@@ -317,9 +330,9 @@ The outcome is undefined unless the user keeps these rules:
 Ten-bank derivative
 ===================
 
-The derivative ``hsb_b10`` has the same ports and registers as ``hsb``, with the
-differences below. Everything not listed here holds for it as written above,
-with C = 5,120 words.
+The ten-bank levels ``hsb_b10``, ``hsb_b10_lp`` and ``hsb_b10_s2`` have the same
+ports and registers as ``hsb``, with the differences below. Everything not
+listed here holds for them as written above, with C = 5,120 words.
 
 .. table:: Ports that differ at ``BANKS`` = 10
 

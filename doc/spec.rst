@@ -23,10 +23,15 @@ Function
 
 Each layer has an ingress port with a valid/ready handshake. A beat carries 16
 LLRs and a sideband of process, redundancy version, first-transmission flag and
-start-of-transmission flag (``sop``). At ``sop`` the address generator loads the
-process base and size and the start offset of the redundancy version. It then
-steps one offset per beat through the process's circular buffer, wrapping at
-the size, and maps each word address to a bank and row.
+start-of-transmission flag (``sop``). The ingress registers the sideband of a
+``sop`` beat at the edge that accepts it and reads the process entry from the
+register file in the next cycle: base, size and the start offset of the beat's
+redundancy version. A register write requested after the accept takes several
+cycles to cross into the core, so it cannot reach the entry. The entry stays
+with the beat in one of two entry registers, and the address generator loads it
+when the engine takes the beat, straight from the lookup if that is the next
+cycle. It then steps one offset per beat through the process's circular
+buffer, wrapping at the size, and maps each word address to a bank and row.
 
 The engine reads the stored word, combines it with the beat and writes it
 back. In a first transmission the stored word is taken as zero for the first
@@ -40,8 +45,10 @@ read-modify-writes in flight and forwards their data to any later read of the
 same row.
 
 A decoder command names a process, a start offset and a length. The port
-returns the words of that process from the start offset, wrapping at the size,
-through an output FIFO.
+reads the process's base and size in the command's first cycle after its
+accept, in the same way, and keeps them. The port returns the words
+of that process from the start offset, wrapping at the size, through an output
+FIFO.
 
 Sizes
 =====
@@ -63,8 +70,8 @@ Sizes
    Engine LLR queue               8 beats
    Decoder output FIFO            16 words per port
    Sequence tag                   5 bits, on reads only
-   Smallest full-rate process     8 words
-   Flops                          11,576 (planned about 8,800)
+   Smallest full-rate process     5 words on one layer, 1 word on a decoder port
+   Flops                          12,852 (planned about 8,800)
    Scan chains ``SCAN_CHAINS``    27
    =============================  =======================================================
 
@@ -150,13 +157,15 @@ Each unit is one module in one file.
    Unit                     Count         Function
    =======================  ============  =========================================================
    ``hsb``                  1             Top level, instances and wiring only
-   ``hsb_ingress``          2             Pin registers and skid buffer of one layer
+   ``hsb_ingress``          2             Pin registers and skid buffer of one layer, and the process
+                                          entries of its ``sop`` beats
    ``hsb_addr_gen``         4             Base, size and offset to bank and row, two for the engines
                                           and two for the decoder ports
    ``hsb_combine``          2             Read issue, combine and write-back, in order, with the
                                           LLR queue
-   ``hsb_bank``             ``BANKS``     Request registers, arbiter, pending table, forwarding,
-                                          SRAM, capture register, conflict flag
+   ``hsb_bank``             ``BANKS``     Two request registers per read requester, arbiter,
+                                          pending table, forwarding, SRAM, capture register,
+                                          conflict flag
    ``hsb_arbiter``          ``BANKS``     Seven-way round-robin grant
    ``hsb_pending_table``    ``BANKS``     Entries of one bank, row compare and forward select
    ``hsb_read_return``      1             Next-tag counters, and the per-requester selection of
@@ -169,7 +178,8 @@ Each unit is one module in one file.
    ``hsb_sram``             ``BANKS``     SRAM macro wrapper
    ``hsb_clock_gate``       several       Wrapper of ``sg13g2_slgcp_1``
    ``hsb_sync``             several       Two-flop synchronizer
-   ``hsb_reset_sync``       2             Reset synchronizer, one per clock domain
+   ``hsb_reset_sync``       3             Reset synchronizer: the core reset on each clock and the
+                                          register reset on ``clk_reg``
    =======================  ============  =========================================================
 
 The SRAM wrapper ties the bit mask to all ones, ``A_DLY`` to 1 and the BIST
@@ -258,21 +268,27 @@ The rules as built are:
    layer up to and including the cycle of the command's accept has had its
    combine read granted. The pending table orders the rest, so a decoder read
    returns the combined value of every beat accepted before its command. Each
-   layer counts accepted beats and granted combine reads in 5 bits, and the
-   decoder port compares a snapshot of the accept counts, taken at command
-   accept, with the granted counts.
+   layer counts accepted beats and granted combine reads in 5 bits. The
+   decoder port takes a snapshot of the accept counts in the command's first
+   cycle in the port, when they include the beats of its accepting edge and no
+   later one, keeps it from then on and compares it with the granted counts.
 
-Each bank's round-robin pointer marks the requesters above the last grant.
-Within a priority class those go first, in index order, and then the others
-from the lowest index. In the released levels (``hsb``, ``hsb_eco``,
-``hsb_b10`` and ``hsb_b10_lp``) the pointer moves past every grant,
-write-backs included. In ``hsb_feco`` and ``hsb_b10_s2`` a grant moves the
-pointer only for the
-requesters of its own class, so a read grant
-leaves the write-backs' position where it was and a write-back grant leaves the
-reads' position. The reads (CR0, CR1, DR0, DR1 and DBG) and the write-backs
-(WB0 and WB1) never share a class. Within its class the pointer takes the same
-next value as in the released levels.
+A bank holds two request registers for each read requester, the second behind
+the first in tag order, and only the first takes part in the arbitration. An
+engine or a decoder port counts per bank the reads that it has issued and not
+yet seen granted. It issues a read to a bank while that count is below 2, or at
+2 in the cycle in which it sees a grant from that bank. One port can therefore
+read one bank in successive cycles at one word per cycle when nothing contends.
+A read that waits stands in the bank as a request, and the bank's conflict
+counter counts its cycles.
+
+Each bank's round-robin pointer marks the requesters above the last grant of
+their priority class. Within a class those go first, in index order, and then
+the others from the lowest index. The reads (CR0, CR1, DR0, DR1 and DBG) and
+the write-backs (WB0 and WB1) never share a class, and a grant moves the
+pointer only for the requesters of its own class. A read grant therefore
+leaves the write-backs' position where it was, and a write-back grant leaves
+the reads' position.
 
 A read is eligible in a cycle in which its tag matches and rules 2 and 3 let it
 through. Its wait is counted in grants of its bank to other requesters while it
@@ -283,61 +299,39 @@ wait.
 
 .. table:: Longest wait in grants to other requesters
 
-   ==========================  ========================================  ===============  ============
-   Requester                   Grants counted                            Released levels  ``hsb_feco``
-   ==========================  ========================================  ===============  ============
-   CR0                         while it stays eligible                   5                6
-   CR1                         while it stays eligible                   no bound         6
-   DR0                         while it stays eligible                   5                7
-   DR1                         while it stays eligible                   5                7
-   DBG                         while it stays eligible                   5                7
-   CR0, row without an entry   in every cycle with room in the table     4                4
-   CR1, row without an entry   in every cycle with room in the table     no bound         4
-   WB0                         in every cycle with the table full        0                1
-   WB1                         in every cycle with the table full        no bound         1
-   ==========================  ========================================  ===============  ============
+   ==========================  ========================================  ============
+   Requester                   Grants counted                            Longest wait
+   ==========================  ========================================  ============
+   CR0                         while it stays eligible                   6
+   CR1                         while it stays eligible                   6
+   DR0                         while it stays eligible                   7
+   DR1                         while it stays eligible                   7
+   DBG                         while it stays eligible                   7
+   CR0, row without an entry   in every cycle with room in the table     4
+   CR1, row without an entry   in every cycle with room in the table     4
+   WB0                         in every cycle with the table full        1
+   WB1                         in every cycle with the table full        1
+   ==========================  ========================================  ============
 
 For a combine read of a row without an entry the grants are counted from its
 load to its grant, in the cycles in which it is eligible. These bounds hold as
 long as no other read gives its row an entry in the meantime.
 
-In the released levels a write-back grant leaves both combine reads below the
-pointer, so in the next cycle CR0 wins over CR1. When engine 0 reads a new row of a bank in every
-second cycle while the bank's table is full in the cycles between, the grants
-alternate between WB0, which frees an entry, and CR0, which takes it again. CR1
-loses every one of these cycles, even when it takes over an entry that holds
-data and is eligible throughout. A write-back of engine 1 loses to WB0 as well,
-because after a grant to CR0 both lie above the pointer and WB0 has the lower
-index. The wait ends when engine 0 stops reading that bank. At the ports an
-engine or a decoder port reaches one bank at most once in three cycles, since
-its bank-busy bit clears only on the grant, so layer 0 alone cannot give this
-traffic. It is reached when short transmissions on layer 0 (three-beat
-retransmissions whose first words lie in one bank) meet a decoder port
-reading that bank: the bank then grants DR0, CR0 and WB0 in turn with the
-table full, and CR1 loses every cycle. The bench's ``cr1_wait`` case holds
-``llr1_ready`` low for 2,369 cycles in this way on the released levels
-(run 84). A combine read that needs a new entry
-is not eligible while the table is full, and its count of grants starts again
-when it becomes eligible. The same traffic keeps a CR1 that needs a new entry
-waiting without bound, because it is eligible in the cycles between the
-write-back grants and loses each of them to CR0 or to a decoder read.
+With the table full at the start of its wait, a read can lose to a write-back,
+then to each of the four other reads, and to one more write-back after each
+combine read that fills the table again. This gives 7 grants for the decoder
+and debug reads and 6 for a combine read, for which the other engine's read is
+the only one that refills the table while it stays eligible. Write-backs take
+turns in the same way, so WB1 is granted within one grant to WB0.
 
-The levels ``hsb``, ``hsb_eco``, ``hsb_b10`` and ``hsb_b10_lp`` keep this
-defect until an ECO of their own. ``hsb_feco`` and ``hsb_b10_s2`` mend it with
-their pointer. After a grant to CR0 the reads' position puts CR1
-first, and a write-back grant no longer moves it back, so CR1 is granted in the
-next cycle in which the table has room. Write-backs take turns in the same way,
-so WB1 is granted within one grant to WB0. The price is a longer wait for the
-other reads. With the table full at the start of its wait, a read can lose to a
-write-back, then to each of the four other reads, and to one more write-back
-after each combine read that fills the table again. This gives 7 grants for the
-decoder and debug reads and 6 for a combine read, for which the other engine's
-read is the only one that refills the table while it stays eligible. The
-pointer's CR0 bit is never set, since no requester lies below CR0, so the
-pending table still gives a free entry the row of CR1 exactly when the
-pointer's CR1 bit is set, as the arbiter orders them. The
-grant cycle is unchanged, and so are the latencies of 7 cycles from LLR accept
-to write-back issue and 6 cycles from command accept to the first decoder word.
+Each class keeps its own position because a position moved back to CR0 by
+every write-back grant would let engine 0 and a decoder read keep CR1 waiting
+without bound. With the table full the bank would then grant WB0 and CR0 or
+DR0 in turn, and CR1 would lose every cycle although it stays eligible.
+
+The pointer's CR0 bit is never set, since no requester lies below CR0, so the
+pending table gives a free entry the row of CR1 exactly when the pointer's CR1
+bit is set, which is the order in which the arbiter takes them.
 
 The banks are alike, so the same traffic into any bank from reset gives the
 same grants, stalls and conflict counts.
@@ -369,19 +363,20 @@ compare, write-backs granted only when the table is full).
 
 .. table:: Model runs
 
-   ====================  ===================================================  ====================  ========
-   Model                 Size                                                 States                Time
-   ====================  ===================================================  ====================  ========
-   Messages              one bank, 2 rows, 2 entries, 2-bit tags              1,450,016             35 s
-   Messages              one bank, 3 rows, 2 entries                          8,561,668             267 s
-   Pipeline              two banks of 2 rows, 2 entries                       721,332               88 s
-   Pipeline              as above, with the released pointer                  835,425               97 s
-   Pipeline, ``feco``    as above, with write-back turns in bank 0            1,418,100             183 s
-   Arbiter               one bank, 4 entries, CR0, DR0, DR1 or DBG            81,085 to 86,809      2 to 5 s
-   Arbiter               one bank, 4 entries, cycle search for CR0            118,283               4 s
-   Arbiter, ``feco``     one bank, 4 entries, bound of each requester         27,853 to 175,346     1 to 5 s
-   Arbiter, ``feco``     one bank, 4 entries, cycle search of each requester  236,615 to 2,175,537  5 to 78 s
-   ====================  ===================================================  ====================  ========
+   ========  ===============================  ===================================================  ====================  ========
+   Model     Round-robin pointer              Size                                                 States                Time
+   ========  ===============================  ===================================================  ====================  ========
+   Messages  none, any ready request          one bank, 2 rows, 2 entries, 2-bit tags              1,450,016             35 s
+   Messages  none, any ready request          one bank, 3 rows, 2 entries                          8,561,668             267 s
+   Pipeline  reads per class, write-backs by  two banks of 2 rows, 2 entries                       721,332               88 s
+             lowest entry
+   Pipeline  every grant, to release 1.4      as above                                             835,425               97 s
+   Pipeline  per class in bank 0              as above                                             1,418,100             183 s
+   Arbiter   every grant, to release 1.4      one bank, 4 entries, CR0, DR0, DR1 or DBG            81,085 to 86,809      2 to 5 s
+   Arbiter   every grant, to release 1.4      one bank, 4 entries, cycle search for CR0            118,283               4 s
+   Arbiter   per class                        one bank, 4 entries, bound of each requester         27,853 to 175,346     1 to 5 s
+   Arbiter   per class                        one bank, 4 entries, cycle search of each requester  236,615 to 2,175,537  5 to 78 s
+   ========  ===============================  ===================================================  ====================  ========
 
 The models settle these points, which the RTL follows: a forwarded read uses
 its bank's one grant of the cycle and advances its tag; with a full table a
@@ -389,43 +384,35 @@ write-back that holds data goes ahead of every read, while reads that need no
 slot can still be granted if no entry holds data; the compare and the full flag
 use the table as it stood at the start of the cycle. The decoder hold of rule 6
 compares each layer's granted count with its snapshot for equality, so the
-match is latched per layer while the port waits for the other layer.
+match is latched per layer from the command's first cycle in the port while
+the port waits for the other layer.
 
-The pipeline model was written with a pointer that moves past a granted read
-and not past a write-back. The released RTL moves it past every grant, so that
-a write-back grant puts CR0 first. The pipeline model is also run with that
-pointer (``make model-arbiter``) and finds no error. The read pointer of the
-model is that of ``hsb_feco``. Run with the write-back turns of ``hsb_feco`` as
-well (``make model-feco``), it finds no ownership, data, order or drain error.
-The turns are given to bank 0 alone, because with turns in both banks the run
-took 348 s (2,788,020 states, no error).
+The pointer per class is that of the RTL (section Ordering). Runs marked every
+grant used the pointer of release 1.4 and earlier, which moved past every grant,
+write-backs included, so that a write-back grant put CR0 first. The first
+pipeline run orders the reads per class and grants write-backs from the lowest
+entry with data. The last gives bank 0 the write-back turns of the RTL and
+leaves bank 1 as in the first run, because with turns in both banks the run
+took 348 s (2,788,020 states, no error). No pipeline run finds an ownership,
+data, order or drain error. The runs other than ``make model`` are made by
+``make model-arbiter`` and ``make model-feco``.
 
-The wait of a read under the arbiter of the RTL is checked by a third model
-(``make model-arbiter``). It holds one bank with the 4 entries of the RTL, in
-which an entry takes its data 5 cycles after the grant that reserved it, and
-keeps only the watched read as a request. A request that loses changes nothing
-in the bank, so every other read is offered in the cycle in which it wins. For
-CR0, DR0, DR1 and DBG the model finds no wait longer than 5 grants, and each
-run with a bound of 4 fails with a wait of 5. For CR1 it finds a cycle of 6
-clock cycles with the grants WB0, CR0, WB0, CR0, WB0, CR0, through which CR1
-stays eligible by taking over an entry of its own that holds data, and is never
-granted. The same traffic replayed on the RTL bank keeps CR1 eligible through
-100 grants to other requesters. A copy of the arbiter whose pointer holds on
-write-back grants lets CR1 through in the first cycle in which it is eligible,
-and the replay must fail on it.
-
-Under the pointer of ``hsb_feco`` (``make model-feco``) the arbiter model
-gives the bounds of section Ordering. Each is the smallest that passes, and
-each run with a bound one lower fails. For each of the seven requesters a
-cycle search finds no cycle of states that keeps an eligible read or an urgent
-write-back from its grant. Under the released pointer the bounds of CR1 and WB1
-fail, and cycle searches find WB1, and CR1 reading a row without an entry,
-never granted while the grants WB0, DR0 and CR0 repeat with the table full in
-every third cycle. The bounds of CR0, DR0, DR1, DBG and WB0 hold under the
-released pointer as well. The replay of CR1's starvation, given a bound of 6
-grants, passes on the bank patched for ``hsb_feco``, which grants CR1's second
-read in the cycle in which it becomes eligible, and fails on the released bank
-after 7 grants.
+The arbiter model holds one bank with the 4 entries of the RTL, in which an
+entry takes its data 5 cycles after the grant that reserved it, and keeps only
+the watched read as a request. A request that loses changes nothing in the
+bank, so every other read is offered in the cycle in which it wins. With the
+pointer per class it gives the bounds of section Ordering. Each is the smallest
+that passes, and each run with a bound one lower fails. For each of the seven
+requesters a cycle search finds no cycle of states that keeps an eligible read
+or an urgent write-back from its grant. With the pointer of release 1.4 the
+model bounds CR0, DR0, DR1 and DBG at 5 grants and WB0 at 0, and the bounds of
+CR1 and WB1 fail. Its cycle searches find CR1 never granted while the grants
+alternate between WB0 and CR0, although it stays eligible by taking over an
+entry that holds data. They also find WB1, and CR1 reading a row without an
+entry, never granted while WB0, DR0 and CR0 repeat with the table full in every
+third cycle. Replayed in the simulator, that traffic kept CR1 eligible through
+100 grants on the bank of release 1.4, and a bank with the pointer per class
+granted CR1's second read in the cycle in which it became eligible.
 
 The message and pipeline models leave out the seven-way round-robin order (the
 message model grants any ready request, and the pipeline model orders only the
@@ -439,8 +426,8 @@ write-back's wait only in the cycles with the table full, and a combine read's
 wait over every cycle with room only for a row without an entry. A read of a
 row that the engines keep taking over is eligible only in the cycle in which
 the entry gets its data, and counted over those cycles it can wait without
-bound under either pointer. The pipeline run of ``hsb_feco`` leaves the
-write-back turns out of bank 1. A debug write to a word under continuous
+bound under either pointer. Every run holds one request of each requester in
+a bank, where the banks now hold two. A debug write to a word under continuous
 combining (a process of four words or fewer on both layers) can wait until the
 combining stops, because takeovers keep an entry on its row.
 
@@ -481,16 +468,24 @@ two-flop synchronizer:
 
 The register side takes a new access only when both ``busy`` and ``done`` are
 low. It holds ``req`` until it sees ``done``, then captures the read data,
-acknowledges and lowers ``req``. Because of the ``done`` level a core reset,
-which clears ``busy``, cannot be taken for a completed access.
+acknowledges and lowers ``req``. The register side's synchronizer of ``busy``
+and ``done`` resets to 1 on both, so after a reset no access starts until the
+core's real levels have crossed.
 
 A register-domain reset alone leaves the core and its registers running. An
 access already taken by the core completes without an acknowledge, and the
 register side waits for ``busy`` and ``done`` to be low before it takes the
 next one. A core reset alone clears the core registers, process table,
 counters, pending tables, queues and FIFOs, and lowers ``busy`` and ``done``.
-A request still standing is executed after the core reset and acknowledged
-once. Write-backs held in the pending tables are lost, and the SRAM pins are
+On the register side it also resets the request and the ``busy`` and
+``done`` synchronizer, asserted with ``rst_core_n`` and released by a two-flop
+synchronizer on ``clk_reg``. An access whose acknowledge is not yet
+registered when the reset comes is therefore never acknowledged, and an
+acknowledge already registered stays for its cycle. The port is disarmed by
+its own acknowledge and not by the reset, so a request that still stands
+starts again after the release, against the reset values, and is acknowledged
+once, while an access acknowledged before the reset does not run again.
+Write-backs held in the pending tables are lost, and the SRAM pins are
 driven through logic from request registers that can change inside the SRAM's
 timing window when the reset is asserted. A core reset therefore makes all
 stored words undefined until a new first transmission writes them. The
@@ -710,40 +705,22 @@ counted.
    ==================================  ===================================  ==============
    Quantity                            Derivation                           Value
    ==================================  ===================================  ==============
-   Instances of the base               placed cells less SRAMs and fill     82,875
-   Budget                              3% of 82,875, rounded down           2,486
+   Instances of the base               placed cells less SRAMs and fill     82,875 in 1.0
+   Budget                              3% of the base, rounded down         2,486 in 1.0
    Instances changed                   added + removed + resized + moved    counted once a kind
    Largest move                        x plus y from the place in the base  20 um
    ==================================  ===================================  ==============
 
 A cell that is both resized and moved counts twice. Moves are measured from
-the cell's place in the base, so moves in two rounds add up.
+the cell's place in the base, so moves in two rounds add up. The figures in the
+table are those of the base of release 1.0. Every level was laid out again for
+release 1.5, and the README gives its figures.
 
-Functional ECO of the 120 MHz revision
---------------------------------------
-
-``hsb_feco`` is the 120 MHz revision with the arbiter's round-robin rule
-changed so that combine read CR1 can no longer be kept waiting (section
-Ordering). The change is ``eco/feco_arbiter.patch`` to ``hsb_arbiter`` alone.
-``make feco-src`` applies it to copies of the RTL and benches in
-``build/feco/src``, and the released levels build from the unpatched sources.
-The reference netlist is the patched RTL synthesized with the base's script
-and settings at 8.695 ns.
-
-The patch on the 120 MHz revision's routed database keeps the grant logic as
-routed. In each bank one new gate makes a select from the existing grant nets
-of WB0 and WB1, and a new 2-input multiplexer in front of each of the seven
-pointer registers chooses between the register's old next state and its own
-output. A read bit keeps its value in a cycle that grants a write-back, and a
-write-back bit in a cycle that grants a read. The registers keep their names,
-places and scan positions, and no flop is added or removed. The grant nets
-carry no names in the routed netlist, so ``scripts/feco_grant_nets.py`` finds
-them by their function in a simulation of the netlist on random register
-values, and the equivalence proof of the patched database against the patched
-RTL shows that they are the grants.
-
-The limits are those of the 120 MHz revision, and its 109 changed instances
-count against the same budget of 2,486, which leaves 2,377 for this ECO.
+Releases 1.3 and 1.4 carried the arbiter rule of section Ordering in
+``hsb_feco``, a functional ECO on the routed database of the 120 MHz revision.
+Every level now has the rule in its RTL, and ``hsb_feco`` is no longer built.
+Its patches, scripts and sign-off configuration stay in ``eco/`` and
+``signoff/``, outside the build and CI, and run at commit 3d03656.
 
 Ten-bank derivative
 ===================
@@ -753,7 +730,7 @@ defines ``HSB_BANKS`` and ``HSB_SCAN_CHAINS`` (``make b10-synth`` and the other
 ``b10-`` targets). It is closed at 120 MHz from the start. Clocks, modes, port
 names, port budgets and the ordering rules are those of the base. Everything
 that differs lies in generate branches that a power-of-two bank count does not
-elaborate, so the netlist at ``BANKS`` = 8 is that of release 1.0.
+elaborate.
 
 .. table:: Sizes at ``BANKS`` = 10
 
@@ -780,20 +757,22 @@ generators only load:
   quotient bit per cycle, and then stores bank and row of the base and of the
   first word of each redundancy version (base + start). The register file keeps
   these 52 bits per process beside the linear values, which are still the ones
-  read back. At ``sop`` the generator loads the stored first word, and at the
-  wrap the stored base.
+  read back. A ``sop`` beat takes the split base and the split first word of
+  its redundancy version with the rest of its entry, in the cycle after its
+  accept. The generator loads that first word, and the base at the wrap.
 - A write of ``DEBUG_ADDR`` is split the same way, and ``DEBUG_CMD`` copies the
   stored bank and row into the debug request.
-- Every decoder command passes the port's pending register. In that cycle the
-  start is split from two constant tables (bank and row of its bits 12:6 and
+- A decoder command takes the split base with its base and size in its first
+  cycle after the accept, and then passes the port's pending register. In that cycle
+  the start is split from two constant tables (bank and row of its bits 12:6 and
   of its bits 5:0) with one bank carry. The burst start in the next cycle adds
   base and start with a bank carry, as the base design does.
 
 A write that is split is marked done 15 core cycles later than other writes,
 in the cycle in which the split values are stored. The
-acknowledge follows later, after the crossing back to ``clk_reg``, so a beat or
-command that the port accepts after the acknowledge always sees the linear and
-the split values of the same write.
+acknowledge follows later, after the crossing back to ``clk_reg``, so a ``sop``
+beat or command that the port accepts after the acknowledge always takes the
+linear and the split values of the same write.
 
 Latencies
 ---------
@@ -882,9 +861,10 @@ of the RTL do, so every flop is clocked in scan shift, and is placed at the
 centre of the flops that it drives.
 
 Outline, pins and pin order, SRAM placement, power grid and feed points are
-those of the derivative as released in 1.1. The layout reads the pins from the
-released DEF and places none of its own. Utilization at the floorplan is
-therefore what the smaller netlist leaves, 51.4% with scan, against the 56%
+those of the derivative's layout. The layout reads the pins from the
+derivative's routed DEF and places none of its own. Utilization at the
+floorplan is therefore what the smaller netlist leaves, 51.4% with scan in
+release 1.2, against the 56%
 that the floorplan check holds every level to. The miss is listed in
 ``signoff/pending``, and a low-power level at 56% would need an outline and
 pins of its own.
@@ -903,12 +883,9 @@ Second stepping
 ---------------
 
 The second stepping ``hsb_b10_s2`` is the derivative's RTL at ten banks with
-the arbiter patch of ``hsb_feco`` (section Ordering) and the low-power
-revision's register clock gates, at 120 MHz, within 120 mW on the workload at
-the typical corner. ``make s2-src`` applies ``eco/feco_arbiter.patch`` and
-``eco/feco_bench.patch`` to copies of the RTL and benches in
-``build/b10_s2/src``. Synthesis reads the functional constraints and two lines
-that time the core clear's ports on the core clock
+the low-power revision's register clock gates, at 120 MHz, within 120 mW on
+the workload at the typical corner. Synthesis reads the functional
+constraints and two lines that time the core clear's ports on the core clock
 (``constraints/hsb_b10_s2_synth.sdc``), which layout and sign-off do not read.
 
 The level has an outline and pins of its own at 56% utilization at the
