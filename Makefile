@@ -171,8 +171,8 @@ b10-%: FORCE
 	$(MAKE) $(B10_VARIABLES) $*
 
 # The derivative's layout comes from the make above, so that a parallel make (-j) must wait for it
-# before it reads the layout here; the make above, whose PNR_DIR is the derivative's, has the rules.
-ifneq ($(PNR_DIR),build/b10/pnr)
+# before it reads the layout here; the makes whose build folder is the derivative's have the rules.
+ifneq ($(BUILD),build/b10)
 build/b10/synth/hsb.v build/b10/pnr/final.odb build/b10/pnr/final.def build/b10/pnr/final.v build/b10/pnr/hsb.gds: | b10-gds
 endif
 

@@ -141,7 +141,7 @@ SIGNOFF_AT_ONCE ?= $(if $(SIGNOFF_SIDE_BY_SIDE),$(words $(SIGNOFF_LEVELS)),1)
 SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check lp-check-floorplan \
                    lp-check-layout $(foreach revision,$(REVISIONS),scan-shift-$(revision) reset-x-$(revision) \
                    clock-skew-$(revision) current-density-$(revision)) combine-latency b10-combine-latency \
-                   s2-check-floorplan s2-combine-latency
+                   s2-check-floorplan s2-combine-latency pin-check
 
 .PHONY: signoff
 
@@ -287,6 +287,27 @@ release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds build/b
 	    echo "$$listing"; python3 scripts/release_compare.py $$listing || exit 1; \
 	done > $(SCRIPTS_DIR)/release_compare.log || { cat $(SCRIPTS_DIR)/release_compare.log; exit 1; }
 	@cat $(SCRIPTS_DIR)/release_compare.log
+
+# every signal pin of the base, the derivative and their revisions where the release 1.4 lists put it; the
+# comparison must first fail on a list whose first pin is moved by one track
+PIN_CHECKS := $(PNR_DIR)/final.def:flow/pins/hsb.txt build/eco/final.def:flow/pins/hsb.txt \
+              build/b10/pnr/final.def:flow/pins/hsb_b10.txt build/b10_lp/pnr/final.def:flow/pins/hsb_b10.txt
+
+.PHONY: pin-check
+pin-check: $(foreach check,$(PIN_CHECKS),$(firstword $(subst :, ,$(check))))
+	@mkdir -p $(SCRIPTS_DIR)
+	awk '!/^#/ && !done { $$3 = sprintf("%.3f", $$3 + 0.48); done = 1 } !/^#/ { print }' flow/pins/hsb.txt \
+	    > $(SCRIPTS_DIR)/pins_moved.txt
+	python3 scripts/pin_list.py $(PNR_DIR)/final.def check | grep -v '^#' > $(SCRIPTS_DIR)/pins_layout.txt
+	cmp -s $(SCRIPTS_DIR)/pins_layout.txt $(SCRIPTS_DIR)/pins_moved.txt; test $$? -eq 1
+	for check in $(PIN_CHECKS); do \
+	    def=$${check%%:*}; list=$${check#*:}; \
+	    python3 scripts/pin_list.py $$def check | grep -v '^#' > $(SCRIPTS_DIR)/pins_layout.txt || exit 1; \
+	    grep -v '^#' $$list > $(SCRIPTS_DIR)/pins_listed.txt; \
+	    cmp -s $(SCRIPTS_DIR)/pins_layout.txt $(SCRIPTS_DIR)/pins_listed.txt \
+	        || { echo "FAIL pins of $$def differ from $$list"; exit 1; }; \
+	    echo "PASS pins of $$def: $$(wc -l < $(SCRIPTS_DIR)/pins_listed.txt) as in $$list"; \
+	done
 
 # the kit's extra DRC rules on a revision's GDS, outside CI: a run-time copy of its configuration with
 # the extra rules on, run for drc alone (over an hour on one core for each revision)
