@@ -163,8 +163,11 @@ B10_COMMON := BUILD=build/b10 PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFIN
     PNR_NETLIST=build/b10/synth/hsb.v PNR_PERIOD=8.333 FLOW_SETTINGS=flow/settings_b10.tcl \
     SYNTH_SCRIPT=tools/synth.tcl SYNTH_SDC= PNR_EXTRA_INPUTS= STAGE_DIR= EQUIV_HINTS=build/b10/synth/stages \
     STAGE_INPUTS_detail_route= PNR_SDC=constraints/hsb_func.sdc PIN_LIST=flow/pins/hsb_b10.txt
-# the placement seed of the derivative's layout, chosen from the three below
-B10_SEED := 3
+# the placement seed of the derivative's layout, chosen from the three below by global-route overflow:
+# with the mended RTL and the 1.4 pins, seeds 1, 2 and 3 left 702, 227 and 722 tracks (run 118). The
+# low-power revision and the second stepping keep seed 3, with which their outlines were judged.
+B10_SEED := 2
+LP_SEED := 3
 B10_VARIABLES := $(B10_COMMON) PNR_DIR=build/b10/pnr PLACE_SEED=$(B10_SEED)
 
 b10-%: FORCE
@@ -185,7 +188,7 @@ LP_COMMON := BUILD=build/b10_lp PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEF
     PNR_EXTRA_INPUTS=flow/settings_b10.tcl STAGE_DIR=flow/lp EQUIV_HINTS=build/b10_lp/synth/hints \
     STAGE_INPUTS_detail_route="flow/detail_route.tcl scripts/def_path_order.py scripts/def_read_extract.tcl \
         scripts/check_spef_connected.py" PNR_SDC=constraints/hsb_b10_lp_flow.sdc PIN_LIST=flow/pins/hsb_b10.txt
-LP_VARIABLES := $(LP_COMMON) PNR_DIR=build/b10_lp/pnr PLACE_SEED=$(B10_SEED)
+LP_VARIABLES := $(LP_COMMON) PNR_DIR=build/b10_lp/pnr PLACE_SEED=$(LP_SEED)
 
 lp-%: FORCE
 	$(MAKE) $(LP_VARIABLES) $*

@@ -43,7 +43,7 @@ S2_VARIABLES = PERIOD=8.333 CORE_SETUP_UNCERTAINTY=0.25 RTL_DEFINES="$(B10_DEFIN
     STAGE_INPUTS_global_place=flow/lp/global_place.tcl \
     STAGE_INPUTS_detail_route="flow/lp/detail_route.tcl flow/detail_route.tcl scripts/def_path_order.py \
         scripts/def_read_extract.tcl scripts/check_spef_connected.py" \
-    PNR_DIR=$(S2_DIR)/pnr PLACE_SEED=$(B10_SEED) PIN_LIST=
+    PNR_DIR=$(S2_DIR)/pnr PLACE_SEED=$(LP_SEED) PIN_LIST=
 
 s2-%: FORCE
 	$(MAKE) $(S2_VARIABLES) $*
