@@ -33,8 +33,10 @@ module hsb_combine_tb;
   logic        engine_clk;
   logic        beat_valid;
   logic [95:0] beat_data;
-  logic [3:0]  beat_process;
-  logic [1:0]  beat_rv;
+  logic [3:0]  table_process;
+  logic [1:0]  table_rv;
+  logic [64:0] table_entry;
+  logic [64:0] beat_entry;
   logic        beat_first;
   logic        beat_sop;
   logic        beat_take;
@@ -86,12 +88,14 @@ module hsb_combine_tb;
     .llr_rv       (llr_rv),
     .llr_first    (llr_first),
     .llr_sop      (llr_sop),
+    .table_process (table_process),
+    .table_rv     (table_rv),
+    .table_entry  (table_entry),
     .beat_valid   (beat_valid),
     .beat_data    (beat_data),
-    .beat_process (beat_process),
-    .beat_rv      (beat_rv),
     .beat_first   (beat_first),
     .beat_sop     (beat_sop),
+    .beat_entry   (beat_entry),
     .beat_take    (beat_take),
     .accept_count (accept_count)
   );
@@ -103,11 +107,11 @@ module hsb_combine_tb;
     .rst_n     (rst_n),
     .advance   (beat_take),
     .load      (beat_sop),
-    .base           (table_base),
-    .base_position  (table_base_position),
-    .start_position (table_start_position),
-    .size           (table_size),
-    .start          (table_start),
+    .base           (beat_entry[12:0]),
+    .base_position  (beat_entry[51:39]),
+    .start_position (beat_entry[64:52]),
+    .size           (beat_entry[25:13]),
+    .start          (beat_entry[38:26]),
     .first          (beat_first),
     .bank           (addr_bank),
     .row            (addr_row),
@@ -145,9 +149,9 @@ module hsb_combine_tb;
   logic [12:0] proc_size [16];
   logic [12:0] proc_start [16][4];
 
-  assign table_base = proc_base[beat_process];
-  assign table_size = proc_size[beat_process];
-  assign table_start = proc_start[beat_process][beat_rv];
+  assign table_base = proc_base[table_process];
+  assign table_size = proc_size[table_process];
+  assign table_start = proc_start[table_process][table_rv];
 
   // {row, bank} of the base and of the first word, as the register file stores them for a bank
   // count that is not a power of two
@@ -157,6 +161,7 @@ module hsb_combine_tb;
 
   assign table_base_position = position_of(int'(table_base));
   assign table_start_position = position_of(int'(table_base) + int'(table_start));
+  assign table_entry = {table_start_position, table_base_position, table_start, table_size, table_base};
 
   int errors = 0;
 
@@ -166,14 +171,17 @@ module hsb_combine_tb;
   endtask
 
   // bank stand-in
-  // One request register per bank, granted in tag order one cycle after it is loaded, and
-  // returned three cycles after the grant. A read waits while an earlier read of its word has
-  // not been written back.
+  // Two request registers per bank, the second behind the first. The first is granted in tag order
+  // one cycle after it is loaded and returned three cycles after the grant. A read waits while an
+  // earlier read of its word has not been written back.
   logic [63:0] memory [BANKS][ROWS];
   logic        request_valid [BANKS];
   logic        request_seen [BANKS];
   logic [8:0]  request_row [BANKS];
   logic [4:0]  request_tag [BANKS];
+  logic        queue_valid [BANKS];
+  logic [8:0]  queue_row [BANKS];
+  logic [4:0]  queue_tag [BANKS];
   int          in_flight [BANKS][ROWS];
   logic        access_valid;
   logic [63:0] access_data;
@@ -190,13 +198,17 @@ module hsb_combine_tb;
       for (int b = 0; b < BANKS; b++) begin
         request_valid[b] <= 1'b0;
         request_seen[b] <= 1'b0;
+        queue_valid[b] <= 1'b0;
       end
     end else begin
       automatic logic granted = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
+        automatic logic head_free = !request_valid[b];
+        automatic logic arrive = rd_valid && (rd_bank == 4'(b));
         if (request_valid[b] && request_seen[b] && (request_tag[b] == next_tag) && !granted
             && (in_flight[b][request_row[b]] == 0) && ($urandom_range(99) >= stall_percent)) begin
           granted = 1'b1;
+          head_free = 1'b1;
           request_valid[b] <= 1'b0;
           request_seen[b] <= 1'b0;
           in_flight[b][request_row[b]] = in_flight[b][request_row[b]] + 1;
@@ -204,14 +216,26 @@ module hsb_combine_tb;
         end else if (request_valid[b]) begin
           request_seen[b] <= 1'b1;
         end
-        if (rd_valid && (rd_bank == 4'(b))) begin
-          if (request_valid[b] && !granted) begin
-            fail("second request in one bank");
-          end
+        if (arrive && !head_free && queue_valid[b]) begin
+          fail("third request in one bank");
+        end
+        if (head_free && queue_valid[b]) begin
+          request_valid[b] <= 1'b1;
+          request_seen[b] <= 1'b0;
+          request_row[b] <= queue_row[b];
+          request_tag[b] <= queue_tag[b];
+          queue_valid[b] <= arrive;
+        end else if (head_free && arrive) begin
           request_valid[b] <= 1'b1;
           request_seen[b] <= 1'b0;
           request_row[b] <= rd_row;
           request_tag[b] <= rd_tag;
+        end else if (arrive) begin
+          queue_valid[b] <= 1'b1;
+        end
+        if (arrive) begin
+          queue_row[b] <= rd_row;
+          queue_tag[b] <= rd_tag;
         end
       end
       if (granted) begin
