@@ -100,25 +100,37 @@ $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.verifier
 	mv $@.run $@
 	grep -A2 'State Space Explored' $@ | tail -1
 
-# CR1's starvation replayed on the RTL bank
-# A copy of the arbiter whose pointer holds on write-back grants must let CR1 through. The kit's SRAM
+# CR1's starvation replayed on the bank with the pointer of releases 1.0 to 1.4, which moved past every grant
+# and which the RTL's arbiter had before the per-class rule (eco/feco_arbiter.patch, taken out again here).
+# A copy of that arbiter whose pointer holds on write-back grants must let CR1 through. The kit's SRAM
 # models are set later in the Makefile, so only the recipe expands them.
 ARBITER_REPLAY_RTL := rtl/hsb_bank.sv rtl/hsb_pending_table.sv rtl/hsb_sram.sv
 ARBITER_REPLAY_FILES = $(ARBITER_REPLAY_RTL) $(filter %bm_bist.v,$(KIT_MODELS))
+ARBITER_RELEASED := $(MODEL_BUILD)/released/rtl/hsb_arbiter.sv
 
-$(MODEL_BUILD)/arbiter_replay_inputs.sha256: model/hsb_arbiter_replay.sv rtl/hsb_arbiter.sv $(ARBITER_REPLAY_RTL) tools/sim.sh \
+$(MODEL_BUILD)/released_inputs.sha256: rtl/hsb_arbiter.sv eco/feco_arbiter.patch FORCE | $(MODEL_BUILD)
+	$(call write_stamp,$(filter-out FORCE,$^),)
+
+$(ARBITER_RELEASED): $(MODEL_BUILD)/released_inputs.sha256
+	rm -rf $(MODEL_BUILD)/released
+	mkdir -p $(MODEL_BUILD)/released/rtl
+	cp rtl/hsb_arbiter.sv $@
+	patch -R -p1 -d $(MODEL_BUILD)/released < eco/feco_arbiter.patch
+	grep -q 'above_last <= above_grant;' $@
+
+$(MODEL_BUILD)/arbiter_replay_inputs.sha256: model/hsb_arbiter_replay.sv $(ARBITER_RELEASED) $(ARBITER_REPLAY_RTL) tools/sim.sh \
                                               FORCE
 	$(call write_stamp,$(filter-out FORCE,$^),)
 
 $(MODEL_BUILD)/arbiter_replay.pass: $(MODEL_BUILD)/arbiter_replay_inputs.sha256 | $(MODEL_BUILD)
 	@rm -f $@
 	sed 's/above_last <= above_grant;/above_last <= (grant[2] || grant[3]) ? above_last : above_grant;/' \
-	    rtl/hsb_arbiter.sv > $(@D)/hsb_arbiter_hold.sv
+	    $(ARBITER_RELEASED) > $(@D)/hsb_arbiter_hold.sv
 	grep -q 'grant\[2\] || grant\[3\]' $(@D)/hsb_arbiter_hold.sv
 	$(SIM_RUN) rtl hsb_arbiter_replay $(@D)/arbiter_replay_hold.log $(ARBITER_REPLAY_FILES) $(@D)/hsb_arbiter_hold.sv \
 	    model/hsb_arbiter_replay.sv; test $$? -ne 0
 	grep "REPLAY FAIL CR1 granted" $(@D)/arbiter_replay_hold.log
-	$(SIM_RUN) rtl hsb_arbiter_replay $(@D)/arbiter_replay.log $(ARBITER_REPLAY_FILES) rtl/hsb_arbiter.sv \
+	$(SIM_RUN) rtl hsb_arbiter_replay $(@D)/arbiter_replay.log $(ARBITER_REPLAY_FILES) $(ARBITER_RELEASED) \
 	    model/hsb_arbiter_replay.sv || { grep REPLAY $(@D)/arbiter_replay.log; exit 1; }
 	grep "^REPLAY PASS" $(@D)/arbiter_replay.log
 	@touch $@
@@ -175,7 +187,8 @@ $(MODEL_BUILD)/hsb_arbiter_feco_wb0_short.fail $(MODEL_BUILD)/hsb_arbiter_feco_w
 $(MODEL_BUILD)/hsb_arbiter_released_wb1_loop.fail: ARBITER_EXPECTED = an urgent write-back is granted
 $(MODEL_BUILD)/hsb_arbiter_released_cr1_whole_loop.fail: ARBITER_EXPECTED = a read that stays eligible is granted
 
-# Write-back turns in both banks took 348 s, so the second bank keeps the lowest entry first.
+# Write-back turns in bank 0 alone take the run from 442 s to 885 s, so the second bank keeps the lowest
+# entry first.
 $(MODEL_BUILD)/hsb_pipeline_feco.m.inputs: model/hsb_pipeline.m FORCE
 	$(call write_stamp,$(filter-out FORCE,$^),)
 
@@ -183,24 +196,19 @@ $(MODEL_BUILD)/hsb_pipeline_feco.m: $(MODEL_BUILD)/hsb_pipeline_feco.m.inputs | 
 	sed 's/^  TURN_BANKS: .*;/  TURN_BANKS: 1;/' model/hsb_pipeline.m > $@
 	grep -q '^  TURN_BANKS: 1;' $@
 
-# CR1's starvation replayed on the patched bank, which must grant it within its bound
-FECO_REPLAY_RTL := $(addprefix $(MODEL_BUILD)/feco/,$(ARBITER_REPLAY_RTL) rtl/hsb_arbiter.sv)
-
-$(MODEL_BUILD)/feco_replay_inputs.sha256: model/hsb_arbiter_replay.sv eco/feco_arbiter.patch rtl/hsb_arbiter.sv \
+# CR1's starvation replayed on the RTL's bank, which must grant it within its bound, and on the bank with
+# the pointer of releases 1.0 to 1.4, which must not
+$(MODEL_BUILD)/feco_replay_inputs.sha256: model/hsb_arbiter_replay.sv $(ARBITER_RELEASED) rtl/hsb_arbiter.sv \
                                            $(ARBITER_REPLAY_RTL) tools/sim.sh FORCE
 	$(call write_stamp,$(filter-out FORCE,$^),$(FECO_BOUND_cr1))
 
 $(MODEL_BUILD)/feco_replay.pass: $(MODEL_BUILD)/feco_replay_inputs.sha256 | $(MODEL_BUILD)
 	@rm -f $@
-	rm -rf $(@D)/feco
-	mkdir -p $(@D)/feco
-	cp -r rtl $(@D)/feco/
-	patch -p1 -d $(@D)/feco < eco/feco_arbiter.patch
 	RTL_DEFINES=REPLAY_BOUND=$(FECO_BOUND_cr1) $(SIM_RUN) rtl hsb_arbiter_replay $(@D)/feco_replay_released.log \
-	    $(ARBITER_REPLAY_FILES) rtl/hsb_arbiter.sv model/hsb_arbiter_replay.sv; test $$? -ne 0
+	    $(ARBITER_REPLAY_FILES) $(ARBITER_RELEASED) model/hsb_arbiter_replay.sv; test $$? -ne 0
 	grep "REPLAY FAIL CR1 eligible and not granted" $(@D)/feco_replay_released.log
 	RTL_DEFINES=REPLAY_BOUND=$(FECO_BOUND_cr1) $(SIM_RUN) rtl hsb_arbiter_replay $(@D)/feco_replay.log \
-	    $(FECO_REPLAY_RTL) $(filter %bm_bist.v,$(KIT_MODELS)) model/hsb_arbiter_replay.sv \
+	    $(ARBITER_REPLAY_FILES) rtl/hsb_arbiter.sv model/hsb_arbiter_replay.sv \
 	    || { grep REPLAY $(@D)/feco_replay.log; exit 1; }
 	grep "^REPLAY PASS" $(@D)/feco_replay.log
 	@touch $@
