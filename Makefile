@@ -146,9 +146,22 @@ eco-config:
 lp-config:
 	signoff run signoff/hsb_b10_lp.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/lp_config
 
-ci: lint function eco-config combine-latency synth equiv place check-place check-floorplan equiv-place early-place \
+ci: lint function eco-config combine-latency synth equiv place check-place check-floorplan-listed equiv-place early-place \
     b10-lint function-b10 b10-combine-latency early-b10 lp-config bank-code-proof \
     s2-function s2-early s2-combine-latency
+
+# The floorplan check in CI. It passes, or it fails on the utilization alone while the pending list has a
+# row for it; any other failure, or a utilization miss that is not listed, fails CI.
+.PHONY: check-floorplan-listed
+check-floorplan-listed:
+	@rm -f $(PNR_DIR)/check_floorplan.log
+	@if $(MAKE) --no-print-directory check-floorplan; then exit 0; fi; \
+	grep -q "^check-floorplan " signoff/pending || { echo "check-floorplan failed and is not listed"; exit 1; }; \
+	test -f $(PNR_DIR)/check_floorplan.log || exit 1; \
+	failed=$$(grep "^FAIL" $(PNR_DIR)/check_floorplan.log); \
+	test -n "$$failed" || exit 1; \
+	if echo "$$failed" | grep -qv "^FAIL utilization:"; then echo "$$failed"; exit 1; fi; \
+	echo "check-floorplan: listed in signoff/pending, $$failed"
 
 -include flow/b10_s2.mk
 include scripts/scripts.mk

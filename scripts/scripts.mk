@@ -141,13 +141,13 @@ SIGNOFF_AT_ONCE ?= $(if $(SIGNOFF_SIDE_BY_SIDE),$(words $(SIGNOFF_LEVELS)),1)
 SIGNOFF_SCRIPTS := release-compare check-floorplan b10-check-floorplan eco-check lp-check-floorplan \
                    lp-check-layout $(foreach revision,$(REVISIONS),scan-shift-$(revision) reset-x-$(revision) \
                    clock-skew-$(revision) current-density-$(revision)) combine-latency b10-combine-latency \
-                   s2-check-floorplan s2-combine-latency pin-check
+                   s2-check-floorplan s2-combine-latency pin-check port-timing
 
 .PHONY: signoff
 
 SIGNOFF_STATUS := $(foreach item,$(SIGNOFF_LEVELS) $(SIGNOFF_SCRIPTS),$(SIGNOFF_DIR)/$(item).status)
 
-signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds lp-gds s2-gds handoff port-timing
+signoff: $(PNR_DIR)/hsb.gds build/eco/hsb.gds b10-gds lp-gds s2-gds handoff
 	@mkdir -p $(SIGNOFF_DIR)
 	@rm -f $(SIGNOFF_STATUS)
 	@started=0; \
