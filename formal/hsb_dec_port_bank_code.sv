@@ -83,6 +83,9 @@ module hsb_dec_port_bank_code #(
   always_comb begin
     assert (rd_bank < 4'(BANKS));
     assert (u_dec_port.u_addr_gen.wrap_bank < 4'(BANKS));
+    if (u_dec_port.held_valid && !u_dec_port.held_fresh) begin
+      assert (u_dec_port.held_base_position_kept[3:0] < 4'(BANKS));
+    end
     if (u_dec_port.pending_valid) begin
       assert (u_dec_port.g_split.pending_base_position[3:0] < 4'(BANKS));
       assert (u_dec_port.g_split.pending_start_position[3:0] < 4'(BANKS));
