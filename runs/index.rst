@@ -145,6 +145,24 @@ corners, overflow is the global router's, and DRC is the router's own count
    108  CI, clean clone                                                                              36_release_1_4.rst
    109  release sign-off, six levels                                                                 36_release_1_4.rst
    110  CI, clean clone                                                                              36_release_1_4.rst
+   111  five layouts, entry from the pins  -0.142                         3,250                      38_release_1_5.rst
+   112  five layouts, entry registers      -0.193                         2,138                      38_release_1_5.rst
+   113  five layouts, registered lookup    +0.095    0         +0.051     608       0                38_release_1_5.rst
+   114  five layouts, pins of 1.4          +0.214    0         +0.118     722       3                38_release_1_5.rst
+   115  bench, 1.4 and mended RTL                                                                    37_rtl_mends.rst
+   116  derivative, second router call                                    722       3                38_release_1_5.rst
+   117  sign-off with record, hsb and s2   +0.126    0         +0.064               0                38_release_1_5.rst
+   118  global route, derivative seeds     +0.321    0         +0.039     227                        38_release_1_5.rst
+   119  five layouts, derivative seed 2    +0.095    0         +0.051     608       0                38_release_1_5.rst
+   120  sign-off with record, eco and b10                                                            38_release_1_5.rst
+   121  own checks, three layouts                                                                    38_release_1_5.rst
+   122  sign-off with record, b10_lp                                                                 38_release_1_5.rst
+   123  own checks, five layouts                                                                     38_release_1_5.rst
+   124  release sign-off, second stepping                                                            38_release_1_5.rst
+   125  pipeline model, two reads a bank                                                             38_release_1_5.rst
+   126  hand-off, port timing, pictures                                                              38_release_1_5.rst
+   127  CI, clean clone                                                                              38_release_1_5.rst
+   128  current density, five levels                                                                 38_release_1_5.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
@@ -157,3 +175,9 @@ extraction for runs 18 to 20 and at sign-off for runs 21 to 24. Overflow of an E
 round is that of its incremental global route. Run 16 gives seed 1, the best
 of seeds 1 and 2 for setup, whose hold misses in shift mode; its record has
 both seeds.
+
+Runs 111 to 119 give the worst setup over the five layouts on the flow's
+extraction (at each level's own period) and the largest global-route overflow
+among them; run 114's router count is the derivative's three violations at
+seed 3. Run 117's figures are the second stepping's sign-off, the lower of the
+two levels; run 118's are seed 2's global route.
