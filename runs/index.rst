@@ -162,7 +162,12 @@ corners, overflow is the global router's, and DRC is the router's own count
    125  pipeline model, two reads a bank                                                             38_release_1_5.rst
    126  hand-off, port timing, pictures                                                              38_release_1_5.rst
    127  CI, clean clone                                                                              38_release_1_5.rst
-   128  current density, five levels                                                                 38_release_1_5.rst
+   128  current density, four levels                                                                 38_release_1_5.rst
+   129  CI, clean clone                                                                              38_release_1_5.rst
+   130  sign-off with record, b10                                                                    38_release_1_5.rst
+   131  bank-code proof                                                                              38_release_1_5.rst
+   132  CI, clean clone                                                                              38_release_1_5.rst
+   133  release listing 1.5                                                                          38_release_1_5.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record

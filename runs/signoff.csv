@@ -1,19 +1,19 @@
 name,figure,value
 hsb,bench_read_latency_cycles,6
-hsb,bench_sustained_rate_permille,996
-hsb,cell_area_um2,1.40048e+06
+hsb,bench_sustained_rate_permille,998
+hsb,cell_area_um2,1.51086e+06
 hsb,core_area_um2,3.51029e+06
 hsb,die_area_um2,3.59362e+06
-hsb,excepted_endpoints,9296
+hsb,excepted_endpoints,9454
 hsb,exceptions,13
-hsb,hold_slack_ns,0.136818
+hsb,hold_slack_ns,0.130454
 hsb,max_delays_ns,73.695
 hsb,period_ns,8.695
-hsb,power_mw,109.645
-hsb,setup_slack_ns,0.180531
-hsb,synth_cells,68607
-hsb,timed_endpoints,56210
-hsb,wire_length_um,6.13213e+06
+hsb,power_mw,117.47
+hsb,setup_slack_ns,0.189478
+hsb,synth_cells,71879
+hsb,timed_endpoints,59385
+hsb,wire_length_um,7.02146e+06
 hsb_b10,bench_read_latency_cycles,7
 hsb_b10,bench_sustained_rate_permille,1000
 hsb_b10,cell_area_um2,1.70847e+06
@@ -30,51 +30,51 @@ hsb_b10,synth_cells,83226
 hsb_b10,timed_endpoints,67798
 hsb_b10,wire_length_um,9.12643e+06
 hsb_b10_lp,bench_read_latency_cycles,7
-hsb_b10_lp,bench_sustained_rate_permille,1000
-hsb_b10_lp,cell_area_um2,1.60734e+06
+hsb_b10_lp,bench_sustained_rate_permille,999
+hsb_b10_lp,cell_area_um2,1.67792e+06
 hsb_b10_lp,core_area_um2,4.27416e+06
 hsb_b10_lp,die_area_um2,4.36606e+06
-hsb_b10_lp,excepted_endpoints,11870
+hsb_b10_lp,excepted_endpoints,12060
 hsb_b10_lp,exceptions,13
-hsb_b10_lp,hold_slack_ns,0.072955
+hsb_b10_lp,hold_slack_ns,0.045452
 hsb_b10_lp,max_delays_ns,73.333
 hsb_b10_lp,period_ns,8.333
-hsb_b10_lp,power_mw,107.684
-hsb_b10_lp,setup_slack_ns,0.130439
-hsb_b10_lp,synth_cells,65962
-hsb_b10_lp,timed_endpoints,70554
-hsb_b10_lp,wire_length_um,8.34555e+06
+hsb_b10_lp,power_mw,108.142
+hsb_b10_lp,setup_slack_ns,0.093279
+hsb_b10_lp,synth_cells,68009
+hsb_b10_lp,timed_endpoints,74855
+hsb_b10_lp,wire_length_um,8.58258e+06
 hsb_b10_s2,bench_read_latency_cycles,7
 hsb_b10_s2,bench_sustained_rate_permille,999
-hsb_b10_s2,cell_area_um2,1.60432e+06
+hsb_b10_s2,cell_area_um2,1.69415e+06
 hsb_b10_s2,core_area_um2,4.05001e+06
 hsb_b10_s2,die_area_um2,4.13969e+06
-hsb_b10_s2,excepted_endpoints,11870
+hsb_b10_s2,excepted_endpoints,12060
 hsb_b10_s2,exceptions,13
-hsb_b10_s2,hold_slack_ns,0.043762
+hsb_b10_s2,hold_slack_ns,0.063611
 hsb_b10_s2,max_delays_ns,73.333
 hsb_b10_s2,period_ns,8.333
-hsb_b10_s2,power_mw,105.814
-hsb_b10_s2,setup_slack_ns,0.130802
-hsb_b10_s2,synth_cells,67055
-hsb_b10_s2,timed_endpoints,70556
-hsb_b10_s2,wire_length_um,8.36377e+06
+hsb_b10_s2,power_mw,109.681
+hsb_b10_s2,setup_slack_ns,0.126168
+hsb_b10_s2,synth_cells,68249
+hsb_b10_s2,timed_endpoints,74855
+hsb_b10_s2,wire_length_um,8.79543e+06
 hsb_eco,bench_read_latency_cycles,6
-hsb_eco,bench_sustained_rate_permille,996
-hsb_eco,cell_area_um2,1.40127e+06
+hsb_eco,bench_sustained_rate_permille,998
+hsb_eco,cell_area_um2,1.51115e+06
 hsb_eco,core_area_um2,3.51029e+06
 hsb_eco,die_area_um2,3.59362e+06
-hsb_eco,eco_instances_changed,109
-hsb_eco,excepted_endpoints,9296
+hsb_eco,eco_instances_changed,44
+hsb_eco,excepted_endpoints,9454
 hsb_eco,exceptions,13
-hsb_eco,hold_slack_ns,0.136564
+hsb_eco,hold_slack_ns,0.130454
 hsb_eco,max_delays_ns,73.333
 hsb_eco,period_ns,8.333
-hsb_eco,power_mw,115.174
-hsb_eco,setup_slack_ns,0.233005
-hsb_eco,synth_cells,68607
-hsb_eco,timed_endpoints,56210
-hsb_eco,wire_length_um,6.12727e+06
+hsb_eco,power_mw,123.338
+hsb_eco,setup_slack_ns,0.310359
+hsb_eco,synth_cells,71879
+hsb_eco,timed_endpoints,59385
+hsb_eco,wire_length_um,7.01869e+06
 hsb_feco,bench_read_latency_cycles,6
 hsb_feco,bench_sustained_rate_permille,998
 hsb_feco,cell_area_um2,1.40237e+06
