@@ -70,7 +70,7 @@ each. ``hsb_b10``'s run 120 was killed by the kernel for want of memory (exit
 
    SIGNOFF PASS hsb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS hsb_eco: 30 passed; not applicable: rebuilt, levels, faults, record
-   hsb_b10: run 130 was still running when this record was written
+   SIGNOFF PASS hsb_b10: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF PASS hsb_b10_lp: 30 passed; not applicable: rebuilt, levels, faults, record
    SIGNOFF FAIL hsb_b10_s2 (not signed off): 28 passed; failed: goals; not applicable: frozen, rebuilt, levels, faults, record
 
@@ -81,7 +81,7 @@ each. ``hsb_b10``'s run 120 was killed by the kernel for want of memory (exit
    ==========  ==========  =========  ==========  ===========  ===============  ===============
    hsb         +0.189      +0.130     117.47      0.08         0.519            0.228
    hsb_eco     +0.310      +0.130     123.34      0.09         0.542            0.228
-   hsb_b10     -           -          -           -            -                -
+   hsb_b10     +0.101      +0.051     136.78      0.14         0.720            0.371
    hsb_b10_lp  +0.093      +0.045     108.14      0.11         0.513            0.519
    hsb_b10_s2  +0.126      +0.064     109.68      0.12         0.776            0.468
    ==========  ==========  =========  ==========  ===========  ===============  ===============
@@ -112,8 +112,8 @@ first fails on its faulted input, as before.
    scan shift: PASS, 32 chains, 15254 flops, 1100 shift cycles
    combine latency: 7 cycles, limit 8
 
-The current density on sign-off's IR results (run 128) passes on the four
-levels signed off; the derivative's waits for its sign-off.
+The current density on sign-off's IR results (runs 128 and 130) passes on all
+five levels.
 
 ``make s2-pin-order`` passes against the derivative's new layout, whose pins
 are those of 1.1. The listing ``runs/release_1.5.sha256`` was written from
