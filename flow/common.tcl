@@ -339,3 +339,47 @@ proc read_corner_parasitics {stem} {
         read_spef -corner shift_$corner $stem.$corner.spef
     }
 }
+
+# Synthesis buffers go before placement, so that repair buffers from placed wire lengths and the
+# floorplan's utilization counts the logic alone. Buffers on the clocks, the scan controls, the resets
+# and the ties stay, and so do those behind a clock gate. An empty list removes nothing, because
+# remove_buffers without names would strip every buffer, the clock trees too.
+proc remove_synthesis_buffers {stage} {
+    set kept_nets [concat $::kept_clock_ports [list $::scan_enable_port test_mode] $::reset_net_patterns]
+    set removed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![string match $::synthesis_buffer_pattern [$master getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set kept 0
+        foreach pattern $kept_nets {
+            if {[string match $pattern [$input getName]]} {
+                set kept 1
+            }
+        }
+        set driver [$input getFirstOutput]
+        if {$driver ne "NULL"} {
+            set driver_master [[[$driver getInst] getMaster] getName]
+            if {[string match sg13g2_tie* $driver_master] || $driver_master eq $::clock_gate_master} {
+                set kept 1
+            }
+        }
+        if {!$kept} {
+            lappend removed [$inst getName]
+        }
+    }
+    if {[llength $removed] > 0} {
+        remove_buffers {*}$removed
+    }
+    # the floorplan check counts the floorplan's cells less these
+    file mkdir $::build_dir
+    set list [open $::build_dir/synthesis_buffers.txt w]
+    puts $list "# stage $stage: synthesis buffers removed before placement, written by remove_synthesis_buffers (flow/common.tcl)"
+    foreach name $removed {
+        puts $list $name
+    }
+    close $list
+    puts "$stage: [llength $removed] synthesis buffers removed"
+}

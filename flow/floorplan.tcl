@@ -4,6 +4,9 @@ load_libraries
 read_verilog $netlist
 link_design $top_module
 read_constraints $clock_period
+if {$synthesis_buffer_stage eq "floorplan"} {
+    remove_synthesis_buffers floorplan
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -131,6 +131,16 @@ set scan_out_buffer sg13g2_buf_2
 set register_clock clk_reg
 set sync_patterns {*_sync.* *_reset.stages*}
 
+# Synthesis buffers, all but those on the clocks, the scan controls, the resets and the ties, go at
+# this stage (floorplan or global_place), before placement, so that repair buffers from placed wire
+# lengths; the floorplan check counts the logic without them (flow/common.tcl writes their list).
+set synthesis_buffer_stage floorplan
+set synthesis_buffer_pattern sg13g2_buf_*
+set kept_clock_ports {clk_core clk_reg}
+set reset_net_patterns {*rst*}
+# the RTL's clock gates, and in the low-power levels the inferred ones
+set clock_gate_master sg13g2_slgcp_1
+
 # placement
 set place_density 0.66
 # the base places its bank slices without regions

@@ -4,14 +4,9 @@ set build_dir [file normalize [setting BUILD_DIR $root_dir/build/b10_lp/pnr]]
 # the released derivative's layout, whose pins, outline, SRAM placement and grid the revision keeps
 set reference_def [file normalize [setting REFERENCE_DEF $root_dir/build/b10/pnr/final.def]]
 
-# inferred clock gates
-set clock_gate_master sg13g2_slgcp_1
-
-# synthesis buffers, all but those on the clocks, the scan controls, the resets and the ties
-set remove_synthesis_buffers 1
-set synthesis_buffer_pattern sg13g2_buf_*
-set kept_clock_ports {clk_core clk_reg}
-set reset_net_patterns {*rst*}
+# synthesis buffers go at global placement, after the inferred clock gates take the scan enable, as
+# the revision and the second stepping were released
+set synthesis_buffer_stage global_place
 
 # The tree may spend up to 0.3 ns of skew where it pays. With the flow's hold aim at the SRAM clock
 # pins (constraints/hsb_b10_lp_flow.sdc) it clocks each SRAM earlier against its bank's registers,

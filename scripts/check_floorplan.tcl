@@ -18,7 +18,9 @@ proc result {ok name detail} {
     }
 }
 
-foreach file [list $placed_def $floorplan_def] {
+# the synthesis buffers that the flow removes before placement, at the floorplan or at global placement
+set buffer_list [setting BUFFER_LIST [file join [file dirname $placed_def] synthesis_buffers.txt]]
+foreach file [list $placed_def $floorplan_def $buffer_list] {
     if {![file exists $file]} {
         puts "FAIL input: $file is missing"
         exit 1
@@ -37,10 +39,24 @@ proc um {value} {
 }
 set core [$block getCoreArea]
 
-# utilization at the floorplan, with every flop counted as its scan twin
+# Utilization at the floorplan, with every flop counted as its scan twin, of the logic that placement
+# starts from: a synthesis buffer that the flow removes later, at global placement, is not counted.
+set list_file [open $buffer_list]
+set list_header [gets $list_file]
+if {![regexp {^# stage (floorplan|global_place):} $list_header -> buffer_stage]} {
+    puts "FAIL input: $buffer_list has no stage in its first line"
+    exit 1
+}
+set removed [dict create]
+while {[gets $list_file line] >= 0} {
+    dict set removed [string map {\\ {}} $line] 1
+}
+close $list_file
 set twins [dict create {*}$scan_twins]
 set start_area 0.0
 set start_macro_area 0.0
+set removed_found 0
+set removed_area 0.0
 set text [open $floorplan_def]
 set in_components 0
 while {[gets $text line] >= 0} {
@@ -48,7 +64,13 @@ while {[gets $text line] >= 0} {
         set in_components 1
     } elseif {[string match "END COMPONENTS*" $line]} {
         break
-    } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> inst_name master_name]} {
+        if {[dict exists $removed [string map {\\ {}} $inst_name]]} {
+            set master [$db findMaster $master_name]
+            set removed_area [expr {$removed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+            incr removed_found
+            continue
+        }
         if {[dict exists $twins $master_name]} {
             set master_name [dict get $twins $master_name]
         }
@@ -64,9 +86,16 @@ while {[gets $text line] >= 0} {
 close $text
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
+# at the floorplan stage the listed buffers are gone from the floorplan; at global placement they are
+# all still in it
+set expected_found [expr {$buffer_stage eq "floorplan" ? 0 : [dict size $removed]}]
+result [expr {$removed_found == $expected_found}] synthesis_buffers \
+    [format "%d removed at %s, %d of them in the floorplan's cells (%.0f um2), expected %d" \
+        [dict size $removed] $buffer_stage $removed_found $removed_area $expected_found]
 set start_utilization [expr {100.0 * $start_area / ($core_area - $start_macro_area)}]
 result [expr {abs($start_utilization - 100.0 * $target_utilization) <= $utilization_tolerance}] utilization \
-    [format "%.1f%% at the floorplan with scan, target %.0f%%" $start_utilization [expr {100.0 * $target_utilization}]]
+    [format "%.1f%% at the floorplan with scan, without synthesis buffers, target %.0f%%" $start_utilization \
+        [expr {100.0 * $target_utilization}]]
 
 set placed_area 0.0
 set macros {}

@@ -27,38 +27,11 @@ foreach inst [$block getInsts] {
 }
 puts "global_place: [llength $inferred_gates] inferred clock gates take $scan_enable_port on their test enable"
 
-# Synthesis buffers go before placement, so that repair buffers from placed wire lengths. Buffers on
-# the clocks, the scan enable, the resets and the ties stay, and an empty list removes nothing,
-# because remove_buffers without names would strip every buffer, the clock trees too.
-set kept_nets [concat $kept_clock_ports [list $scan_enable_port test_mode] $reset_net_patterns]
-set removed {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match $synthesis_buffer_pattern [$master getName]] || [$inst isDoNotTouch]} {
-        continue
-    }
-    set input [[$inst findITerm A] getNet]
-    set kept 0
-    foreach pattern $kept_nets {
-        if {[string match $pattern [$input getName]]} {
-            set kept 1
-        }
-    }
-    set driver [$input getFirstOutput]
-    if {$driver ne "NULL"} {
-        set driver_master [[[$driver getInst] getMaster] getName]
-        if {[string match sg13g2_tie* $driver_master] || $driver_master eq $clock_gate_master} {
-            set kept 1
-        }
-    }
-    if {!$kept} {
-        lappend removed [$inst getName]
-    }
+# Synthesis buffers go before placement, so that repair buffers from placed wire lengths: here in the
+# low-power levels, at the floorplan in the base and the derivative (flow/settings.tcl).
+if {$synthesis_buffer_stage eq "global_place"} {
+    remove_synthesis_buffers global_place
 }
-if {$remove_synthesis_buffers && [llength $removed] > 0} {
-    remove_buffers {*}$removed
-}
-puts "global_place: [expr {$remove_synthesis_buffers ? [llength $removed] : 0}] synthesis buffers removed"
 
 # pins as the released layout has them, fixed, so that placement draws towards them
 set reference [open $reference_def]
