@@ -2063,6 +2063,42 @@ module hsb_tb;
     end
   endtask
 
+  // A stream into a one-word process holds a debug write until the stream pauses, and the write is
+  // granted in the pause. The stream then starts again 22 to 30 cycles after its last beat was
+  // accepted, so that in some rounds the next beat's combine read follows the write within two
+  // cycles. The new run goes on well past the acknowledge, and each beat adds 1 to one lane, so a
+  // write that lands again after the run would show in the word read back.
+  task automatic debug_write_in_gap();
+    int target;
+    logic [63:0] written;
+    logic [95:0] words[$];
+    logic [95:0] word;
+
+    target = 1800;
+    program_process(14, target, 1);
+    source.send(0, 14, 0, 1, 1);
+    wait_quiet();
+    for (int i = 0; i < 32; i++) begin
+      word = '0;
+      word[6 * (i % LANES) +: 6] = 6'd4;
+      words.push_back(word);
+    end
+    reg_write_checked(DEBUG_ADDR, target);
+
+    for (int lead = 22; lead <= 30; lead++) begin
+      for (int i = 0; i < LANES; i++)
+        written[4 * i +: 4] = 4'(source.random_range(-3, 3));
+      reg_write_checked(DEBUG_WDATA_LO, written[31:0]);
+      reg_write_checked(DEBUG_WDATA_HI, written[63:32]);
+      source.send_words(0, 14, 0, 0, words, 0);
+      source.send_words(0, 14, 0, 0, words, 0, lead);
+      reg_write_checked(DEBUG_CMD, 2);
+      wait_quiet();
+      source.command(0, 14, 0, 1);
+      wait_idle();
+    end
+  endtask
+
   task automatic test_r7_debug();
     logic [63:0] word;
     int target;
@@ -2143,6 +2179,8 @@ module hsb_tb;
 
     for (int b = 0; b < model.banks; b++)
       debug_read_under_stream(b);
+
+    debug_write_in_gap();
   endtask
 
   // registers, counters and debug access
@@ -2786,6 +2824,7 @@ module hsb_tb;
       "core_reset_access": test_core_reset_access();
       "entry_at_accept": test_entry_at_accept();
       "full_rate": test_full_rate();
+      "debug_write_in_gap": debug_write_in_gap();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
