@@ -40,10 +40,11 @@ proc um {value} {
 set core [$block getCoreArea]
 
 # Utilization at the floorplan, with every flop counted as its scan twin, of the logic that placement
-# starts from: a synthesis buffer that the flow removes later, at global placement, is not counted.
+# starts from: a synthesis buffer that the flow removes later, at global placement, is not counted,
+# and in a level that keeps them through placement every one is.
 set list_file [open $buffer_list]
 set list_header [gets $list_file]
-if {![regexp {^# stage (floorplan|global_place):} $list_header -> buffer_stage]} {
+if {![regexp {^# stage (floorplan|global_place|none):} $list_header -> buffer_stage]} {
     puts "FAIL input: $buffer_list has no stage in its first line"
     exit 1
 }
@@ -87,14 +88,15 @@ close $text
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
 # at the floorplan stage the listed buffers are gone from the floorplan; at global placement they are
-# all still in it
-set expected_found [expr {$buffer_stage eq "floorplan" ? 0 : [dict size $removed]}]
+# all still in it; a level that keeps them lists none
+set expected_found [expr {$buffer_stage eq "global_place" ? [dict size $removed] : 0}]
 result [expr {$removed_found == $expected_found}] synthesis_buffers \
     [format "%d removed at %s, %d of them in the floorplan's cells (%.0f um2), expected %d" \
         [dict size $removed] $buffer_stage $removed_found $removed_area $expected_found]
 set start_utilization [expr {100.0 * $start_area / ($core_area - $start_macro_area)}]
 result [expr {abs($start_utilization - 100.0 * $target_utilization) <= $utilization_tolerance}] utilization \
-    [format "%.1f%% at the floorplan with scan, without synthesis buffers, target %.0f%%" $start_utilization \
+    [format "%.1f%% at the floorplan with scan, %s, target %.0f%%" $start_utilization \
+        [expr {$buffer_stage eq "none" ? "with the synthesis buffers" : "without synthesis buffers"}] \
         [expr {100.0 * $target_utilization}]]
 
 set placed_area 0.0
