@@ -755,3 +755,38 @@ so every level was laid out again from it in release 1.5.
      - a short simulation of the reset, unwritten-table and ``DEBUG_CMD``
        points at both bank counts; ``full_rate``'s rate of sizes 1 to 10
        (run 115)
+
+The own checks and the mutant run of release 1.5 gave the Z rows.
+
+.. list-table:: Findings on release 1.5
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Z1
+     - The mended RTL is 3 to 5% larger, and in the outlines that the chip
+       keeps, whose die areas are locked, the base, the derivative and the
+       second stepping read 59.0%, 58.8% and 59.0% at the floorplan against
+       56% within one point.
+     - medium
+     - The base and the derivative remove the synthesis buffers at the
+       floorplan, as the low-power levels do at global placement, and the
+       floorplan check counts the logic without them: 55.4%, 55.2% and 56.2%.
+       The low-power revision reads 51.6% in the derivative's outline and
+       stays listed.
+     - the floorplan check of each level, seen to fail on a list of buffers
+       that names the other stage (run 136)
+   * - Z2
+     - A bank that kept taking a granted debug request (``dbg_seen`` never
+       set) survived the bench: a debug write taken again after a stream
+       resumed would overwrite every beat combined since.
+     - medium
+     - None in the design, which takes the request once. The bench writes a
+       word by the debug port in a pause of a stream into it and resumes 22
+       to 30 cycles later.
+     - ``debug_write_in_gap`` in ``r7_debug``, failing on the mutant at both
+       bank counts

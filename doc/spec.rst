@@ -592,7 +592,10 @@ Area and outline
 ----------------
 
 Area is derived from the flop count rather than the cell count. Utilization is
-standard-cell area after scan insertion over core area less SRAM area.
+standard-cell area after scan insertion over core area less SRAM area. The
+synthesis buffers are not counted, because the flow removes them before
+placement (at the floorplan, and in the low-power levels at global placement)
+and repair buffers again from placed wire lengths.
 
 .. table:: Area at ``BANKS`` = 8 (planned)
 
@@ -637,8 +640,10 @@ reads the synthesized netlist against it.
 
 From RTL freeze on, the outline is an input. The floorplan takes this core
 and die as numbers, the floorplan check holds the utilization at the
-floorplan to 56% within one point (55.9%), and the die area is a locked
-sign-off goal of at most 3,593,700 um2.
+floorplan to 56% within one point, and the die area is a locked sign-off goal
+of at most 3,593,700 um2. The RTL of release 1.5 has 71,879 cells and 12,852
+scan flops at synthesis, of which 8,079 synthesis buffers go at the floorplan,
+which leaves 55.4%.
 The wider core leaves about 690 um of width for the two zones and makes the
 streets about 370 um high.
 
@@ -835,7 +840,7 @@ the spare width lying at the west end, where the register port is.
                                     (R0), D: 7 to 9 (MX)
    Streets                          417 um between the halos, banks 0 to 4 north,
                                     5 to 9 south
-   Utilization at the floorplan     55.8% with scan
+   Utilization at the floorplan     55.2% with scan, RTL of release 1.5
    Scan chains                      32 of 447 or 448 flops (ceil(14,308 / 450))
    ===============================  ===================================================
 
@@ -863,9 +868,9 @@ centre of the flops that it drives.
 Outline, pins and pin order, SRAM placement, power grid and feed points are
 those of the derivative's layout. The layout reads the pins from the
 derivative's routed DEF and places none of its own. Utilization at the
-floorplan is therefore what the smaller netlist leaves, 51.4% with scan in
-release 1.2, against the 56%
-that the floorplan check holds every level to. The miss is listed in
+floorplan is therefore what the smaller netlist leaves, 51.6% with scan on the
+RTL of release 1.5, against the 56% that the floorplan check holds every level
+to. The miss is listed in
 ``signoff/pending``, and a low-power level at 56% would need an outline and
 pins of its own.
 
@@ -889,7 +894,8 @@ constraints and two lines that time the core clear's ports on the core clock
 (``constraints/hsb_b10_s2_synth.sdc``), which layout and sign-off do not read.
 
 The level has an outline and pins of its own at 56% utilization at the
-floorplan: core 2,485.92 x 1,629.18 um, die 2,506.08 x 1,651.86 um. The
+floorplan (56.2% on the RTL of release 1.5): core 2,485.92 x 1,629.18 um, die
+2,506.08 x 1,651.86 um. The
 arrangement of the derivative is kept, rows of three, two, two and three SRAMs
 around two streets. The core's width is set by row D (2,383.44 um with its
 gaps) and the south pins, which stand one a Metal2 track beside its ends, 112
