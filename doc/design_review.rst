@@ -773,13 +773,15 @@ The own checks and the mutant run of release 1.5 gave the Z rows.
        second stepping read 59.0%, 58.8% and 59.0% at the floorplan against
        56% within one point.
      - medium
-     - The base and the derivative remove the synthesis buffers at the
-       floorplan, as the low-power levels do at global placement, and the
-       floorplan check counts the logic without them: 55.4%, 55.2% and 56.2%.
-       The low-power revision reads 51.6% in the derivative's outline and
-       stays listed.
-     - the floorplan check of each level, seen to fail on a list of buffers
-       that names the other stage (run 136)
+     - The floorplan check counts the logic that placement starts from, so
+       the synthesis buffers that the low-power levels remove at global
+       placement are left out: the second stepping reads 56.2%. Without its
+       buffers the base read 55.4% and the derivative 55.2%, but repair then
+       took out input port buffers of the derivative and left the base weak
+       output drivers and a reset net of 0.93 pF, so both keep them, and they
+       stay listed with the low-power revision's 51.6%.
+     - the floorplan check of each level, seen to fail on a list that claims
+       a kept buffer (runs 136 to 147)
    * - Z2
      - A bank that kept taking a granted debug request (``dbg_seen`` never
        set) survived the bench: a debug write taken again after a stream

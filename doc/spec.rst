@@ -592,10 +592,10 @@ Area and outline
 ----------------
 
 Area is derived from the flop count rather than the cell count. Utilization is
-standard-cell area after scan insertion over core area less SRAM area. The
-synthesis buffers are not counted, because the flow removes them before
-placement (at the floorplan, and in the low-power levels at global placement)
-and repair buffers again from placed wire lengths.
+standard-cell area after scan insertion over core area less SRAM area. Where
+the flow removes the synthesis buffers before placement (the low-power levels,
+at global placement), they are not counted, since repair buffers again from
+placed wire lengths.
 
 .. table:: Area at ``BANKS`` = 8 (planned)
 
@@ -642,8 +642,9 @@ From RTL freeze on, the outline is an input. The floorplan takes this core
 and die as numbers, the floorplan check holds the utilization at the
 floorplan to 56% within one point, and the die area is a locked sign-off goal
 of at most 3,593,700 um2. The RTL of release 1.5 has 71,879 cells and 12,852
-scan flops at synthesis, of which 8,079 synthesis buffers go at the floorplan,
-which leaves 55.4%.
+scan flops at synthesis, which read 59.0% with the synthesis buffers that the
+base keeps through placement (55.4% without them). The miss is listed in
+``signoff/pending``.
 The wider core leaves about 690 um of width for the two zones and makes the
 streets about 370 um high.
 
@@ -840,7 +841,7 @@ the spare width lying at the west end, where the register port is.
                                     (R0), D: 7 to 9 (MX)
    Streets                          417 um between the halos, banks 0 to 4 north,
                                     5 to 9 south
-   Utilization at the floorplan     55.2% with scan, RTL of release 1.5
+   Utilization at the floorplan     58.8% with scan, RTL of release 1.5
    Scan chains                      32 of 447 or 448 flops (ceil(14,308 / 450))
    ===============================  ===================================================
 

@@ -53,16 +53,6 @@ proc read_constraints {{period 8.695} {scan_free 0}} {
     }
 }
 
-# The hand-off views give an output its clock-to-output from the clock port, with the block's whole
-# tree latency, where the constraints measure its budget from the tree's mean arrival. Here each core
-# clock output must reach its pin within what the outside leaves of budget_period after the clock
-# port's edge.
-proc time_outputs_from_clock_port {budget_period} {
-    foreach {ports outside} {llr*_ready 0.40 dec*_cmd_ready 0.45 {dec*_out_valid dec*_out_data* dec*_out_last} 0.50} {
-        set_output_delay -clock clk_core -max [expr {$::PERIOD - (1.0 - $outside) * $budget_period}] [get_ports $ports]
-    }
-}
-
 # scan shift as a second mode, in scenes shift_slow and shift_fast, so that repairs see its hold
 proc read_shift_mode {} {
     read_sdc -mode shift $::shift_sdc_file
@@ -396,33 +386,4 @@ proc write_synthesis_buffer_list {stage names} {
         puts $list $name
     }
     close $list
-}
-
-# Repair can take out the buffer that buffer_ports put on a port, and then the port meets logic. Such a
-# port gets a buffer of its own again at its pin; legalization and routing follow in each stage.
-proc restore_port_buffers {stage} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set restored {}
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $::kept_clock_ports} {
-            continue
-        }
-        set logic 0
-        foreach iterm [$net getITerms] {
-            if {![regexp {^sg13g2_(buf|dlygate|antenna)} [[[$iterm getInst] getMaster] getName]]} {
-                set logic 1
-            }
-        }
-        if {$logic} {
-            set box [$bterm getBBox]
-            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            insert_buffer -buffer_cell $::port_buffer -net [get_full_name [get_nets [$net getName]]] \
-                -location [list $x $y] -buffer_name port_buffer -net_name port_buffer
-            lappend restored [$bterm getName]
-        }
-    }
-    puts "$stage: [llength $restored] port buffers restored $restored"
 }

@@ -60,7 +60,6 @@ dict for {bank inst} $banks {
 # repair at both corners, in both modes
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin
-restore_port_buffers cts
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 

@@ -8,7 +8,6 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-restore_port_buffers detail_place
 global_connect
 
 detailed_placement

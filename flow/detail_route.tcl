@@ -35,15 +35,6 @@ puts [format "detail_route: extracted setup %.3f ns, hold %.3f ns" \
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
-
-# Timed from the mean arrival, an output of the base kept weak drivers on long wires, which the hand-off
-# views, timed from the clock port, showed up to 0.33 ns over the 120 MHz budget. Only the outputs fail
-# the tightened constraints, so the second repair works on their paths alone.
-if {$outputs_from_clock_port} {
-    time_outputs_from_clock_port $tree_period
-    repair_timing -setup
-}
-restore_port_buffers detail_route
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

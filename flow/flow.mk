@@ -227,7 +227,7 @@ $(eval $(call handoff_revision,$(HANDOFF_DIR)/hsb_b10_lp,build/b10_lp/pnr,8.333,
 handoff: handoff-base handoff-eco handoff-b10 handoff-b10_lp
 
 # the check must first reject a copy of the layout with one SRAM of row B turned to R0, and a list of
-# synthesis buffers that names the other stage (or, where the level keeps them, lists one of them).
+# synthesis buffers that says the level keeps them and names one of them.
 $(PNR_DIR)/check_floorplan_inputs.sha256: $(PNR_DIR)/detail_place.odb FORCE
 	$(call write_stamp,scripts/check_floorplan.tcl $(PNR_COMMON) $(PNR_DIR)/detail_place.def $(PNR_DIR)/floorplan.def \
 	    $(PNR_DIR)/synthesis_buffers.txt,)
@@ -239,11 +239,9 @@ $(PNR_DIR)/check_floorplan.pass: $(PNR_DIR)/check_floorplan_inputs.sha256
 	DEF=$(PNR_DIR)/turned.def FLOORPLAN_DEF=$(PNR_DIR)/floorplan.def $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(PNR_DIR)/check_turned.log 2>&1; test $$? -ne 0
 	grep "^FAIL orientation" $(PNR_DIR)/check_turned.log
-	sed -e '1s/floorplan/STAGE/' -e '1s/global_place/floorplan/' -e '1s/STAGE/global_place/' \
-	    $(PNR_DIR)/synthesis_buffers.txt > $(PNR_DIR)/synthesis_buffers_swapped.txt
-	if head -n 1 $(PNR_DIR)/synthesis_buffers.txt | grep -q "stage none"; then \
-	    awk '/^COMPONENTS/ { found = 1 } found && / sg13g2_buf_/ { print $$2; exit }' $(PNR_DIR)/floorplan.def \
-	        >> $(PNR_DIR)/synthesis_buffers_swapped.txt; fi
+	sed -e '1s/stage [a-z_]*:/stage none:/' $(PNR_DIR)/synthesis_buffers.txt > $(PNR_DIR)/synthesis_buffers_swapped.txt
+	awk '/^COMPONENTS/ { found = 1 } found && / sg13g2_buf_/ { print $$2; exit }' $(PNR_DIR)/floorplan.def \
+	    >> $(PNR_DIR)/synthesis_buffers_swapped.txt
 	DEF=$(PNR_DIR)/detail_place.def BUFFER_LIST=$(PNR_DIR)/synthesis_buffers_swapped.txt $(OPENROAD) \
 	    scripts/check_floorplan.tcl > $(PNR_DIR)/check_swapped.log 2>&1; test $$? -ne 0
 	grep "^FAIL synthesis_buffers" $(PNR_DIR)/check_swapped.log

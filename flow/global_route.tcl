@@ -22,7 +22,6 @@ repair_clock_tree -max_skew $cts_max_skew -rounds 4 -more_rounds
 # repair on routed wires
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-restore_port_buffers global_route
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement

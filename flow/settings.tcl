@@ -132,16 +132,16 @@ set register_clock clk_reg
 set sync_patterns {*_sync.* *_reset.stages*}
 
 # Synthesis buffers, all but those on the clocks, the scan controls, the resets and the ties, go at
-# this stage (floorplan or global_place, or none), before placement, so that repair buffers from placed wire
-# lengths; the floorplan check counts the logic without them (flow/common.tcl writes their list).
-set synthesis_buffer_stage floorplan
+# global placement in the low-power levels, so that repair buffers from placed wire lengths, and the
+# floorplan check counts the logic without them (flow/common.tcl writes their list). The base and the
+# derivative keep them through placement (none): without them, repair took out input port buffers of
+# the derivative, and left the base a reset net of 0.93 pF to one far flop (runs 142 and 144).
+set synthesis_buffer_stage none
 set synthesis_buffer_pattern sg13g2_buf_*
 set kept_clock_ports {clk_core clk_reg}
 set reset_net_patterns {*rst*}
 # the RTL's clock gates, and in the low-power levels the inferred ones
 set clock_gate_master sg13g2_slgcp_1
-# the buffer that a port gets back where repair took out its own
-set port_buffer sg13g2_buf_2
 
 # placement
 set place_density 0.66
@@ -184,8 +184,6 @@ set route_top_layer Metal5
 # the router stops after this many seconds with its violations left, so that a run ends in the session
 set route_time_limit [setting ROUTE_TIME_LIMIT 5400]
 set routed_setup_margin 0.15
-# outputs repaired once more against the hand-off views' measure, at the 120 MHz revision's budgets
-set outputs_from_clock_port 1
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # the kit's rules are nominal, and the corners take the spread of its other rule sets

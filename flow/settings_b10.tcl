@@ -2,15 +2,6 @@ set netlist [file normalize [setting NETLIST $root_dir/build/b10/synth/hsb.v]]
 set build_dir [file normalize [setting BUILD_DIR $root_dir/build/b10/pnr]]
 set clock_period [setting PERIOD 8.333]
 
-# The ten-bank levels time their outputs from the tree's mean arrival alone, as their layouts were
-# made. Their views meet the output budgets but one pin of the second stepping's, 6 ps over.
-set outputs_from_clock_port 0
-
-# The derivative keeps its synthesis buffers through placement, as in release 1.5. Without them its
-# repairs took out input port buffers, and once these were put back the routed repair stopped at
-# -0.121 ns on the read-return paths.
-set synthesis_buffer_stage none
-
 # floorplan
 # Ten SRAMs: rows A and D of three on the north and south edges, rows B and C of two back to back in
 # the middle, so that each street carries five bank slices. The south pins enter beside the ends of row

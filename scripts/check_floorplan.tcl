@@ -44,7 +44,7 @@ set core [$block getCoreArea]
 # and in a level that keeps them through placement every one is.
 set list_file [open $buffer_list]
 set list_header [gets $list_file]
-if {![regexp {^# stage (floorplan|global_place|none):} $list_header -> buffer_stage]} {
+if {![regexp {^# stage (global_place|none):} $list_header -> buffer_stage]} {
     puts "FAIL input: $buffer_list has no stage in its first line"
     exit 1
 }
@@ -87,8 +87,7 @@ while {[gets $text line] >= 0} {
 close $text
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# at the floorplan stage the listed buffers are gone from the floorplan; at global placement they are
-# all still in it; a level that keeps them lists none
+# buffers removed at global placement are all still in the floorplan; a level that keeps them lists none
 set expected_found [expr {$buffer_stage eq "global_place" ? [dict size $removed] : 0}]
 result [expr {$removed_found == $expected_found}] synthesis_buffers \
     [format "%d removed at %s, %d of them in the floorplan's cells (%.0f um2), expected %d" \

@@ -27,8 +27,7 @@ foreach inst [$block getInsts] {
 }
 puts "global_place: [llength $inferred_gates] inferred clock gates take $scan_enable_port on their test enable"
 
-# Synthesis buffers go before placement, so that repair buffers from placed wire lengths: here in the
-# low-power levels, at the floorplan in the base and the derivative (flow/settings.tcl).
+# synthesis buffers go before placement, so that repair buffers from placed wire lengths
 if {$synthesis_buffer_stage eq "global_place"} {
     remove_synthesis_buffers global_place
 }
