@@ -2064,38 +2064,42 @@ module hsb_tb;
   endtask
 
   // A stream into a one-word process holds a debug write until the stream pauses, and the write is
-  // granted in the pause. The stream then starts again 22 to 30 cycles after its last beat was
+  // granted in the pause. The stream then starts again 24 to 28 cycles after its last beat was
   // accepted, so that in some rounds the next beat's combine read follows the write within two
   // cycles. The new run goes on well past the acknowledge, and each beat adds 1 to one lane, so a
-  // write that lands again after the run would show in the word read back.
+  // write that lands again after the run would show in the word read back. The rounds are repeated
+  // on one word of every bank.
   task automatic debug_write_in_gap();
     int target;
     logic [63:0] written;
     logic [95:0] words[$];
     logic [95:0] word;
 
-    target = 1800;
-    program_process(14, target, 1);
-    source.send(0, 14, 0, 1, 1);
-    wait_quiet();
     for (int i = 0; i < 32; i++) begin
       word = '0;
       word[6 * (i % LANES) +: 6] = 6'd4;
       words.push_back(word);
     end
-    reg_write_checked(DEBUG_ADDR, target);
 
-    for (int lead = 22; lead <= 30; lead++) begin
-      for (int i = 0; i < LANES; i++)
-        written[4 * i +: 4] = 4'(source.random_range(-3, 3));
-      reg_write_checked(DEBUG_WDATA_LO, written[31:0]);
-      reg_write_checked(DEBUG_WDATA_HI, written[63:32]);
-      source.send_words(0, 14, 0, 0, words, 0);
-      source.send_words(0, 14, 0, 0, words, 0, lead);
-      reg_write_checked(DEBUG_CMD, 2);
+    for (int b = 0; b < model.banks; b++) begin
+      target = 1800 + b;
+      program_process(14, target, 1);
+      source.send(0, 14, 0, 1, 1);
       wait_quiet();
-      source.command(0, 14, 0, 1);
-      wait_idle();
+      reg_write_checked(DEBUG_ADDR, target);
+
+      for (int lead = 24; lead <= 28; lead++) begin
+        for (int i = 0; i < LANES; i++)
+          written[4 * i +: 4] = 4'(source.random_range(-3, 3));
+        reg_write_checked(DEBUG_WDATA_LO, written[31:0]);
+        reg_write_checked(DEBUG_WDATA_HI, written[63:32]);
+        source.send_words(0, 14, 0, 0, words, 0);
+        source.send_words(0, 14, 0, 0, words, 0, lead);
+        reg_write_checked(DEBUG_CMD, 2);
+        wait_quiet();
+        source.command(0, 14, 0, 1);
+        wait_idle();
+      end
     end
   endtask
 
