@@ -788,7 +788,8 @@ The own checks and the mutant run of release 1.5 gave the Z rows.
        resumed would overwrite every beat combined since.
      - medium
      - None in the design, which takes the request once. The bench writes a
-       word by the debug port in a pause of a stream into it and resumes 22
-       to 30 cycles later.
-     - ``debug_write_in_gap`` in ``r7_debug``, failing on the mutant at both
-       bank counts
+       word of every bank by the debug port in a pause of a stream into it
+       and resumes 24 to 28 cycles later.
+     - ``debug_write_in_gap`` in ``r7_debug``, failing on the mutant in bank 2
+       and in the last bank at both bank counts; caught by sign-off's mutant
+       check on ``hsb`` (run 151)

@@ -168,6 +168,25 @@ corners, overflow is the global router's, and DRC is the router's own count
    131  bank-code proof                                                                              38_release_1_5.rst
    132  CI, clean clone                                                                              38_release_1_5.rst
    133  release listing 1.5                                                                          38_release_1_5.rst
+   134  five layouts, buffers removed      -0.288    -1.148    +0.051     292       0                39_release_1_6.rst
+   135  second stepping, wires cut         -0.789              -0.192     2,574                      39_release_1_6.rst
+   136  low-power levels as released       +0.095    0         +0.051     608       0                39_release_1_6.rst
+   137  sign-off with record, b10 failed                                                             39_release_1_6.rst
+   138  release sign-off, second stepping  +0.126    0         +0.064               0                39_release_1_6.rst
+   139  own checks, pictures                                                                         39_release_1_6.rst
+   140  base, outputs timed from the port  -0.071                         584       0                39_release_1_6.rst
+   141  base, routed output repair         +0.020    0         +0.100     183       0                39_release_1_6.rst
+   142  port buffers put back              -0.121              +0.070     183       0                39_release_1_6.rst
+   143  derivative keeps its buffers       +0.020    0         +0.052     227       0                39_release_1_6.rst
+   144  sign-off, hsb and eco, eco failed                                                            39_release_1_6.rst
+   145  release sign-off, b10_lp                                                                     39_release_1_6.rst
+   146  CI, clean clone, stopped                                                                     39_release_1_6.rst
+   147  base keeps its buffers             +0.095    0         +0.051     608       0                39_release_1_6.rst
+   148  CI, clean clone                                                                              39_release_1_6.rst
+   149  release sign-off, base                                                                       39_release_1_6.rst
+   150  release sign-off, eco                                                                        39_release_1_6.rst
+   151  bench, debug write in every bank                                                             39_release_1_6.rst
+   152  five layouts against the listing                                                             39_release_1_6.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
@@ -186,3 +205,9 @@ extraction (at each level's own period) and the largest global-route overflow
 among them; run 114's router count is the derivative's three violations at
 seed 3. Run 117's figures are the second stepping's sign-off, the lower of the
 two levels; run 118's are seed 2's global route.
+
+Runs 134 to 152 give the worst setup over the layouts of the run on the flow's
+extraction, at each level's own period, and the largest global-route overflow
+among them. Run 141's setup counts the base's outputs timed from the clock
+port at the 120 MHz budgets, and run 138's figures are the second stepping's
+sign-off. Runs 147 and 152 give the layouts of release 1.5 byte for byte.
