@@ -53,6 +53,40 @@ proc read_constraints {{period 8.695} {scan_free 0}} {
     }
 }
 
+# The hand-off views give an output its clock-to-output from the clock port, with the block's whole
+# tree latency, where the constraints measure its budget from the tree's mean arrival. Here each core
+# clock output must reach its pin, margin before what the outside leaves of budget_period after the
+# clock port's edge. The views carry neither clock uncertainty nor the constraints' late derate, so
+# the output delay gives the first back and the arrival is allowed the second.
+proc time_outputs_from_clock_port {budget_period margin derate} {
+    if {![info exists ::core_setup_uncertainty]} {
+        error "the constraints set no core_setup_uncertainty"
+    }
+    foreach {ports outside} {llr*_ready 0.40 dec*_cmd_ready 0.45 {dec*_out_valid dec*_out_data* dec*_out_last} 0.50} {
+        set arrival [expr {((1.0 - $outside) * $budget_period - $margin) * $derate}]
+        set_output_delay -clock clk_core -max [expr {$::PERIOD - $::core_setup_uncertainty - $arrival}] [get_ports $ports]
+    }
+}
+
+# the buffers that buffer_ports put behind the input ports, kept through every repair
+proc keep_input_port_buffers {} {
+    set kept 0
+    foreach port [get_ports -filter "direction == input"] {
+        set name [get_full_name $port]
+        if {$name in $::kept_clock_ports} {
+            continue
+        }
+        foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+                set_dont_touch $cell
+                incr kept
+            }
+        }
+    }
+    puts "detail_place: $kept input port buffers kept"
+}
+
 # scan shift as a second mode, in scenes shift_slow and shift_fast, so that repairs see its hold
 proc read_shift_mode {} {
     read_sdc -mode shift $::shift_sdc_file
@@ -386,4 +420,61 @@ proc write_synthesis_buffer_list {stage names} {
         puts $list $name
     }
     close $list
+}
+
+# Far-end slew of the routed layout, read by OpenSTA (flow/slew_audit.tcl) from this stage's netlist and
+# slow-corner extraction: a list of {pin slew net driver master} over the limit. The router's own delay
+# calculation reads the far end of a long resistive wire well below OpenSTA.
+proc slew_audit {stem limit} {
+    write_verilog $stem.v
+    set env_vars [list NETLIST=$stem.v SPEF=$stem.slow.spef SDC=$::sdc_file TOP=$::top_module LIMIT=$limit \
+        LIBS=$::slow_libs OUTPUT=$stem.slew.txt]
+    if {[catch {exec env {*}$env_vars sta -no_init -no_splash -exit -threads 4 \
+            [file join $::root_dir flow slew_audit.tcl] > $stem.slew.log 2>@1} message]} {
+        error "OpenSTA did not read the slews of $stem: $message (log in $stem.slew.log)"
+    }
+    set pins {}
+    set file [open $stem.slew.txt]
+    while {[gets $file line] >= 0} {
+        if {[string match "#*" $line]} {
+            continue
+        }
+        if {[llength $line] != 5} {
+            error "unparsed line in $stem.slew.txt: $line"
+        }
+        lappend pins $line
+    }
+    close $file
+    return $pins
+}
+
+# Each net with a load over the limit: a buffer or inverter driver takes the strongest size of its
+# kind, any other driver gets a buffer beside it. Returns the nets changed.
+proc slew_audit_repair {pins} {
+    set block [ord::get_db_block]
+    set changed {}
+    foreach entry $pins {
+        lassign $entry pin slew net driver master
+        if {$net in $changed || $driver eq "-"} {
+            continue
+        }
+        set inst [$block findInst $driver]
+        if {$inst eq "NULL"} {
+            error "slew audit: no instance $driver"
+        }
+        if {[regexp {^(sg13g2_(?:buf|inv))_([0-9]+)$} $master -> kind size] && $size < 16 && ![$inst isDoNotTouch]} {
+            replace_cell [get_cells $driver] ${kind}_16
+            puts [format "slew audit: %s %.3f ns, driver %s %s to %s_16" $pin $slew $driver $master $kind]
+        } else {
+            set box [$inst getBBox]
+            set dbu [$block getDbUnitsPerMicron]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell $::slew_audit_buffer -net $net -location [list $x $y] \
+                -buffer_name slew_buffer -net_name slew_net
+            puts [format "slew audit: %s %.3f ns, %s behind %s %s" $pin $slew $::slew_audit_buffer $driver $master]
+        }
+        lappend changed $net
+    }
+    return $changed
 }

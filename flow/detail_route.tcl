@@ -35,6 +35,15 @@ puts [format "detail_route: extracted setup %.3f ns, hold %.3f ns" \
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $routed_setup_margin
+
+# Timed from the mean arrival, an output kept weak drivers on long wires, which the hand-off views,
+# timed from the clock port, showed up to 0.33 ns over the 120 MHz budget. Only the outputs fail the
+# tightened constraints, so the second repair works on their paths alone, and hold repair keeps them.
+# From here on, this stage's reports time the outputs so.
+if {$outputs_from_clock_port} {
+    time_outputs_from_clock_port $tree_period $output_view_margin $output_view_derate
+    repair_timing -setup
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -42,6 +51,28 @@ detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $rou
     -droute_time_limit $route_time_limit -output_drc $build_dir/detail_route.drc.rpt -verbose 1
 set violations [finish_route]
 set antenna_nets [check_antennas -report_file $build_dir/detail_route.antenna.rpt]
+
+# far-end slew as OpenSTA reads it, repaired on the routed layout and routed again
+set slew_pins off
+if {$slew_audit_limit > 0} {
+    for {set round 1} {1} {incr round} {
+        read_corner_parasitics $build_dir/slew_audit
+        set pins [slew_audit $build_dir/slew_audit $slew_audit_limit]
+        set slew_pins [llength $pins]
+        puts "detail_route: slew audit round $round, $slew_pins load pins over $slew_audit_limit ns"
+        if {$slew_pins == 0 || $round > $slew_audit_rounds} {
+            break
+        }
+        global_route -start_incremental
+        slew_audit_repair $pins
+        detailed_placement
+        global_route -end_incremental
+        detailed_route -bottom_routing_layer $route_bottom_layer -top_routing_layer $route_top_layer \
+            -droute_time_limit $route_time_limit -output_drc $build_dir/detail_route.drc.rpt -verbose 1
+        set violations [finish_route]
+        set antenna_nets [check_antennas -report_file $build_dir/detail_route.antenna.rpt]
+    }
+}
 
 # fill without decap, whose Metal1 breaks the kit's spacing rule
 filler_placement $fill_cells
@@ -53,7 +84,8 @@ set wiring_faults [check_wiring]
 save_stage final
 read_corner_parasitics $build_dir/final
 
-stage_figures final [list router_violations $violations antenna_nets $antenna_nets wiring_faults $wiring_faults]
+stage_figures final [list router_violations $violations antenna_nets $antenna_nets wiring_faults $wiring_faults \
+    slew_audit_pins $slew_pins]
 report_clock_skew -digits 3 > $build_dir/final.skew.rpt
 
 # SRAM read path, address and data setup, and hold into the SRAM pins

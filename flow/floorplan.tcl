@@ -4,7 +4,9 @@ load_libraries
 read_verilog $netlist
 link_design $top_module
 read_constraints $clock_period
-if {$synthesis_buffer_stage eq "none"} {
+if {$synthesis_buffer_stage eq "floorplan"} {
+    remove_synthesis_buffers floorplan
+} elseif {$synthesis_buffer_stage eq "none"} {
     write_synthesis_buffer_list none {}
 }
 

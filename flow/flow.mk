@@ -8,7 +8,7 @@ FLOW_SETTINGS ?=
 PNR_EXTRA_INPUTS ?=
 # the list of pins that a level keeps from an earlier release, named in its settings
 PIN_LIST ?= flow/pins/hsb.txt
-PNR_COMMON := flow/common.tcl flow/settings.tcl flow/parasitics.tcl $(FLOW_SETTINGS) $(PNR_EXTRA_INPUTS) $(PIN_LIST)
+PNR_COMMON := flow/common.tcl flow/settings.tcl flow/parasitics.tcl flow/slew_audit.tcl $(FLOW_SETTINGS) $(PNR_EXTRA_INPUTS) $(PIN_LIST)
 # a level's own layout constraints source the functional ones
 PNR_SDC_FILES := $(PNR_SDC) $(filter-out $(PNR_SDC),constraints/hsb_func.sdc)
 PNR_SHIFT_SDC := constraints/hsb_shift.sdc

@@ -132,16 +132,19 @@ set register_clock clk_reg
 set sync_patterns {*_sync.* *_reset.stages*}
 
 # Synthesis buffers, all but those on the clocks, the scan controls, the resets and the ties, go at
-# global placement in the low-power levels, so that repair buffers from placed wire lengths, and the
-# floorplan check counts the logic without them (flow/common.tcl writes their list). The base and the
-# derivative keep them through placement (none): without them, repair took out input port buffers of
-# the derivative, and left the base a reset net of 0.93 pF to one far flop (runs 142 and 144).
-set synthesis_buffer_stage none
+# this stage (floorplan or global_place, or none to keep them), before placement, so that repair
+# buffers from placed wire lengths, and the floorplan check counts the logic without them
+# (flow/common.tcl writes their list). The base and the derivative remove them at the floorplan, the
+# low-power levels at global placement.
+set synthesis_buffer_stage floorplan
 set synthesis_buffer_pattern sg13g2_buf_*
 set kept_clock_ports {clk_core clk_reg}
 set reset_net_patterns {*rst*}
 # the RTL's clock gates, and in the low-power levels the inferred ones
 set clock_gate_master sg13g2_slgcp_1
+# Input port buffers are kept as buffer_ports puts them: without them a port meets logic, which
+# sign-off's electrical check fails, and setup repair takes out buffers that it finds of no gain.
+set keep_input_port_buffers 1
 
 # placement
 set place_density 0.66
@@ -157,7 +160,11 @@ set cts_cluster_size 8
 set cts_max_skew 0.15
 # the tree is built for the 120 MHz revision, whose timing ECO keeps its structure
 set tree_period 8.333
-set cts_setup_margin 0.2
+# Without synthesis buffers, extracted setup read up to 0.86 ns worse than at global route, on the
+# register read crossing and the read-return paths into the SRAMs, more than the routed repair took
+# back (derivative -0.163 ns), and the base at 8.333 ns began its timing ECO 0.30 ns short. The repairs
+# after the tree and at global route keep 0.5 ns in hand.
+set cts_setup_margin 0.5
 # coarse, then fine steps of delay at the register clock root
 set shift_balance_cells {sg13g2_dlygate4sd3_1 sg13g2_buf_2}
 # hold into the SRAM data and address pins needs 0.1 ns in hand at sign-off
@@ -167,7 +174,7 @@ set hold_margin 0.1
 # Capacity is held back on the pin layers, where the detailed router needs room. Metal3 carries the
 # street buses and overflowed at 0.5 with free tracks left on every edge, so it keeps 0.35.
 set layer_adjustments {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
-set route_setup_margin 0.1
+set route_setup_margin 0.5
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 
@@ -184,6 +191,20 @@ set route_top_layer Metal5
 # the router stops after this many seconds with its violations left, so that a run ends in the session
 set route_time_limit [setting ROUTE_TIME_LIMIT 5400]
 set routed_setup_margin 0.15
+# outputs repaired once more against the hand-off views' measure, at the 120 MHz revision's budgets
+set outputs_from_clock_port 1
+# what the outputs keep in hand against the views' budgets, in ns
+set output_view_margin 0.1
+# the late derate of the constraints (set_timing_derate -late -cell_delay), which the views leave out
+set output_view_derate 1.05
+# Far-end slew as OpenSTA reads it on the routed layout (flow/slew_audit.tcl): load pins over this, in
+# ns, get a stronger driver or a buffer, for up to slew_audit_rounds rounds; 0 turns the audit off.
+# The flow's own delay calculation read a reset pin behind a long detoured wire at 0.59 ns where
+# OpenSTA read 2.03 ns on the same extraction and sign-off 2.31 ns on its own, against its limit of
+# 2.507 ns; 2.0 ns leaves room for the gap between the two extractions.
+set slew_audit_limit 2.0
+set slew_audit_rounds 3
+set slew_audit_buffer sg13g2_buf_8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 # the kit's rules are nominal, and the corners take the spread of its other rule sets

@@ -48,5 +48,4 @@ set lef_via_resistance 1
 # repair margins from that correlation: setup read up to 0.082 ns and hold up to 0.020 ns faster
 # than at sign-off
 set hold_margin 0.05
-set route_setup_margin 0.1
 set routed_setup_margin 0.1

@@ -17,3 +17,9 @@ set zone_mouth_depth 60.0
 set pin_list ""
 set pin_order_file [file join $root_dir flow s2 pin_order.txt]
 set reference_def [file normalize [setting REFERENCE_DEF $build_dir/floorplan.def]]
+
+# The second stepping's outputs are repaired once more against the hand-off views' measure, which the
+# slow view of release 1.5 missed on dec0_out_data[50] by 6 ps, and its routed layout gets the slew
+# audit of the base.
+set outputs_from_clock_port 1
+set slew_audit_limit 2.0

@@ -40,11 +40,11 @@ proc um {value} {
 set core [$block getCoreArea]
 
 # Utilization at the floorplan, with every flop counted as its scan twin, of the logic that placement
-# starts from: a synthesis buffer that the flow removes later, at global placement, is not counted,
-# and in a level that keeps them through placement every one is.
+# starts from: a synthesis buffer that the flow removes, at the floorplan or at global placement, is not
+# counted, and in a level that keeps them through placement every one is.
 set list_file [open $buffer_list]
 set list_header [gets $list_file]
-if {![regexp {^# stage (global_place|none):} $list_header -> buffer_stage]} {
+if {![regexp {^# stage (floorplan|global_place|none):} $list_header -> buffer_stage]} {
     puts "FAIL input: $buffer_list has no stage in its first line"
     exit 1
 }
@@ -87,7 +87,8 @@ while {[gets $text line] >= 0} {
 close $text
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 
-# buffers removed at global placement are all still in the floorplan; a level that keeps them lists none
+# at the floorplan stage the listed buffers are gone from the floorplan; at global placement they are
+# all still in it; a level that keeps them lists none
 set expected_found [expr {$buffer_stage eq "global_place" ? [dict size $removed] : 0}]
 result [expr {$removed_found == $expected_found}] synthesis_buffers \
     [format "%d removed at %s, %d of them in the floorplan's cells (%.0f um2), expected %d" \
