@@ -774,14 +774,20 @@ The own checks and the mutant run of release 1.5 gave the Z rows.
        56% within one point.
      - medium
      - The floorplan check counts the logic that placement starts from, so
-       the synthesis buffers that the low-power levels remove at global
-       placement are left out: the second stepping reads 56.2%. Without its
-       buffers the base read 55.4% and the derivative 55.2%, but repair then
-       took out input port buffers of the derivative and left the base weak
-       output drivers and a reset net of 0.93 pF, so both keep them, and they
-       stay listed with the low-power revision's 51.6%.
+       the synthesis buffers that a level removes before placement are left
+       out. The base and the derivative remove them at the floorplan (55.4%
+       and 55.2%) and the second stepping at global placement (56.2%). Without
+       them repair took out input port buffers, left outputs with weak
+       drivers and built long detoured nets whose far-end slew the flow read
+       at a quarter of sign-off's, so the flow now keeps the input port
+       buffers, repairs the outputs once more against the hand-off views'
+       measure, audits far-end slew with OpenSTA after routing, and keeps
+       0.5 ns of setup in hand after the tree and at global route. The
+       low-power revision reads 51.6% in the derivative's outline and stays
+       listed.
      - the floorplan check of each level, seen to fail on a list that claims
-       a kept buffer (runs 136 to 147)
+       a kept buffer; sign-off's electrical check (port buffers, slew) and
+       ``make port-timing`` on the layouts of run 156
    * - Z2
      - A bank that kept taking a granted debug request (``dbg_seen`` never
        set) survived the bench: a debug write taken again after a stream

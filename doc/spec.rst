@@ -592,10 +592,10 @@ Area and outline
 ----------------
 
 Area is derived from the flop count rather than the cell count. Utilization is
-standard-cell area after scan insertion over core area less SRAM area. Where
-the flow removes the synthesis buffers before placement (the low-power levels,
-at global placement), they are not counted, since repair buffers again from
-placed wire lengths.
+standard-cell area after scan insertion over core area less SRAM area. The
+synthesis buffers that the flow removes before placement (the base and the
+derivative at the floorplan, the low-power levels at global placement) are not
+counted, since repair buffers again from placed wire lengths.
 
 .. table:: Area at ``BANKS`` = 8 (planned)
 
@@ -642,9 +642,8 @@ From RTL freeze on, the outline is an input. The floorplan takes this core
 and die as numbers, the floorplan check holds the utilization at the
 floorplan to 56% within one point, and the die area is a locked sign-off goal
 of at most 3,593,700 um2. The RTL of release 1.5 has 71,879 cells and 12,852
-scan flops at synthesis, which read 59.0% with the synthesis buffers that the
-base keeps through placement (55.4% without them). The miss is listed in
-``signoff/pending``.
+scan flops at synthesis. With its 8,079 synthesis buffers that reads 59.0%;
+the base removes them at the floorplan and reads 55.4%.
 The wider core leaves about 690 um of width for the two zones and makes the
 streets about 370 um high.
 

@@ -274,7 +274,7 @@ port-timing: $(foreach revision,$(REVISIONS),$(HANDOFF_DIR)/$(revision)/ports.tx
 # netlists and layouts of the base, its 120 MHz revision, the derivative, its low-power revision and the
 # second stepping. The listings of earlier releases hold for the commits that made them.
 # The comparison must first fail on a listing whose netlist digest is changed in one digit.
-RELEASE_LISTINGS := runs/release_1.5.sha256
+RELEASE_LISTINGS := runs/release_1.7.sha256
 .PHONY: release-compare
 release-compare: $(SYNTH_DIR)/hsb.v $(PNR_DIR)/hsb.gds build/eco/hsb.gds build/b10/synth/hsb.v build/b10/pnr/hsb.gds \
                  build/b10_lp/synth/hsb.v build/b10_lp/pnr/hsb.gds build/b10_s2/synth/hsb.v build/b10_s2/pnr/hsb.gds
