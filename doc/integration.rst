@@ -26,9 +26,20 @@ Revisions
    stepping                  of its own
    ============  ==========  ===========================================================  ==================
 
-Release 1.5 builds all five levels (``hsb``, ``hsb_eco``, ``hsb_b10``,
-``hsb_b10_lp`` and ``hsb_b10_s2``) from one RTL and lays each of them out again.
-Against release 1.4 a chip sees these differences at every level:
+Release 1.7 builds all five levels (``hsb``, ``hsb_eco``, ``hsb_b10``,
+``hsb_b10_lp`` and ``hsb_b10_s2``) from the RTL of releases 1.5 and 1.6.
+Outlines, pins, SRAM placement, power grid and feed points are those of
+release 1.5, so each level is a drop-in for its 1.5 view. ``hsb``, ``hsb_b10``
+and ``hsb_b10_s2`` were laid out again in run 156, and ``hsb_eco`` was made
+again from the new base in the same run. The base and the derivative are now
+placed without their synthesis buffers, and their outputs are repaired against
+the port timing of the Liberty views. The timing views and power of these four
+levels are therefore new. ``hsb_b10_lp`` is the layout of release 1.5 byte for
+byte, with its views. Every figure below is that of the layouts of release 1.7
+and names the run that made it, unless it says otherwise.
+
+Against release 1.4 a chip sees these differences at every level, all of them
+since release 1.5:
 
 * Outline, pins, SRAM placement, power grid and feed points are unchanged,
   so each level is a drop-in for its 1.4 view. The layouts of ``hsb`` and
@@ -45,9 +56,6 @@ Against release 1.4 a chip sees these differences at every level:
   it did in ``hsb_feco`` and ``hsb_b10_s2`` of release 1.4, so no read that
   stays eligible waits without bound and layer 1 no longer stalls behind short
   layer-0 transmissions into one bank.
-* The timing views and power figures are new. Figures below that carry a run
-  number are those of the layouts of releases 1.0 to 1.4, and the README gives
-  those of release 1.5.
 
 ``hsb_feco``, the functional ECO of the 120 MHz revision in releases 1.3 and
 1.4, is no longer delivered. ``hsb_eco`` now carries its arbiter rule.
@@ -61,30 +69,32 @@ The ECO revision is for the stepping in which the turbo decoder, which shares
 the core clock, moves to 120 MHz. Function, outline, pins, SRAM placement,
 power grid and clock tree are the same in both. The two differ in the core
 clock's period in the ``func`` SDC (8.695 and 8.333 ns) and in the cells that
-the ECO rounds change, 109 of the read-return path in release 1.0 as the table
-below gives. The Liberty view, netlist, SPEF and GDS of one revision must
-therefore not be mixed with those of the other. The LEF views of the two are
-the same.
+the ECO rounds change, five in release 1.7 as the table below gives. The
+Liberty view, netlist, SPEF and GDS of one revision must therefore not be mixed
+with those of the other. The LEF views of the two are the same.
 
-.. table:: ECO rounds of release 1.0, from its routed base (runs 18 to 20)
+.. table:: ECO rounds of release 1.7, from its routed base (run 156)
 
    ==========  ==============  ======  =======  =======  =====  ==============  ================
    Round       Setup WNS at    Added   Resized  Moved    Total  Largest move    Sign-off setup
                8.333 ns (ns)                                    from base (um)  WNS (ns)
    ==========  ==============  ======  =======  =======  =====  ==============  ================
-   Base        -0.204                                                           -0.316
-   1           +0.071          16      18       10       44     13.32           +0.003
-   2           +0.260          19      27       19       109    19.44           +0.233
+   Base        +0.027                                                           not run
+   1           +0.338          2       2        1        5      9.54            not run
+   2           +0.338          0       0        0        5      9.54            +0.225
    ==========  ==============  ======  =======  =======  =====  ==============  ================
 
-The second column is the flow's own extraction. The totals count every
-instance changed since the base, against a budget of 3% of the base's counted
-instances (2,486 of 82,875 in release 1.0, as *Alanyra-HSB specification*,
-section Revisions, derives it), and the largest move is held to 20 um. Each
-round was proved equal to the frozen netlist by the equivalence checker. The
-ECO changed only data cells. Clock tree cells, flops, pins and the grid are
-untouched, which the sign-off command's ``frozen`` check and the project's ECO
-check confirm.
+The second column is the flow's own extraction. Round 1 edits the paths with
+less than 50 ps of setup slack at 8.333 ns, of which the base had one, and
+round 2 found none left. The totals count every instance changed since the
+base, against a budget of 3% of the base's counted instances (2,669 of 88,991
+in release 1.7, as *Alanyra-HSB specification*, section Revisions, derives
+it), and the largest move is held to 20 um. Each round was proved equal to the
+frozen netlist by the equivalence checker (run 156). The sign-off figure of
+round 2 is that of ``hsb_eco`` (run 157), whose database is that of round 2.
+The ECO changed only data cells. Clock tree cells, flops, pins and the grid are
+untouched, which the sign-off command's ``frozen`` check (run 157) and the
+project's ECO check (runs 156 and 159) confirm.
 
 Clocks
 ======
@@ -101,19 +111,20 @@ their insertion delays are part of the arcs of the Liberty views. The chip's
 tree should deliver ``clk_core`` to the block that much earlier than to its own
 registers that talk to the block. The same tree serves both revisions.
 
-.. table:: Clock insertion delay and skew at the block's registers (extracted, ``make clock-skew``)
+.. table:: Clock insertion delay and skew at the block's registers (extracted, ``make clock-skew``, run 159)
 
-   ==========  ======  ====================  ====================  ======================
-   Clock       Corner  Insertion, mean (ns)  Skew, all flops (ns)  Skew, port flops (ns)
-   ==========  ======  ====================  ====================  ======================
-   clk_core    slow    2.47                  0.22                  0.19
-   clk_core    fast    1.00                  0.11                  0.09
-   clk_reg     slow    2.37                  0.03                  0.03
-   clk_reg     fast    1.01                  0.01                  0.01
-   ==========  ======  ====================  ====================  ======================
+   ==========  ======  ====================  ========================  ======================
+   Clock       Corner  Insertion, mean (ns)  Skew, all registers (ns)  Skew, port flops (ns)
+   ==========  ======  ====================  ========================  ======================
+   clk_core    slow    2.701                 0.265                     0.171
+   clk_core    fast    1.072                 0.104                     0.068
+   clk_reg     slow    2.464                 0.011                     0.011
+   clk_reg     fast    1.039                 0.004                     0.004
+   ==========  ======  ====================  ========================  ======================
 
-The figures are those of the ECO revision in run 22. The base differs by 2 ps
-or less.
+The figures are those of the ECO revision on its layout of run 156, and the
+registers include the SRAM clock pins. The base gives the same figures in the
+same run.
 
 Resets
 ======
@@ -173,25 +184,26 @@ The minimum external delay is 0, which means an input may change at the clock
 edge.
 
 The Liberty views give the port timing below at the slow corner (``make
-port-timing``, from the views of run 22). An input's figure is its setup time
-at the pin, and an output's its delay from the clock pin, with the block's
-clock insertion delay included, at the smallest transitions of the tables and
-a load of 20 fF. The budget is the part of the period that the port's budget
-leaves to the block. Both revisions meet every budget at all three corners.
+port-timing`` in run 159, on the views of the layouts of run 156). An input's
+figure is its setup time at the pin, and an output's its delay from the clock
+pin, with the block's clock insertion delay included, at the smallest
+transitions of the tables and a load of 20 fF. The budget is the part of the
+period that the port's budget leaves to the block. Both revisions meet every
+budget at all three corners.
 
 .. table:: Port timing at the slow corner against the budgets
 
    =====================  ==========  =============  =============  =============  =============
    Ports                  Arc         Base (ns)      Budget (ns)    ECO (ns)       Budget (ns)
    =====================  ==========  =============  =============  =============  =============
-   ``llr*`` inputs        setup       1.151          5.217          1.151          5.000
-   ``llr*_ready``         clock-out   3.089          5.217          3.089          5.000
-   ``dec*_cmd_*`` inputs  setup       0.850          4.782          0.848          4.583
-   ``dec*_cmd_ready``     clock-out   3.170          4.782          3.173          4.583
-   ``dec*_out_ready``     setup       0.565          4.348          0.562          4.167
-   ``dec*_out_*``         clock-out   3.209          4.348          3.212          4.167
-   ``reg_*`` inputs       setup       -1.089         15.000         -1.089         15.000
-   ``reg_ack``, rdata     clock-out   2.826          15.000         2.826          15.000
+   ``llr*`` inputs        setup       0.801          5.217          0.801          5.000
+   ``llr*_ready``         clock-out   3.564          5.217          3.564          5.000
+   ``dec*_cmd_*`` inputs  setup       0.338          4.782          0.338          4.583
+   ``dec*_cmd_ready``     clock-out   3.451          4.782          3.451          4.583
+   ``dec*_out_ready``     setup       0.253          4.348          0.253          4.167
+   ``dec*_out_*``         clock-out   3.809          4.348          3.809          4.167
+   ``reg_*`` inputs       setup       -1.010         15.000         -1.010         15.000
+   ``reg_ack``, rdata     clock-out   2.928          15.000         2.928          15.000
    =====================  ==========  =============  =============  =============  =============
 
 Power
@@ -210,13 +222,22 @@ leave room for the sum.
 
 .. table:: Power of the bench's workload run (typical corner, extracted)
 
-   ============  ===========  ==========  =================  ======
-   Revision      Period (ns)  Power (mW)  Of which clock     Run
-   ============  ===========  ==========  =================  ======
-   Base          8.695        109.6       20.4               22
-   ECO           8.333        115.2       21.3               22
-   Ten banks     8.333        133.3       27.5               40
-   ============  ===========  ==========  =================  ======
+   ===============  ===========  ============  =================  ======
+   Revision         Period (ns)  Power (mW)    Of which clock     Run
+   ===============  ===========  ============  =================  ======
+   Base             8.695        116.9         23.1               157
+   ECO              8.333        122.8         24.2               157
+   Ten banks        8.333        not measured                     157
+   Low power        8.333        108.1         23.7               145
+   Second stepping  8.333        109.7         24.6               157
+   ===============  ===========  ============  =================  ======
+
+Run 157 is sign-off on the layouts of run 156. Its run of ``hsb_b10`` stopped
+before the power and IR checks, so the derivative's power and IR drop were not
+measured on its layout of release 1.7. Its run of ``hsb_b10_lp`` stopped as
+well, and the low-power figures here and in section Feed points are those of
+run 145, the release sign-off of release 1.6, on the layout of release 1.5
+that release 1.7 keeps byte for byte.
 
 The workload keeps both layers combining and both decoder ports streaming, so
 it is near the block's peak. Glitch power is not counted.
@@ -249,31 +270,35 @@ below hold for any chip grid that crosses every TopMetal1 pin of a net with a
 strap of that net at least every 200 um. The chip must keep to that rule.
 Between two feed points a pin has about 1 ohm (TopMetal1 at 0.021 ohm per
 square, 200 um by 4 um) and carries about 0.5 mA, so the pins add well under
-0.1 mV. The worst drop stays in the Metal1 rails and via stacks under the
-densest logic west of the centre (x = 460 to 600 um, y = 550 um).
+0.1 mV. In the base the worst VDD drop lies north of the centre
+(x = 1,080 um, y = 1,112 um) and the worst VSS drop at the west edge
+(x = 17 um, y = 253 um), in run 157.
 
 .. table:: Static IR drop with the feed points (typical corner, workload power)
 
-   ============  ======  =================  ======
-   Revision      Rail    Worst drop         Run
-   ============  ======  =================  ======
-   Base          VDD     0.121% (1.45 mV)   29
-   Base          VSS     0.102% (1.23 mV)   29
-   ECO           VDD     0.125% (1.50 mV)   30
-   ECO           VSS     0.097% (1.17 mV)   30
-   Ten banks     VDD     0.106% (1.27 mV)   40
-   Ten banks     VSS     0.190% (2.28 mV)   40
-   ============  ======  =================  ======
+   ===============  ======  =================  ======
+   Revision         Rail    Worst drop         Run
+   ===============  ======  =================  ======
+   Base             VDD     0.086% (1.03 mV)   157
+   Base             VSS     0.093% (1.12 mV)   157
+   ECO              VDD     0.090% (1.08 mV)   157
+   ECO              VSS     0.097% (1.17 mV)   157
+   Low power        VDD     0.106% (1.27 mV)   145
+   Low power        VSS     0.097% (1.17 mV)   145
+   Second stepping  VDD     0.092% (1.10 mV)   157
+   Second stepping  VSS     0.116% (1.39 mV)   157
+   ===============  ======  =================  ======
 
 The ten-bank derivative's outline of 1,712.34 um gives nine straps per net,
 VDD at y = 6.17 + 200k um and VSS at y = 106.17 + 200k um (k = 0 to 8), and
-209 feed points on VDD and 203 on VSS. Its worst VSS drop lies at the west
-edge beside the LLR input registers (x = 11 um, y = 1,342 um).
+209 feed points on VDD and 203 on VSS, which the low-power revision shares.
+The derivative's own drop was not measured on its layout of release 1.7
+(section Power).
 
 Current density
 ---------------
 
-``make current-density`` holds the supply currents of the same runs to the
+``make current-density`` holds the supply currents of sign-off's IR runs to the
 DCCURRENTDENSITY limits of the technology LEF, on every wire and via of both
 nets. A wire's width is taken from the DEF, and a cell or SRAM pin is taken at
 the layer's minimum width, which overstates its density. LEF gives a cut
@@ -283,48 +308,55 @@ is 0.0144 mA. The chip's side of each feed point is checked as one TopVia2 cut
 and a TopMetal2 strap of the minimum width of 2 um. The worst ratio must not
 exceed 1.
 
-.. table:: Worst current against the limit per layer (runs 29 and 30)
+.. table:: Worst current against the limit per layer (run 160, on the IR results of run 157)
 
-   ==================  ============  =======  =======  ==========================================
-   Layer               Limit         Base     ECO      Where
-   ==================  ============  =======  =======  ==========================================
-   Metal1              1 mA/um       0.393    0.398    Cell supply pin, taken at 0.16 um
-   Via1 to Via4        0.4 mA/um2    0.854    0.828    Stack of 10 cuts from a rail to TopMetal1
-   Metal4              2 mA/um       0.175    0.185    SRAM supply pin, taken at 0.2 um
-   Metal5              2 mA/um       0.021    0.022    SRAM strap
-   TopVia1             1.4 mA/um2    0.125    0.121    Same stack as Via1 to Via4, 4 cuts
-   TopMetal1           15 mA/um      0.008    0.009    Pin, 4 um from a feed point
-   TopVia2 (chip)      10 mA/um2     0.122    0.128    One cut at the busiest feed point
-   TopMetal2 (chip)    16 mA/um      0.031    0.032    2 um strap at the busiest feed point
-   ==================  ============  =======  =======  ==========================================
+   ==================  ============  =======  =======  ===============  ================================================
+   Layer               Limit         Base     ECO      Second stepping  Where
+   ==================  ============  =======  =======  ===============  ================================================
+   Metal1              1 mA/um       0.469    0.492    0.401            Cell supply pin, taken at 0.16 um
+   Via1 to Via4        0.4 mA/um2    0.618    0.650    0.776            Stack from a rail to TopMetal1, 10 cuts (5 in
+                                                                        the second stepping)
+   Metal4              2 mA/um       0.178    0.188    0.093            SRAM supply pin, taken at 0.2 um
+   Metal5              2 mA/um       0.021    0.023    0.011            Strap, 2 um wide
+   TopVia1             1.4 mA/um2    0.106    0.112    0.227            Stack to TopMetal1, 4 cuts (1 in the second
+                                                                        stepping)
+   TopMetal1           15 mA/um      0.009    0.010    0.011            Pin, 2 to 4 um from a feed point
+   TopVia2 (chip)      10 mA/um2     0.131    0.138    0.137            One cut at the busiest feed point
+   TopMetal2 (chip)    16 mA/um      0.033    0.035    0.035            2 um strap at the busiest feed point
+   ==================  ============  =======  =======  ===============  ================================================
 
-In the ten-bank derivative (run 40) the worst ratio is 0.611, on the Via1 to
-Via4 stacks, with Metal1 at 0.441, TopVia2 at 0.206 and TopMetal2 at 0.052 at
-the busiest feed point, which takes 1.67 mA of the 111 mA per rail.
+The current density of ``hsb_b10`` and ``hsb_b10_lp`` was not measured again
+on the layouts of release 1.7, because their sign-off runs gave no IR results
+(section Power). The low-power revision keeps the layout of release 1.5, on
+which its worst ratio was 0.513 (run 128).
 
-The busiest feed point takes 0.99 mA in the base and 1.04 mA in the ECO
-revision, and the feed points together take the whole workload current
-(91.4 and 96.0 mA per rail). One TopVia2 cut per crossing is therefore enough
-for current density. The worst via stacks lie 21 um from a feed point and
-carry the same current when the pins are fed along their whole length, so the
-feed points do not move them. Read per cut instead of per square micron, the
-Via1 to Via4 stacks would stand at 0.03 of their limit.
+The busiest feed point takes 1.06 mA in the base, 1.12 mA in the ECO revision
+and 1.11 mA in the second stepping, and the feed points together take the
+whole workload current (97.5, 102.3 and 91.4 mA per rail, run 160). One
+TopVia2 cut per crossing is therefore enough for current density. Read per cut
+instead of per square micron, the Via1 to Via4 stacks would stand at 0.03 of
+their limit at most.
 
 Fill and density
 ================
 
 The block contains filler cells in every free site of its rows but no metal
-fill. Sign-off runs the kit's main deck. The extra rules ran once on both 1.0
-layouts with no marker (runs 27 and 28), on the derivative's (run 47) and on
-the low-power revision's (run 74), also with no marker. The kit's antenna deck
-made stricter, so that a net counts as protected only by a diode of its own,
-found no marker on any level (runs 17, 25, 46 and 73).
+fill. Sign-off runs the kit's main deck. On the layout of release 1.5 that
+release 1.7 keeps for ``hsb_b10_lp``, the kit's extra rules and its antenna
+deck made stricter, so that a net counts as protected only by a diode of its
+own, both found no marker (run 153). On the layouts of run 156 the stricter
+antenna deck found no marker on ``hsb``, ``hsb_b10`` and ``hsb_b10_s2`` (run
+158). On ``hsb_eco`` it did not run to the end. The kit's extra rules have no
+finished run on the layouts of ``hsb``, ``hsb_eco``, ``hsb_b10`` and
+``hsb_b10_s2``.
 
-The kit's density rules ran once on every level as released (run 77, ``make
-drc-density-NAME``). Every level misses the same minimum densities and
-exceeds no maximum:
+The kit's density rules were not run on the layouts of release 1.7. They ran
+once on the base, its ECO revision, the derivative and the low-power revision
+as laid out in releases 1.0 to 1.4 (run 77, ``make drc-density-NAME``), and
+release 1.7 delivers none of those layouts. Every level then missed the same
+minimum densities and exceeded no maximum:
 
-.. table:: Global density without fill, run 77 (%)
+.. table:: Global density without fill on the layouts of releases 1.0 to 1.4, run 77 (%)
 
    ==========  ===========  ====================  =======================
    Layer       kit's range  eight banks, both     ten banks, both revisions
@@ -340,7 +372,7 @@ exceeds no maximum:
    TopMetal2   25 to 70     0 (the chip's layer)  0 (the chip's layer)
    ==========  ===========  ====================  =======================
 
-Metal2 and Metal5 also miss the 25% of every 800 um window, and Metal3 and
+Metal2 and Metal5 also missed the 25% of every 800 um window, and Metal3 and
 Metal4 that of 3 to 8 windows. The chip's fill must therefore reach inside
 the block's outline on Metal1 to TopMetal1, working on the merged GDS rather
 than around the block's LEF obstructions, and the chip's density check covers
@@ -351,17 +383,16 @@ Scan and test
 
 The block has full scan in 27 chains, balanced to within one flop, with one
 ``scan_in`` and one ``scan_out`` bit per chain on the south edge, chains 0 to
-12 on the west part and 13 to 26 on the east part. In release 1.4 each chain
-held 448 flops (12,096 in all), and the README gives the figures of release
-1.5. The chip holds ``scan_en`` and ``test_mode`` at 0 in functional use and at
-1 in scan shift. Shift runs at 25 MHz, with ``clk_core`` and ``clk_reg`` driven
-from one tester source. The register-clock flops sit at the head of one chain
-behind a lockup latch, which is safe only when both clocks come from that one
-source. The block's constraints cover two modes, ``func`` and ``shift``. The
-``shift`` SDCs of the two revisions differ only in the reference register of
-the port delays, the one whose clock arrival is nearest the mean in each
-layout. A shift simulation of the routed netlist passes through every chain of
-both revisions.
+12 on the west part and 13 to 26 on the east part. In release 1.7 each chain
+holds 476 or 477 flops (12,852 in all, run 159). The chip holds ``scan_en``
+and ``test_mode`` at 0 in functional use and at 1 in scan shift. Shift runs at
+25 MHz, with ``clk_core`` and ``clk_reg`` driven from one tester source. The
+register-clock flops sit at the head of one chain behind a lockup latch, which
+is safe only when both clocks come from that one source. The block's
+constraints cover two modes, ``func`` and ``shift``. The ``shift`` SDCs of the
+two revisions differ only in the reference register of the port delays, the
+one whose clock arrival is nearest the mean in each layout. A shift simulation
+of the routed netlist passes through every chain of both revisions (run 159).
 
 Hand-off views
 ==============
@@ -409,8 +440,10 @@ Notes:
    by 1.12 and 0.88. The extraction sees each SRAM as its LEF abstract, as the
    router did, so wires over the SRAMs are extracted against the abstract's
    obstructions, not against the SRAM's own metal. The timing reports and the
-   Liberty arcs are estimates in that respect. On the base layout these
-   reports read 9 to 83 ps less slack than sign-off, which extracts afresh.
+   Liberty arcs are estimates in that respect. On the base layout of run 156
+   these reports read 6 to 139 ps less slack than sign-off (run 157), which
+   extracts afresh, except setup in ``func`` at the slow corner, where they
+   read 14 ps more.
 2. The SRAMs are timed by their own Liberty at each corner, with no
    typical-only model. The SRAM's fast view is characterized at -55 C and the
    cells at -40 C. The models are written without the driving cell, and they
@@ -451,19 +484,19 @@ than at eight banks. Software must not write the entry of a process while a
 could take old and new values together (*Alanyra-HSB interface*, section
 Ten-bank derivative).
 
-.. table:: Port timing of the derivative at the slow corner and 8.333 ns (``build/handoff/hsb_b10/ports.txt``)
+.. table:: Port timing of the derivative at the slow corner and 8.333 ns (``build/handoff/hsb_b10/ports.txt``, run 159)
 
    =====================  ==========  ==========  ===========
    Ports                  Arc         Worst (ns)  Budget (ns)
    =====================  ==========  ==========  ===========
-   ``llr*`` inputs        setup       1.876       5.000
-   ``llr*_ready``         clock-out   3.166       5.000
-   ``dec*_cmd_*`` inputs  setup       1.444       4.583
-   ``dec*_cmd_ready``     clock-out   3.134       4.583
-   ``dec*_out_ready``     setup       0.717       4.167
-   ``dec*_out_*``         clock-out   3.305       4.167
-   ``reg_*`` inputs       setup       -1.289      15.000
-   ``reg_ack``, rdata     clock-out   2.933       15.000
+   ``llr*`` inputs        setup       1.784       5.000
+   ``llr*_ready``         clock-out   4.293       5.000
+   ``dec*_cmd_*`` inputs  setup       1.082       4.583
+   ``dec*_cmd_ready``     clock-out   3.200       4.583
+   ``dec*_out_ready``     setup       0.744       4.167
+   ``dec*_out_*``         clock-out   3.449       4.167
+   ``reg_*`` inputs       setup       -0.597      15.000
+   ``reg_ack``, rdata     clock-out   2.903       15.000
    =====================  ==========  ==========  ===========
 
 Every budget is also met at the typical and fast corners.
@@ -483,32 +516,33 @@ and must not be mixed with those of ``hsb_b10``. The chip's scan sequence is
 the same, since every inferred gate takes ``scan_en`` and passes the clock in
 shift.
 
-The clock tree is deeper behind the gates, which moves the arcs of the timing
-views. Insertion delay of ``clk_core`` at the slow corner is 2.59 to 3.01 ns (mean 2.84 ns)
-against 2.2 to 2.4 ns (mean 2.28 ns) in ``hsb_b10``, so the chip's tree must
-deliver the core clock to the revision earlier than to ``hsb_b10``, by the
-latency that its Liberty views give. The SRAMs are clocked earlier than their
+Release 1.7 keeps the layout of release 1.5 for this revision, and the
+figures of this section are measured on it. The clock tree is deeper behind
+the gates, which moves the arcs of the timing views. Insertion delay of
+``clk_core`` at the slow corner is 2.37 to 2.92 ns (mean 2.68 ns) against 2.32
+to 2.67 ns (mean 2.51 ns) in ``hsb_b10`` (``make clock-skew``, run 159), so
+the chip's tree must deliver the core clock to the revision earlier than to
+``hsb_b10``, by the latency that its Liberty views give. The SRAMs are clocked earlier than their
 bank's registers on purpose (the tree may spend 0.3 ns of skew), which the
 views include.
 
-.. table:: Port timing of the low-power revision at the slow corner and 8.333 ns (``build/handoff/hsb_b10_lp/ports.txt``, run 71)
+.. table:: Port timing of the low-power revision at the slow corner and 8.333 ns (``build/handoff/hsb_b10_lp/ports.txt``, run 159)
 
    =====================  ==========  ==========  ===========
    Ports                  Arc         Worst (ns)  Budget (ns)
    =====================  ==========  ==========  ===========
-   ``llr*`` inputs        setup       0.226       5.000
-   ``llr*_ready``         clock-out   4.022       5.000
-   ``dec*_cmd_*`` inputs  setup       -0.052      4.583
-   ``dec*_cmd_ready``     clock-out   3.660       4.583
-   ``dec*_out_ready``     setup       -0.098      4.167
-   ``dec*_out_*``         clock-out   3.908       4.167
-   ``reg_*`` inputs       setup       -1.599      15.000
-   ``reg_ack``, rdata     clock-out   3.473       15.000
+   ``llr*`` inputs        setup       1.062       5.000
+   ``llr*_ready``         clock-out   3.334       5.000
+   ``dec*_cmd_*`` inputs  setup       0.719       4.583
+   ``dec*_cmd_ready``     clock-out   3.885       4.583
+   ``dec*_out_ready``     setup       -0.029      4.167
+   ``dec*_out_*``         clock-out   4.061       4.167
+   ``reg_*`` inputs       setup       -1.481      15.000
+   ``reg_ack``, rdata     clock-out   3.442       15.000
    =====================  ==========  ==========  ===========
 
 Every budget is also met at the typical and fast corners. The power on the
-workload at 120 MHz and the typical corner is 107.7 mW (run 71) against 133.3 mW,
-so the supply current drawn by the block falls in proportion.
+workload is given in section Power.
 
 Second stepping of the ten-bank derivative
 ==========================================
@@ -530,7 +564,6 @@ budgets, scan chains and the register map are those of the derivative.
    ``clk_core`` pin             x = 900.96 um                        x = 874.56 um
    TopMetal2 feed straps        VDD y = 6.17 + 200k um               VDD y = 75.93 + 200k um
                                 VSS y = 106.17 + 200k um             VSS y = 175.93 + 200k um
-   Power, workload at 120 MHz   133.3 and 107.7 mW (runs 40, 71)     105.8 mW (run 104)
    ===========================  ===================================  ============================
 
 The SRAM rows keep 1.1's arrangement of three, two, two and three around two
@@ -541,33 +574,30 @@ positions along the edges change. The south pins are denser: 112 on 115 tracks
 west of row D and 32 on 36 east of it, one on each Metal2 track. The grid
 keeps the pitch and the layers of 1.1 on the new outline, and the chip's
 TopMetal2 straps must cross every TopMetal1 pin of a net at least every 200
-um, as in section Feed points. IR drop from those feed points is 0.10% on VDD
-and 0.12% on VSS, and current density is at most 0.77 of the LEF's limit
-(run 104).
+um, as in section Feed points, which gives the IR drop from those feed points
+with that of the other levels.
 
 The clock network is gated as in ``hsb_b10_lp``. Insertion delay of
-``clk_core`` at the slow corner is 2.28 to 2.88 ns (mean 2.61 ns), between
-that of ``hsb_b10`` (2.28 ns) and ``hsb_b10_lp`` (2.84 ns), and the SRAMs are
-clocked earliest, which the timing views include. The timing views must be
+``clk_core`` at the slow corner is 2.25 to 2.83 ns (mean 2.55 ns, run 159),
+between those of ``hsb_b10`` and ``hsb_b10_lp``, and the SRAMs are clocked
+earliest, which the timing views include. The timing views must be
 those of ``build/handoff/hsb_b10_s2/``.
 
-.. table:: Port timing of the second stepping at the slow corner and 8.333 ns (``build/handoff/hsb_b10_s2/ports.txt``, run 104's layout)
+.. table:: Port timing of the second stepping at the slow corner and 8.333 ns (``build/handoff/hsb_b10_s2/ports.txt``, run 159)
 
    =====================  ==========  ==========  ===========
    Ports                  Arc         Worst (ns)  Budget (ns)
    =====================  ==========  ==========  ===========
-   ``llr*`` inputs        setup       1.459       5.000
-   ``llr*_ready``         clock-out   3.423       5.000
-   ``dec*_cmd_*`` inputs  setup       -0.097      4.583
-   ``dec*_cmd_ready``     clock-out   3.249       4.583
-   ``dec*_out_ready``     setup       -0.248      4.167
-   ``dec*_out_*``         clock-out   3.699       4.167
-   ``reg_*`` inputs       setup       -1.099      15.000
-   ``reg_ack``, rdata     clock-out   2.779       15.000
+   ``llr*`` inputs        setup       1.149       5.000
+   ``llr*_ready``         clock-out   3.471       5.000
+   ``dec*_cmd_*`` inputs  setup       0.297       4.583
+   ``dec*_cmd_ready``     clock-out   3.680       4.583
+   ``dec*_out_ready``     setup       0.272       4.167
+   ``dec*_out_*``         clock-out   3.929       4.167
+   ``reg_*`` inputs       setup       -1.147      15.000
+   ``reg_ack``, rdata     clock-out   4.389       15.000
    =====================  ==========  ==========  ===========
 
 Every budget is also met at the typical and fast corners. The power on the
-workload at 120 MHz and the typical corner is 105.8 mW (run 104): 46.3 mW
-sequential, 22.7 mW clock network, 20.5 mW combinational and 16.3 mW in the
-SRAMs.
+workload is given in section Power.
 

@@ -187,6 +187,14 @@ corners, overflow is the global router's, and DRC is the router's own count
    150  release sign-off, eco                                                                        39_release_1_6.rst
    151  bench, debug write in every bank                                                             39_release_1_6.rst
    152  five layouts against the listing                                                             39_release_1_6.rst
+   153  layouts, no synthesis buffers                                                                40_release_1_7.rst
+   154  derivative setup margins                                                                     40_release_1_7.rst
+   155  base margins, s2 outputs                                                                     40_release_1_7.rst
+   156  release 1.7 layouts                                                                          40_release_1_7.rst
+   157  sign-off --record                                                                            40_release_1_7.rst
+   158  extra DRC rules, strict antenna                                                              40_release_1_7.rst
+   159  own checks                                                                                   40_release_1_7.rst
+   160  CI, clean clone; current density                                                             40_release_1_7.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
