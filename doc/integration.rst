@@ -5,8 +5,11 @@ Alanyra-HSB integration notes
 The HARQ soft-combining buffer ``hsb`` is delivered as a hard block for the
 small-cell baseband chip, where it sits behind the four-antenna MIMO demapper
 and feeds the turbo decoder. It has one supply, two clocks and no power
-domains. It is delivered in two revisions that share one outline, pin list and
-pin placement, so the chip can take either without a floorplan change.
+domains. It is delivered in five levels. The base and its 120 MHz ECO
+revision share one outline, pin list and pin placement, and so do the ten-bank
+derivative and its low-power revision, so the chip can take either of a pair
+without a floorplan change. The second stepping has an outline and pins of its
+own.
 
 Revisions
 =========
@@ -227,17 +230,15 @@ leave room for the sum.
    ===============  ===========  ============  =================  ======
    Base             8.695        116.9         23.1               157
    ECO              8.333        122.8         24.2               157
-   Ten banks        8.333        not measured                     157
-   Low power        8.333        108.1         23.7               145
+   Ten banks        8.333        135.2         26.5               161
+   Low power        8.333        108.1         23.7               161
    Second stepping  8.333        109.7         24.6               157
    ===============  ===========  ============  =================  ======
 
-Run 157 is sign-off on the layouts of run 156. Its run of ``hsb_b10`` stopped
-before the power and IR checks, so the derivative's power and IR drop were not
-measured on its layout of release 1.7. Its run of ``hsb_b10_lp`` stopped as
-well, and the low-power figures here and in section Feed points are those of
-run 145, the release sign-off of release 1.6, on the layout of release 1.5
-that release 1.7 keeps byte for byte.
+Runs 157 and 161 are sign-off on the layouts of release 1.7: run 157 on
+``hsb``, ``hsb_eco`` and ``hsb_b10_s2``, run 161 on ``hsb_b10`` and on
+``hsb_b10_lp``, whose layout is that of release 1.5 byte for byte and whose
+figures are those of release 1.5.
 
 The workload keeps both layers combining and both decoder ports streaming, so
 it is near the block's peak. Glitch power is not counted.
@@ -283,8 +284,10 @@ square, 200 um by 4 um) and carries about 0.5 mA, so the pins add well under
    Base             VSS     0.093% (1.12 mV)   157
    ECO              VDD     0.090% (1.08 mV)   157
    ECO              VSS     0.097% (1.17 mV)   157
-   Low power        VDD     0.106% (1.27 mV)   145
-   Low power        VSS     0.097% (1.17 mV)   145
+   Ten banks        VDD     0.108% (1.29 mV)   161
+   Ten banks        VSS     0.115% (1.38 mV)   161
+   Low power        VDD     0.106% (1.27 mV)   161
+   Low power        VSS     0.097% (1.17 mV)   161
    Second stepping  VDD     0.092% (1.10 mV)   157
    Second stepping  VSS     0.116% (1.39 mV)   157
    ===============  ======  =================  ======
@@ -292,8 +295,6 @@ square, 200 um by 4 um) and carries about 0.5 mA, so the pins add well under
 The ten-bank derivative's outline of 1,712.34 um gives nine straps per net,
 VDD at y = 6.17 + 200k um and VSS at y = 106.17 + 200k um (k = 0 to 8), and
 209 feed points on VDD and 203 on VSS, which the low-power revision shares.
-The derivative's own drop was not measured on its layout of release 1.7
-(section Power).
 
 Current density
 ---------------
@@ -308,47 +309,46 @@ is 0.0144 mA. The chip's side of each feed point is checked as one TopVia2 cut
 and a TopMetal2 strap of the minimum width of 2 um. The worst ratio must not
 exceed 1.
 
-.. table:: Worst current against the limit per layer (run 160, on the IR results of run 157)
+.. table:: Worst current against the limit per layer (runs 160 and 163, on the IR results of runs 157 and 161)
 
-   ==================  ============  =======  =======  ===============  ================================================
-   Layer               Limit         Base     ECO      Second stepping  Where
-   ==================  ============  =======  =======  ===============  ================================================
-   Metal1              1 mA/um       0.469    0.492    0.401            Cell supply pin, taken at 0.16 um
-   Via1 to Via4        0.4 mA/um2    0.618    0.650    0.776            Stack from a rail to TopMetal1, 10 cuts (5 in
-                                                                        the second stepping)
-   Metal4              2 mA/um       0.178    0.188    0.093            SRAM supply pin, taken at 0.2 um
-   Metal5              2 mA/um       0.021    0.023    0.011            Strap, 2 um wide
-   TopVia1             1.4 mA/um2    0.106    0.112    0.227            Stack to TopMetal1, 4 cuts (1 in the second
-                                                                        stepping)
-   TopMetal1           15 mA/um      0.009    0.010    0.011            Pin, 2 to 4 um from a feed point
-   TopVia2 (chip)      10 mA/um2     0.131    0.138    0.137            One cut at the busiest feed point
-   TopMetal2 (chip)    16 mA/um      0.033    0.035    0.035            2 um strap at the busiest feed point
-   ==================  ============  =======  =======  ===============  ================================================
+   ==================  ============  =====  =====  =========  =========  ===========  ==========================================
+   Layer               Limit         Base   ECO    Ten banks  Low power  Second       Where
+                                                                         stepping
+   ==================  ============  =====  =====  =========  =========  ===========  ==========================================
+   Metal1              1 mA/um       0.469  0.492  0.383      0.322      0.401        Cell supply pin, taken at 0.16 um
+   Via1 to Via4        0.4 mA/um2    0.618  0.650  0.635      0.513      0.776        Stack from a rail to TopMetal1, 10 cuts
+                                                                                      (5 in the second stepping)
+   Metal4              2 mA/um       0.178  0.188  0.115      0.111      0.093        SRAM supply pin, taken at 0.2 um
+   Metal5              2 mA/um       0.021  0.023  0.014      0.013      0.011        Strap, 2 um wide
+   TopVia1             1.4 mA/um2    0.106  0.112  0.093      0.077      0.227        Stack to TopMetal1, 4 cuts (1 in the
+                                                                                      second stepping)
+   TopMetal1           15 mA/um      0.009  0.010  0.018      0.016      0.011        Pin, near a feed point
+   TopVia2 (chip)      10 mA/um2     0.131  0.138  0.203      0.177      0.137        One cut at the busiest feed point
+   TopMetal2 (chip)    16 mA/um      0.033  0.035  0.051      0.045      0.035        2 um strap at the busiest feed point
+   ==================  ============  =====  =====  =========  =========  ===========  ==========================================
 
-The current density of ``hsb_b10`` and ``hsb_b10_lp`` was not measured again
-on the layouts of release 1.7, because their sign-off runs gave no IR results
-(section Power). The low-power revision keeps the layout of release 1.5, on
-which its worst ratio was 0.513 (run 128).
+Run 160 measured the base, the ECO revision and the second stepping, and run
+163 the derivative. For the low-power revision run 163 found the inputs of
+its last measurement (run 128), the IR results of run 161 among them, the same
+byte for byte, and kept its result.
 
-The busiest feed point takes 1.06 mA in the base, 1.12 mA in the ECO revision
-and 1.11 mA in the second stepping, and the feed points together take the
-whole workload current (97.5, 102.3 and 91.4 mA per rail, run 160). One
-TopVia2 cut per crossing is therefore enough for current density. Read per cut
-instead of per square micron, the Via1 to Via4 stacks would stand at 0.03 of
-their limit at most.
+The busiest feed point takes 1.06 mA in the base, 1.12 mA in the ECO revision,
+1.65 mA in the derivative, 1.44 mA in the low-power revision and 1.11 mA in
+the second stepping, and the feed points together take the whole workload
+current (97.5, 102.3, 112.6, 90.1 and 91.4 mA per rail). One TopVia2 cut per
+crossing is therefore enough for current density. Read per cut instead of per
+square micron, the Via1 to Via4 stacks would stand at 0.03 of their limit at
+most.
 
 Fill and density
 ================
 
 The block contains filler cells in every free site of its rows but no metal
-fill. Sign-off runs the kit's main deck. On the layout of release 1.5 that
-release 1.7 keeps for ``hsb_b10_lp``, the kit's extra rules and its antenna
+fill. Sign-off runs the kit's main deck. The kit's extra rules and its antenna
 deck made stricter, so that a net counts as protected only by a diode of its
-own, both found no marker (run 153). On the layouts of run 156 the stricter
-antenna deck found no marker on ``hsb``, ``hsb_b10`` and ``hsb_b10_s2`` (run
-158). On ``hsb_eco`` it did not run to the end. The kit's extra rules have no
-finished run on the layouts of ``hsb``, ``hsb_eco``, ``hsb_b10`` and
-``hsb_b10_s2``.
+own, both find no marker on the layout of every level of release 1.7 (runs
+153, 158, 161 and 163; the low-power revision's layout, that of release 1.5,
+in run 153).
 
 The kit's density rules were not run on the layouts of release 1.7. They ran
 once on the base, its ECO revision, the derivative and the low-power revision

@@ -96,8 +96,9 @@ In run 156 the slew audit changed three drivers of the base (two to
 six of the second stepping, each in one round, and found nothing in its
 second round. The base's final setup figure, +0.242 ns, is that of its
 outputs against the views' measure; every other path has more. With the base
-repaired at these margins, the 120 MHz revision's first ECO round found two
-paths within its edit slack and changed 5 instances (largest move 9.54 um,
+repaired at these margins, the 120 MHz revision's first ECO round found one
+endpoint within its edit slack (a forwarding path at +0.027 ns at 8.333 ns)
+and changed 5 instances (largest move 9.54 um,
 budget 2,669), and the second round changed none. Both rounds are proved
 equal to the frozen netlist.
 
@@ -121,11 +122,13 @@ equal to the frozen netlist.
      - 6,992 removed at global placement
      - 56.2%
 
-Sign-off (run 157)
-------------------
+Sign-off (runs 157 and 161)
+---------------------------
 
 ``signoff run --record`` on the layouts of run 156, four at once at ``-j 4``
-with a fifth, the low-power revision, at ``-j 2``:
+with a fifth, the low-power revision, at ``-j 2`` (run 157); the two runs that
+were killed there ran again two at once, ``hsb_b10`` at ``-j 6`` and
+``hsb_b10_lp`` at ``-j 4`` (run 161, about 75 and 80 minutes):
 
 .. list-table:: Sign-off of release 1.7
    :header-rows: 1
@@ -152,33 +155,87 @@ with a fifth, the low-power revision, at ``-j 2``:
      - +0.064 ns
      - 109.68 mW
    * - ``hsb_b10``
-     - no verdict: the run was killed when memory ran out
-     -
-     -
-     -
+     - run 157: no verdict, killed when memory ran out; run 161: SIGNOFF
+       PASS, 29 checks
+     - +0.104 ns
+     - +0.051 ns
+     - 135.16 mW
    * - ``hsb_b10_lp``
-     - no verdict: the run was killed when memory ran out
-     -
-     -
-     -
+     - run 157: no verdict, killed when memory ran out; run 161: SIGNOFF
+       PASS, 30 checks
+     - +0.093 ns
+     - +0.045 ns
+     - 108.14 mW
 
-Mutants: 30 of 30 on each of the three levels, control 90% (``hsb``,
-``hsb_eco``) and 95% (``hsb_b10_s2``). The worst slew at the slow corner is
+.. code-block:: text
+
+   SIGNOFF PASS hsb: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hsb_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS hsb_b10: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hsb_b10_lp: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS hsb_b10_s2: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. table:: Sign-off figures of release 1.7 (runs 157 and 161; current density runs 160 and 163)
+
+   ==========  ==========  =========  ==========  ===========  ===============  ===============
+   Level       Setup (ns)  Hold (ns)  Power (mW)  IR drop (%)  Current density  Clock skew (ns)
+   ==========  ==========  =========  ==========  ===========  ===============  ===============
+   hsb         +0.375      +0.129     116.95      0.09         0.618            0.262
+   hsb_eco     +0.225      +0.129     122.78      0.10         0.650            0.262
+   hsb_b10     +0.104      +0.051     135.16      0.12         0.635            0.329
+   hsb_b10_lp  +0.093      +0.045     108.14      0.11         0.513            0.520
+   hsb_b10_s2  +0.129      +0.064     109.68      0.12         0.776            0.468
+   ==========  ==========  =========  ==========  ===========  ===============  ===============
+
+The low-power revision's recorded figures did not change from release 1.5
+(``runs/signoff.csv``): its layout is the same, and the workload run is the
+same with the current bench. Mutants: 30 of 30 on every level, control
+90% (``hsb``, ``hsb_eco``) and 95% (the ten-bank levels); by the design's own
+bench alone, which binds at a release, 93.3% of all mutants on every level.
+The control survivors are the conflict counter's saturation on every level and
+``dbg_valid`` left out of the core reset on ``hsb`` and ``hsb_eco``. The worst slew at the slow corner is
 2.378 ns on ``g_bank[5].u_bank.forward_capture[44]`` ``RESET_B`` of the base
 (limit 2.507 ns), and every port meets a buffer first. The sign-off runs of
 ``hsb_b10`` and ``hsb_b10_lp``, the strict antenna run on ``hsb_eco`` and two
 of the extra DRC runs were stopped by the kernel's out-of-memory killer, with
 five sign-offs, three extra DRC runs and four antenna runs on 47 GB.
 
-Extra DRC rules and the stricter antenna deck (runs 153 and 158)
-----------------------------------------------------------------
+Extra DRC rules and the stricter antenna deck (runs 153, 158, 161 and 163)
+--------------------------------------------------------------------------
 
-- Stricter antenna deck: no marker on ``hsb``, ``hsb_b10``, ``hsb_b10_s2``
-  (run 158) and ``hsb_b10_lp`` (run 153). On ``hsb_eco`` the run was killed
-  and has no result.
-- Extra DRC rules: no marker on ``hsb`` (run 158, 5,381 s) and on
-  ``hsb_b10_lp`` (run 153, 7,085 s). On ``hsb_eco`` and ``hsb_b10_s2`` the runs
-  were stopped before they ended, and on ``hsb_b10`` none was started.
+Both find no marker on any level's layout of release 1.7:
+
+.. list-table:: Extra DRC rules (``make drc-extra-NAME``, 862 KLayout rules) and stricter antenna deck
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Extra DRC rules
+     - Stricter antenna deck
+   * - ``hsb``
+     - PASS, 0 markers, run 158 (5,381 s)
+     - 0 markers, run 158
+   * - ``hsb_eco``
+     - PASS, 0 markers, run 163 (4,887 s)
+     - 0 markers, run 161
+   * - ``hsb_b10``
+     - PASS, 0 markers, run 163 (6,991 s)
+     - 0 markers, run 158
+   * - ``hsb_b10_lp``
+     - PASS, 0 markers, run 153 (7,085 s)
+     - 0 markers, run 153
+   * - ``hsb_b10_s2``
+     - PASS, 0 markers, run 163 (6,647 s)
+     - 0 markers, run 158
+
+Runs 153 and 158 ran the low-power revision's and the base's extra rules to
+the end; those of ``hsb_eco`` and ``hsb_b10_s2`` in run 158 and the antenna
+run on ``hsb_eco`` were killed when memory ran out (run 157). In run 161 the
+strict antenna run on ``hsb_eco`` ran beside the two sign-offs, and its extra
+DRC run, started there as well, was stopped at 16:02 when less than 2.5 GB
+was left, and ran again in run 163, three extra DRC runs at once with nothing
+else on the machine. The low-power revision's layout is the one run 153
+checked.
 
 Own checks (run 159) and CI (run 160)
 -------------------------------------
@@ -187,17 +244,21 @@ Every own check passes on the layouts of run 156 but the low-power revision's
 floorplan utilization (51.6%, listed): port timing of every view at three
 corners, release compare against ``runs/release_1.7.sha256``, the floorplan
 checks, the ECO check, pin check, scan shift, reset, clock skew, combine
-latency. Current density was measured on ``hsb``, ``hsb_eco`` and
-``hsb_b10_s2`` (run 160) and not on the derivative. CI (``.ci/run`` with an
+latency. Current density passes on sign-off's IR results of every level:
+``hsb`` 0.618, ``hsb_eco`` 0.650 and ``hsb_b10_s2`` 0.776 of the limit (run
+160), ``hsb_b10`` 0.635 (run 163), and ``hsb_b10_lp`` 0.513, whose inputs run
+163 found the same as at its last measurement (run 128) and whose result it
+kept. CI (``.ci/run`` with an
 empty environment) passed on a clean clone of 590bf61 in 38.6 minutes.
 
 Not run or not done
 -------------------
 
-- ``hsb_b10`` has no sign-off verdict on its new layout, and ``hsb_b10_lp``
-  none with the current bench (its layout is that of release 1.5, which run
-  145 signed off with the bench of 5a73ea4).
-- The extra DRC rules on ``hsb_eco``, ``hsb_b10`` and ``hsb_b10_s2`` and the
-  stricter antenna deck on ``hsb_eco``.
-- The kit's density rules on any layout of release 1.7.
-- ``--release`` runs of release 1.7.
+- ``--release`` runs of release 1.7: the sign-off runs were made with
+  ``--record``.
+- The low-power revision's floorplan utilization, 51.6% against 56%, listed.
+- The kit's density rules: run 162 was stopped for memory; run 164 ran them
+  on ``hsb`` (2,436 s), which without metal fill misses every global minimum
+  density from Activ to TopMetal2 and the 25% window minimum on Metal2 to
+  Metal5, and exceeds no maximum, as on the layouts of run 77. The runs on the
+  other levels had not ended when this record was written.

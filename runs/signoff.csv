@@ -16,19 +16,19 @@ hsb,timed_endpoints,59385
 hsb,wire_length_um,6.96904e+06
 hsb_b10,bench_read_latency_cycles,7
 hsb_b10,bench_sustained_rate_permille,999
-hsb_b10,cell_area_um2,1.78507e+06
+hsb_b10,cell_area_um2,1.78332e+06
 hsb_b10,core_area_um2,4.27416e+06
 hsb_b10,die_area_um2,4.36606e+06
 hsb_b10,excepted_endpoints,12058
 hsb_b10,exceptions,13
-hsb_b10,hold_slack_ns,0.050985
+hsb_b10,hold_slack_ns,0.051134
 hsb_b10,max_delays_ns,73.333
 hsb_b10,period_ns,8.333
-hsb_b10,power_mw,136.778
-hsb_b10,setup_slack_ns,0.1012
+hsb_b10,power_mw,135.162
+hsb_b10,setup_slack_ns,0.104429
 hsb_b10,synth_cells,86766
 hsb_b10,timed_endpoints,71764
-hsb_b10,wire_length_um,9.30752e+06
+hsb_b10,wire_length_um,9.15567e+06
 hsb_b10_lp,bench_read_latency_cycles,7
 hsb_b10_lp,bench_sustained_rate_permille,999
 hsb_b10_lp,cell_area_um2,1.67792e+06
