@@ -350,33 +350,33 @@ own, both find no marker on the layout of every level of release 1.7 (runs
 153, 158, 161 and 163; the low-power revision's layout, that of release 1.5,
 in run 153).
 
-The kit's density rules were not run on the layouts of release 1.7. They ran
-once on the base, its ECO revision, the derivative and the low-power revision
-as laid out in releases 1.0 to 1.4 (run 77, ``make drc-density-NAME``), and
-release 1.7 delivers none of those layouts. Every level then missed the same
-minimum densities and exceeded no maximum:
+The kit's density rules ran on every layout of release 1.7 (run 164, ``make
+drc-density-NAME``). With no metal fill, every level misses the global
+minimum density of every layer from Activ to TopMetal2 and exceeds no
+maximum, as the layouts of releases 1.0 to 1.4 did (run 77):
 
-.. table:: Global density without fill on the layouts of releases 1.0 to 1.4, run 77 (%)
+.. table:: Global density without fill on the layouts of release 1.7, run 164 (%)
 
-   ==========  ===========  ====================  =======================
-   Layer       kit's range  eight banks, both     ten banks, both revisions
-                            revisions
-   ==========  ===========  ====================  =======================
-   Activ       35 to 55     34.1                  34.0 to 34.4
-   Metal1      35 to 60     31.6                  31.2 to 31.9
-   Metal2      35 to 60     19.9 to 20.0          19.7 to 20.7
-   Metal3      35 to 60     25.0                  26.2 to 27.8
-   Metal4      35 to 60     23.6 to 23.7          25.9 to 26.7
-   Metal5      35 to 60     13.2 to 13.3          15.4 to 15.8
-   TopMetal1   25 to 70     7.9                   8.0
-   TopMetal2   25 to 70     0 (the chip's layer)  0 (the chip's layer)
-   ==========  ===========  ====================  =======================
+   =========  ===========  =======  ===========  ===========  ==============  ==============
+   Layer      kit's range  ``hsb``  ``hsb_eco``  ``hsb_b10``  ``hsb_b10_lp``  ``hsb_b10_s2``
+   =========  ===========  =======  ===========  ===========  ==============  ==============
+   Activ      35 to 55     34.6     34.6         34.6         34.2            34.6
+   Metal1     35 to 60     32.5     32.5         32.4         31.7            32.9
+   Metal2     35 to 60     20.6     20.6         20.4         19.7            21.5
+   Metal3     35 to 60     25.9     25.9         27.4         26.0            29.0
+   Metal4     35 to 60     24.9     24.9         27.1         26.4            27.7
+   Metal5     35 to 60     15.1     15.1         16.2         16.2            16.1
+   TopMetal1  25 to 70     7.9      7.9          8.0          8.0             8.0
+   TopMetal2  25 to 70     0        0            0            0               0
+   =========  ===========  =======  ===========  ===========  ==============  ==============
 
-Metal2 and Metal5 also missed the 25% of every 800 um window, and Metal3 and
-Metal4 that of 3 to 8 windows. The chip's fill must therefore reach inside
-the block's outline on Metal1 to TopMetal1, working on the merged GDS rather
-than around the block's LEF obstructions, and the chip's density check covers
-the block.
+TopMetal2 is the chip's layer and holds nothing of the block. Metal2 and Metal5
+also miss the 25% minimum in 800 um windows (15 windows in the eight-bank
+levels, 24 in the ten-bank levels), and Metal3 and Metal4 that of up to 9 and 4
+windows (none in the second stepping). The chip's fill must therefore reach
+inside the block's outline on Metal1 to TopMetal1, working on the merged GDS
+rather than around the block's LEF obstructions, and the chip's density check
+covers the block.
 
 Scan and test
 =============

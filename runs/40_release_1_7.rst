@@ -257,8 +257,11 @@ Not run or not done
 - ``--release`` runs of release 1.7: the sign-off runs were made with
   ``--record``.
 - The low-power revision's floorplan utilization, 51.6% against 56%, listed.
-- The kit's density rules: run 162 was stopped for memory; run 164 ran them
-  on ``hsb`` (2,436 s), which without metal fill misses every global minimum
-  density from Activ to TopMetal2 and the 25% window minimum on Metal2 to
-  Metal5, and exceeds no maximum, as on the layouts of run 77. The runs on the
-  other levels had not ended when this record was written.
+- Metal fill, which no level carries: the kit's density rules (run 164, one
+  level at a time at ``-j 2`` for ``hsb`` and ``hsb_eco``, the three ten-bank
+  levels side by side, 2,436 to 3,300 s each; run 162 was stopped for memory)
+  find every global minimum density from Activ to TopMetal2 missed on every
+  level, and the 25% window minimum missed on Metal2 and Metal5 (15 windows at
+  eight banks, 24 at ten) and on Metal3 and Metal4 (up to 9 and 4 windows,
+  none in the second stepping); no maximum is exceeded. The integration notes
+  give the global figures, which read within 2 points of run 77's.
