@@ -249,7 +249,9 @@ latency. Current density passes on sign-off's IR results of every level:
 160), ``hsb_b10`` 0.635 (run 163), and ``hsb_b10_lp`` 0.513, whose inputs run
 163 found the same as at its last measurement (run 128) and whose result it
 kept. CI (``.ci/run`` with an
-empty environment) passed on a clean clone of 590bf61 in 38.6 minutes.
+empty environment) passed on a clean clone of 590bf61 in 38.6 minutes (run
+160), and again on a clean clone of 2f29d84, with the records of runs 161 to
+164, in 31.3 minutes on an idle machine (run 165).
 
 Not run or not done
 -------------------

@@ -199,6 +199,7 @@ corners, overflow is the global router's, and DRC is the router's own count
    162  density rules, stopped                                                                       40_release_1_7.rst
    163  extra DRC; current density                                                                   40_release_1_7.rst
    164  density rules                                                                                40_release_1_7.rst
+   165  CI, clean clone                                                                              40_release_1_7.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
