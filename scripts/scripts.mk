@@ -310,7 +310,7 @@ pin-check: $(foreach check,$(PIN_CHECKS),$(firstword $(subst :, ,$(check))))
 	done
 
 # the kit's extra DRC rules on a revision's GDS, outside CI: a run-time copy of its configuration with
-# the extra rules on, run for drc alone (over an hour on one core for each revision)
+# the extra rules on, run for drc alone (one to two hours for each revision)
 DRC_EXTRA_DIR := build/drc_extra
 
 $(DRC_EXTRA_DIR)/%_inputs.sha256: signoff/%.toml FORCE
@@ -323,7 +323,7 @@ $(DRC_EXTRA_DIR)/%.toml: $(DRC_EXTRA_DIR)/%_inputs.sha256
 
 # a pattern rule, so not declared phony; FORCE runs it every time
 drc-extra-%: $(DRC_EXTRA_DIR)/%.toml FORCE
-	signoff run $< --only drc --out $(DRC_EXTRA_DIR)/$*
+	signoff run $< -j $(SIGNOFF_CORES) --only drc --out $(DRC_EXTRA_DIR)/$*
 
 # the kit's density rules on a revision's GDS as built, outside CI: no level carries metal fill, so
 # this shows which density rules the chip's fill has to meet over the block
