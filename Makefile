@@ -146,9 +146,28 @@ eco-config:
 lp-config:
 	signoff run signoff/hsb_b10_lp.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/lp_config
 
-ci: lint function eco-config combine-latency synth equiv place check-place check-floorplan-listed equiv-place early-place \
-    b10-lint function-b10 b10-combine-latency early-b10 lp-config bank-code-proof \
-    s2-function s2-early s2-combine-latency
+# CI in four streams side by side, each in the order given. The streams share no build folder and no
+# sign-off folder, and a stream's output is printed when it ends. The benches' compiles bind, so four
+# threads each are enough.
+CI_CORES ?= 4
+CI_function := function
+CI_base := lint eco-config combine-latency synth equiv place check-place check-floorplan-listed equiv-place early-place
+CI_b10 := b10-lint function-b10 b10-combine-latency early-b10 lp-config bank-code-proof
+CI_s2 := s2-function s2-early s2-combine-latency
+CI_STREAMS := ci-function ci-base ci-b10 ci-s2
+
+.PHONY: $(CI_STREAMS)
+
+ci:
+	@$(MAKE) --no-print-directory -j$(words $(CI_STREAMS)) --output-sync=recurse SIGNOFF_CORES=$(CI_CORES) $(CI_STREAMS)
+
+$(CI_STREAMS): ci-%:
+	@$(MAKE) --no-print-directory CI_STREAM=$* $(CI_$*)
+
+# a stream's make and those below it run one job at a time
+ifdef CI_STREAM
+.NOTPARALLEL:
+endif
 
 # The floorplan check in CI. It passes, or it fails on the utilization alone while the pending list has a
 # row for it; any other failure, or a utilization miss that is not listed, fails CI.
