@@ -147,9 +147,12 @@ lp-config:
 	signoff run signoff/hsb_b10_lp.toml -j $(SIGNOFF_CORES) --only lock,design --out $(BUILD)/signoff/lp_config
 
 # CI in four streams side by side, each in the order given. The streams share no build folder and no
-# sign-off folder, and a stream's output is printed when it ends. The benches' compiles bind, so four
-# threads each are enough.
-CI_CORES ?= 4
+# sign-off folder, and a stream's output is printed when it ends. The base's function checks take the
+# longest, and their bench and mutant runs scale with threads, so they get the most.
+CI_CORES_function ?= 12
+CI_CORES_base ?= 4
+CI_CORES_b10 ?= 4
+CI_CORES_s2 ?= 4
 CI_function := function
 CI_base := lint eco-config combine-latency synth equiv place check-place check-floorplan-listed equiv-place early-place
 CI_b10 := b10-lint function-b10 b10-combine-latency early-b10 lp-config bank-code-proof
@@ -159,10 +162,10 @@ CI_STREAMS := ci-function ci-base ci-b10 ci-s2
 .PHONY: $(CI_STREAMS)
 
 ci:
-	@$(MAKE) --no-print-directory -j$(words $(CI_STREAMS)) --output-sync=recurse SIGNOFF_CORES=$(CI_CORES) $(CI_STREAMS)
+	@$(MAKE) --no-print-directory -j$(words $(CI_STREAMS)) --output-sync=recurse $(CI_STREAMS)
 
 $(CI_STREAMS): ci-%:
-	@$(MAKE) --no-print-directory CI_STREAM=$* $(CI_$*)
+	@$(MAKE) --no-print-directory CI_STREAM=$* SIGNOFF_CORES=$(CI_CORES_$*) $(CI_$*)
 
 # a stream's make and those below it run one job at a time
 ifdef CI_STREAM
