@@ -200,6 +200,9 @@ corners, overflow is the global router's, and DRC is the router's own count
    163  extra DRC; current density                                                                   40_release_1_7.rst
    164  density rules                                                                                40_release_1_7.rst
    165  CI, clean clone                                                                              40_release_1_7.rst
+   166  release sign-off, five levels                                                                41_release_bars_1_7.rst
+   167  CI in four streams, loaded                                                                   41_release_bars_1_7.rst
+   168  CI in four streams, clean clone                                                              41_release_bars_1_7.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
