@@ -123,10 +123,15 @@ foreach {scene corner libs spef} $scenes {
     puts $out [join [list spef $scene [file normalize $spef]] \t]
 }
 foreach {check side corner} {setup max slow hold_slow min slow hold_fast min fast} {
+    # An end that two path groups time, such as the register read crossing under its maximum delay and
+    # its capture clock, comes once, with its worst path.
     set path_ends {}
+    set seen [dict create]
     foreach path_end [find_timing_paths -path_delay $side -corner signoff_$corner -group_path_count [expr {10 * $path_count}] \
         -endpoint_path_count 1 -sort_by_slack] {
-        if {[internal $path_end] && [llength $path_ends] < $path_count} {
+        set endpoint [get_full_name [get_property $path_end endpoint]]
+        if {[internal $path_end] && ![dict exists $seen $endpoint] && [llength $path_ends] < $path_count} {
+            dict set seen $endpoint 1
             lappend path_ends $path_end
         }
     }
@@ -138,8 +143,8 @@ foreach {check side corner} {setup max slow hold_slow min slow hold_fast min fas
         set class [path_class $pin]
         foreach scene [list signoff_$corner flow_$corner kit_$corner proposed_$corner] {
             set timed [find_timing_paths -path_delay $side -corner $scene -to $pin -group_path_count 1 \
-                -endpoint_path_count 1]
-            if {[llength $timed] != 1} {
+                -endpoint_path_count 1 -sort_by_slack]
+            if {[llength $timed] == 0} {
                 error "$check: [get_full_name $pin] not timed in $scene"
             }
             write_path $out $check $class $scene [lindex $timed 0]

@@ -394,35 +394,37 @@ $(foreach revision,$(REVISIONS),$(eval $(call current_density,$(revision))))
 .PHONY: current-density
 current-density: $(addprefix current-density-,$(REVISIONS))
 
-# the flow's extraction against sign-off's on both 1.0 layouts, outside CI: the worst 200 ends of each check
-# at sign-off's extraction, timed again with the flow's, the flow's with its own Liberty, and the proposed one.
-# RELEASE_BUILD is a build of release 1.0 with its sign-off runs of both revisions in signoff/.
+# the flow's extraction against sign-off's on the routed layouts, outside CI: the worst 200 ends of each
+# check at sign-off's extraction, timed again with the flow's, the flow's with its own Liberty, and the
+# proposed one. RELEASE_BUILD is a build with the sign-off run of each revision in signoff/.
 RELEASE_BUILD ?= build
 CORRELATION_DIR := build/correlation
 CORRELATION_PATHS := 200
 CORRELATION_SOURCE_hsb := $(RELEASE_BUILD)/pnr
 CORRELATION_SOURCE_hsb_eco := $(RELEASE_BUILD)/eco
+CORRELATION_SOURCE_hsb_b10 := $(RELEASE_BUILD)/b10/pnr
+CORRELATION_SOURCE_hsb_b10_lp := $(RELEASE_BUILD)/b10_lp/pnr
 
 define extraction_correlation
 $(CORRELATION_DIR)/$(1)/extract_inputs.sha256: scripts/extract_routed.tcl flow/parasitics.tcl $(PNR_COMMON) \
-                                               $(CORRELATION_SOURCE_$(1))/final.odb FORCE
-	$$(call write_stamp,$$(filter-out FORCE,$$^),$$(PNR_VERSION))
+                                               $(REVISION_SETTINGS_$(1)) $(CORRELATION_SOURCE_$(1))/final.odb FORCE
+	$$(call write_stamp,$$(filter-out FORCE,$$^),$$(PNR_VERSION) $(REVISION_ENV_$(1)))
 
 $(CORRELATION_DIR)/$(1)/routed.nominal.spef: $(CORRELATION_DIR)/$(1)/extract_inputs.sha256
 	@mkdir -p $$(@D)
-	ODB=$(CORRELATION_SOURCE_$(1))/final.odb SPEF_STEM=$(CORRELATION_DIR)/$(1)/routed $$(PNR) scripts/extract_routed.tcl \
+	$(REVISION_ENV_$(1)) ODB=$(CORRELATION_SOURCE_$(1))/final.odb SPEF_STEM=$(CORRELATION_DIR)/$(1)/routed $$(PNR) scripts/extract_routed.tcl \
 	    > $(CORRELATION_DIR)/$(1)/extract.log 2>&1 || { tail -n 20 $(CORRELATION_DIR)/$(1)/extract.log; exit 1; }
 
 $(CORRELATION_DIR)/$(1)/correlation_inputs.sha256: $(CORRELATION_SOURCE_$(1))/final.odb \
                                                    $(CORRELATION_DIR)/$(1)/routed.nominal.spef FORCE
-	$$(call write_stamp,scripts/extraction_correlation.tcl $(PNR_COMMON) $(PNR_SDC_FILES) \
+	$$(call write_stamp,scripts/extraction_correlation.tcl $(PNR_COMMON) $(PNR_SDC_FILES) $(REVISION_SETTINGS_$(1)) \
 	    $(CORRELATION_SOURCE_$(1))/final.odb $(CORRELATION_SOURCE_$(1))/final.slow.spef \
 	    $(CORRELATION_SOURCE_$(1))/final.fast.spef $(CORRELATION_DIR)/$(1)/routed.slow.spef \
 	    $(CORRELATION_DIR)/$(1)/routed.fast.spef $$(wildcard $(RELEASE_BUILD)/signoff/$(1)/parasitics/*.spef), \
-	    $$(PNR_VERSION) $(REVISION_PERIOD_$(1)) $(CORRELATION_PATHS))
+	    $$(PNR_VERSION) $(REVISION_PERIOD_$(1)) $(CORRELATION_PATHS) $(REVISION_ENV_$(1)))
 
 $(CORRELATION_DIR)/$(1)/correlation.tsv: $(CORRELATION_DIR)/$(1)/correlation_inputs.sha256
-	ODB=$(CORRELATION_SOURCE_$(1))/final.odb FLOW_SPEF_STEM=$(CORRELATION_SOURCE_$(1))/final \
+	$(REVISION_ENV_$(1)) ODB=$(CORRELATION_SOURCE_$(1))/final.odb FLOW_SPEF_STEM=$(CORRELATION_SOURCE_$(1))/final \
 	    PROPOSED_SPEF_STEM=$(CORRELATION_DIR)/$(1)/routed SIGNOFF_PARASITICS=$(RELEASE_BUILD)/signoff/$(1)/parasitics \
 	    CORRELATION_OUT=$$@ PATH_COUNT=$(CORRELATION_PATHS) SDC=$(PNR_SDC) PERIOD=$(REVISION_PERIOD_$(1)) \
 	    $$(PNR) scripts/extraction_correlation.tcl > $(CORRELATION_DIR)/$(1)/correlation.log 2>&1 \
