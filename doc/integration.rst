@@ -187,7 +187,7 @@ The minimum external delay is 0, which means an input may change at the clock
 edge.
 
 The Liberty views give the port timing below at the slow corner (``make
-port-timing`` in run 159, on the views of the layouts of run 156). An input's
+port-timing`` in run 170, on the views of the layouts of run 156). An input's
 figure is its setup time at the pin, and an output's its delay from the clock
 pin, with the block's clock insertion delay included, at the smallest
 transitions of the tables and a load of 20 fF. The budget is the part of the
@@ -199,14 +199,14 @@ budget at all three corners.
    =====================  ==========  =============  =============  =============  =============
    Ports                  Arc         Base (ns)      Budget (ns)    ECO (ns)       Budget (ns)
    =====================  ==========  =============  =============  =============  =============
-   ``llr*`` inputs        setup       0.801          5.217          0.801          5.000
-   ``llr*_ready``         clock-out   3.564          5.217          3.564          5.000
-   ``dec*_cmd_*`` inputs  setup       0.338          4.782          0.338          4.583
-   ``dec*_cmd_ready``     clock-out   3.451          4.782          3.451          4.583
-   ``dec*_out_ready``     setup       0.253          4.348          0.253          4.167
-   ``dec*_out_*``         clock-out   3.809          4.348          3.809          4.167
-   ``reg_*`` inputs       setup       -1.010         15.000         -1.010         15.000
-   ``reg_ack``, rdata     clock-out   2.928          15.000         2.928          15.000
+   ``llr*`` inputs        setup       0.730          5.217          0.730          5.000
+   ``llr*_ready``         clock-out   3.649          5.217          3.649          5.000
+   ``dec*_cmd_*`` inputs  setup       0.280          4.782          0.280          4.583
+   ``dec*_cmd_ready``     clock-out   3.524          4.782          3.524          4.583
+   ``dec*_out_ready``     setup       0.192          4.348          0.192          4.167
+   ``dec*_out_*``         clock-out   3.886          4.348          3.886          4.167
+   ``reg_*`` inputs       setup       -1.019         15.000         -1.019         15.000
+   ``reg_ack``, rdata     clock-out   2.941          15.000         2.941          15.000
    =====================  ==========  =============  =============  =============  =============
 
 Power
@@ -435,15 +435,17 @@ own, by ``make handoff`` (all five), ``make handoff-base``, ``make handoff-eco``
 
 Notes:
 
-1. One extraction with the kit's nominal rules is the typical corner's SPEF.
-   The slow and fast SPEFs are the same extraction with the capacitance scaled
-   by 1.12 and 0.88. The extraction sees each SRAM as its LEF abstract, as the
+1. One extraction of the routed database with the kit's nominal rules, each
+   via at the technology LEF's resistance, is the typical corner's SPEF. The
+   slow and fast SPEFs are the same extraction with the capacitance scaled by
+   1.12 and 0.88. The extraction sees each SRAM as its LEF abstract, as the
    router did, so wires over the SRAMs are extracted against the abstract's
    obstructions, not against the SRAM's own metal. The timing reports and the
-   Liberty arcs are estimates in that respect. On the base layout of run 156
-   these reports read 6 to 139 ps less slack than sign-off (run 157), which
-   extracts afresh, except setup in ``func`` at the slow corner, where they
-   read 14 ps more.
+   Liberty arcs are estimates in that respect. Against sign-off, which
+   extracts afresh (run 166), the reports of run 170 read 6 to 130 ps less
+   setup and hold slack in every mode and at every corner on the base and its
+   ECO revision, and between 119 ps less and 15 ps more on the ten-bank
+   levels.
 2. The SRAMs are timed by their own Liberty at each corner, with no
    typical-only model. The SRAM's fast view is characterized at -55 C and the
    cells at -40 C. The models are written without the driving cell, and they

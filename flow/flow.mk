@@ -146,8 +146,17 @@ $(1)/work/netlist.sha256: $(2)/final.odb FORCE
 $(1)/work/gds.sha256: $(2)/hsb.gds FORCE
 	$$(call write_stamp,$(2)/hsb.gds,)
 
-$(HANDOFF_CORNERS:%=$(1)/work/spef_%.sha256): $(1)/work/spef_%.sha256: $(2)/final.odb FORCE
-	$$(call write_stamp,$(2)/final.$$(HANDOFF_SPEF_$$*).spef,)
+# The views take an extraction of their own, which counts vias at the LEF's resistance as sign-off
+# does. The base's flow and its ECO estimate with the platform's tenth of it, as released.
+$(1)/work/extract.inputs: $(1)/work/database.sha256 FORCE
+	$$(call write_stamp,scripts/extract_routed.tcl flow/parasitics.tcl $(HANDOFF_COMMON) $(call handoff_settings,$(5)) $$<,$$(PNR_VERSION) $(5))
+
+$(1)/work/routed.nominal.spef: $(1)/work/extract.inputs
+	$(5) ODB=$(2)/final.odb SPEF_STEM=$(1)/work/routed $$(PNR) scripts/extract_routed.tcl > $(1)/work/extract.log 2>&1 \
+	    || { tail -n 20 $(1)/work/extract.log; exit 1; }
+
+$(HANDOFF_CORNERS:%=$(1)/work/spef_%.sha256): $(1)/work/spef_%.sha256: $(1)/work/routed.nominal.spef FORCE
+	$$(call write_stamp,$(1)/work/routed.$$(HANDOFF_SPEF_$$*).spef,)
 
 # copies
 $(1)/hsb.odb: $(1)/work/database.sha256
@@ -160,7 +169,7 @@ $(1)/hsb.v: $(1)/work/netlist.sha256
 	cp $(2)/final.v $$@
 
 $(HANDOFF_CORNERS:%=$(1)/hsb_%.spef): $(1)/hsb_%.spef: $(1)/work/spef_%.sha256
-	cp $(2)/final.$$(HANDOFF_SPEF_$$*).spef $$@
+	cp $(1)/work/routed.$$(HANDOFF_SPEF_$$*).spef $$@
 
 # abstract
 $(1)/work/abstract.inputs: $(1)/work/database.sha256 FORCE
@@ -180,7 +189,7 @@ $(HANDOFF_CORNERS:%=$(1)/work/model_%.inputs): $(1)/work/model_%.inputs: \
 # to every arc.
 $(HANDOFF_CORNERS:%=$(1)/hsb_%.lib): $(1)/hsb_%.lib: $(1)/work/model_%.inputs
 	grep -v set_driving_cell constraints/hsb_func.sdc > $(1)/work/model_$$*.sdc
-	BUILD_DIR=$(2) PERIOD=$(3) $(5) SDC=$(1)/work/model_$$*.sdc CORNER=$$* SPEF=$(2)/final.$$(HANDOFF_SPEF_$$*).spef \
+	BUILD_DIR=$(2) PERIOD=$(3) $(5) SDC=$(1)/work/model_$$*.sdc CORNER=$$* SPEF=$(1)/work/routed.$$(HANDOFF_SPEF_$$*).spef \
 	    OUTPUT=$$@ $$(PNR) flow/timing_model.tcl > $(1)/work/model_$$*.log 2>&1 \
 	    || { tail -n 20 $(1)/work/model_$$*.log; exit 1; }
 
@@ -191,7 +200,7 @@ $(HANDOFF_MODES:%=$(1)/work/sdc_%.inputs): $(1)/work/sdc_%.inputs: \
 	    $$(filter-out FORCE,$$^),$$(PNR_VERSION) $(3) $(5))
 
 $(HANDOFF_MODES:%=$(1)/hsb_%.sdc): $(1)/hsb_%.sdc: $(1)/work/sdc_%.inputs
-	BUILD_DIR=$(2) PERIOD=$(3) $(5) SDC=constraints/hsb_$$*.sdc SPEF=$(2)/final.slow.spef OUTPUT=$$@ \
+	BUILD_DIR=$(2) PERIOD=$(3) $(5) SDC=constraints/hsb_$$*.sdc SPEF=$(1)/work/routed.slow.spef OUTPUT=$$@ \
 	    $$(PNR) flow/write_sdc.tcl > $(1)/work/sdc_$$*.log 2>&1 \
 	    || { tail -n 20 $(1)/work/sdc_$$*.log; exit 1; }
 
@@ -203,7 +212,7 @@ $(HANDOFF_TIMINGS:%=$(1)/work/timing_%.inputs): $(1)/work/timing_%.inputs: \
 
 $(HANDOFF_TIMINGS:%=$(1)/hsb_%.rpt): $(1)/hsb_%.rpt: $(1)/work/timing_%.inputs
 	BUILD_DIR=$(2) PERIOD=$(3) $(5) SDC=constraints/hsb_$$(call report_mode,$$*).sdc MODE=$$(call report_mode,$$*) \
-	    CORNER=$$(call report_corner,$$*) SPEF=$(2)/final.$$(HANDOFF_SPEF_$$(call report_corner,$$*)).spef \
+	    CORNER=$$(call report_corner,$$*) SPEF=$(1)/work/routed.$$(HANDOFF_SPEF_$$(call report_corner,$$*)).spef \
 	    OUTPUT=$$@ $$(PNR) flow/timing_report.tcl > $(1)/work/timing_$$*.log 2>&1 \
 	    || { tail -n 20 $(1)/work/timing_$$*.log; exit 1; }
 
