@@ -135,3 +135,93 @@ scale with threads after all, so the base's function checks got twelve threads
 function checks at 11.2, and every step of the serial CI ran and passed, the
 floorplan check's and the bank code proof's rejection of their broken inputs
 among them.
+
+Extraction correlation on the layouts of release 1.7 (run 169)
+--------------------------------------------------------------
+
+``make extraction-correlation`` had stopped since the ten-bank levels joined
+its list, because their layouts had no source folder. With their folders and
+settings given, every level's correlation script then stopped on the register
+read crossing: ``u_regs.access_rdata[12]`` stands in two path groups (its
+maximum delay and its capture clock), so that the script's query for one path
+to that end found two. It now keeps each end once, with its worst path, and
+times it again in each scene by its worst path.
+
+The four levels took a few minutes at ``make -j4``. The worst setup among
+the 200 internal ends at sign-off's extraction reads +0.373, +0.224, +0.105
+and +0.090 ns for ``hsb``, ``hsb_eco``, ``hsb_b10`` and ``hsb_b10_lp``,
+against sign-off's +0.375, +0.225, +0.104 and +0.093 ns over all ends. The
+whole layouts compare as follows (resistance in kohm):
+
+.. list-table:: Extracted resistance, flow / proposed / sign-off (run 169)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Level
+     - Resistance (kohm)
+     - Proposed extraction against sign-off
+   * - ``hsb``
+     - 4,556 / 18,163 / 18,240
+     - ``u_regs.access_rdata[2]`` setup 0.110 ns faster, margin 0.100
+   * - ``hsb_eco``
+     - 4,556 / 18,162 / 18,240
+     - ``u_regs.access_rdata[2]`` setup 0.109 ns faster, margin 0.100
+   * - ``hsb_b10``
+     - 22,545 / 22,545 / 22,649
+     - within the margins
+   * - ``hsb_b10_lp``
+     - 19,786 / 19,786 / 19,867
+     - within the margins
+
+The ten-bank flows extract as proposed, and their own figures equal it. The
+base's flow keeps the platform's tenth of the via resistance, as released, so
+its extraction reads a quarter of sign-off's resistance, and 52 of the base's
+600 ends and 48 of the ECO revision's more than the margin faster. The summary fails on the two paths above,
+and the target exits with that failure. The second stepping is not in the
+comparison.
+
+Hand-off views with their own extraction (run 170)
+--------------------------------------------------
+
+Run 169 showed that the base's and the ECO revision's hand-off SPEF files,
+Liberty views and timing reports came from the flow's extraction, with a
+tenth of the via resistance. Their setup report at the slow corner read
++0.389 ns against sign-off's +0.375 ns. The hand-off now extracts each routed
+database again with ``scripts/extract_routed.tcl``, which sets the LEF's via
+resistance, and every view of the level is written from that extraction.
+``make handoff`` and ``make port-timing`` took about nine minutes for the
+five levels, one after another.
+
+.. list-table:: Base views at the slow corner, before and after (``make port-timing``)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Run 159
+     - Run 170
+     - Budget
+   * - ``dec*_out_*`` clock-out (ns)
+     - 3.809
+     - 3.886
+     - 4.348
+   * - ``llr*_ready`` clock-out (ns)
+     - 3.564
+     - 3.649
+     - 5.217
+   * - ``dec*_cmd_ready`` clock-out (ns)
+     - 3.451
+     - 3.524
+     - 4.782
+   * - ``func`` setup, worst slack (ns)
+     - +0.389
+     - +0.302
+     - sign-off +0.375
+
+Every view of every level meets every port budget at all three corners. The
+ECO revision's port arcs equal the base's; its closest margin is the decoder
+data output, 0.280 ns at 8.333 ns. The ten-bank levels' extractions equal the
+flow's in total resistance and capacitance, and their port figures read as in
+run 159 to the picosecond. Against sign-off (run 166) the reports now read
+6 to 130 ps less setup and hold slack on the base and its ECO revision in
+every mode and corner, and between 119 ps less and 15 ps more on the
+ten-bank levels.
