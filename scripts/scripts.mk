@@ -404,6 +404,7 @@ CORRELATION_SOURCE_hsb := $(RELEASE_BUILD)/pnr
 CORRELATION_SOURCE_hsb_eco := $(RELEASE_BUILD)/eco
 CORRELATION_SOURCE_hsb_b10 := $(RELEASE_BUILD)/b10/pnr
 CORRELATION_SOURCE_hsb_b10_lp := $(RELEASE_BUILD)/b10_lp/pnr
+CORRELATION_SOURCE_hsb_b10_s2 := $(RELEASE_BUILD)/b10_s2/pnr
 
 define extraction_correlation
 $(CORRELATION_DIR)/$(1)/extract_inputs.sha256: scripts/extract_routed.tcl flow/parasitics.tcl $(PNR_COMMON) \
@@ -432,7 +433,7 @@ $(CORRELATION_DIR)/$(1)/correlation.tsv: $(CORRELATION_DIR)/$(1)/correlation_inp
 	@grep -E "^(setup|hold_slow|hold_fast): " $(CORRELATION_DIR)/$(1)/correlation.log
 endef
 
-CORRELATION_REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp
+CORRELATION_REVISIONS := hsb hsb_eco hsb_b10 hsb_b10_lp hsb_b10_s2
 $(foreach revision,$(CORRELATION_REVISIONS),$(eval $(call extraction_correlation,$(revision))))
 
 # Repairs on the proposed extraction keep 0.10 ns of setup and 0.03 ns of hold in hand, and no path may read
