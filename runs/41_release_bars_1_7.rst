@@ -147,10 +147,12 @@ maximum delay and its capture clock), so that the script's query for one path
 to that end found two. It now keeps each end once, with its worst path, and
 times it again in each scene by its worst path.
 
-The four levels took a few minutes at ``make -j4``. The worst setup among
-the 200 internal ends at sign-off's extraction reads +0.373, +0.224, +0.105
-and +0.090 ns for ``hsb``, ``hsb_eco``, ``hsb_b10`` and ``hsb_b10_lp``,
-against sign-off's +0.375, +0.225, +0.104 and +0.093 ns over all ends. The
+The four levels took a few minutes at ``make -j4``, and the second stepping
+was added to the list after them. The worst setup among the 200 internal ends
+at sign-off's extraction reads +0.373, +0.224, +0.105, +0.090 and +0.129 ns
+for ``hsb``, ``hsb_eco``, ``hsb_b10``, ``hsb_b10_lp`` and ``hsb_b10_s2``,
+against sign-off's +0.375, +0.225, +0.104, +0.093 and +0.129 ns over all
+ends. The
 whole layouts compare as follows (resistance in kohm):
 
 .. list-table:: Extracted resistance, flow / proposed / sign-off (run 169)
@@ -172,13 +174,15 @@ whole layouts compare as follows (resistance in kohm):
    * - ``hsb_b10_lp``
      - 19,786 / 19,786 / 19,867
      - within the margins
+   * - ``hsb_b10_s2``
+     - 20,883 / 20,883 / 20,985
+     - within the margins
 
 The ten-bank flows extract as proposed, and their own figures equal it. The
 base's flow keeps the platform's tenth of the via resistance, as released, so
 its extraction reads a quarter of sign-off's resistance, and 52 of the base's
 600 ends and 48 of the ECO revision's more than the margin faster. The summary fails on the two paths above,
-and the target exits with that failure. The second stepping is not in the
-comparison.
+and the target exits with that failure.
 
 Hand-off views with their own extraction (run 170)
 --------------------------------------------------
