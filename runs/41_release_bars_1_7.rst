@@ -85,8 +85,8 @@ banks. Both are listed in the README.
 
 The release bars leave out the kit's extra DRC rules and its density rules
 (over 10,000 cells), which runs 153, 158, 163 and 164 ran on the same GDS
-files. The project's own checks were not run again: the layouts are those of
-run 159.
+files. The project's own checks were not run again, since the layouts are
+those of run 159, except port timing on the new hand-off views (run 170).
 
 CI in four streams (run 167)
 ----------------------------
@@ -134,7 +134,8 @@ scale with threads after all, so the base's function checks got twelve threads
 (8aab13f). In run 168 the other three streams ended within 7.1 minutes and the
 function checks at 11.2, and every step of the serial CI ran and passed, the
 floorplan check's and the bank code proof's rejection of their broken inputs
-among them.
+among them. CI passed again on a clean clone of e9c559b, with the records
+and hand-off changes of runs 169 and 170, in 588 s (run 171).
 
 Extraction correlation on the layouts of release 1.7 (run 169)
 --------------------------------------------------------------

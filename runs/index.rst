@@ -205,6 +205,7 @@ corners, overflow is the global router's, and DRC is the router's own count
    168  CI in four streams, clean clone                                                              41_release_bars_1_7.rst
    169  extraction correlation, 1.7                                                                  41_release_bars_1_7.rst
    170  hand-off views, own extraction                                                               41_release_bars_1_7.rst
+   171  CI, clean clone                                                                              41_release_bars_1_7.rst
    ===  =================================  ========  ========  =========  ========  ===  ==========  ===============================
 
 Runs 4 and 6 repeated runs 3 and 5 with changes that the route record
